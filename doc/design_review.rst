@@ -1,0 +1,148 @@
+.. =========================================================================
+.. design_review.rst   Lakeshore-TPG plan review results
+.. =========================================================================
+
+================================
+Lakeshore-TPG Design Review
+================================
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and every later change to the architecture gets
+the same review. Each finding below was shown with a failing case, and the
+plan was fixed before design work began. Section numbers in the fix column
+are those of the Lakeshore-TPG Specification unless the Lakeshore-TPG
+Interface is named.
+
+1 Findings
+==========
+
+The table below gives the findings of the review, with the run or check
+that covers each.
+
++------+--------------------------------------------+----------+------------------------------------------+------------------------------+
+| ID   | Failing case                               | Severity | Fix in this design                       | Covered by                   |
++======+============================================+==========+==========================================+==============================+
+| R1   | With Acks held back, one-beat writes at    | high     | Index entries and data beats are         | bench run replay_space,      |
+|      | one a cycle overwrote the index entry of   |          | resources of the credit gate and of      | model tpg_pipeline           |
+|      | an unacknowledged TLP, and 256-byte writes |          | eligibility (2.2, 2.3).                  |                              |
+|      | overran the 2,048 data beats. A replay     |          |                                          |                              |
+|      | then sent wrong data under a valid         |          |                                          |                              |
+|      | sequence number.                           |          |                                          |                              |
++------+--------------------------------------------+----------+------------------------------------------+------------------------------+
+| R2   | A core reset inside a clk_g3 high phase,   | high     | The mux has no asynchronous reset. The   | own rate-switch netlist      |
+|      | with the mux enables reset asynchronously, |          | reset requests clk_g2 through a plain    | simulation with resets at    |
+|      | let a clk_g2 edge through 17.5 ps after    |          | synchronizer and the normal handshake,   | random phase, bench run      |
+|      | the clk_g3 pulse, or stopped core_clk with |          | and tx_valid is gated by the             | core_reset                   |
+|      | tx_valid still high.                       |          | asynchronous reset (2.4, 4.2).           |                              |
++------+--------------------------------------------+----------+------------------------------------------+------------------------------+
+| R3   | With 256 reads outstanding and NPH credits | high     | Free tags less the non-posted TLPs       | bench run tags               |
+|      | free, read 257 was granted with no free    |          | granted and not yet tagged are a term of |                              |
+|      | tag, so it reused a busy tag or stalled    |          | non-posted eligibility (2.3).            |                              |
+|      | posted traffic. Two reads granted a cycle  |          |                                          |                              |
+|      | apart with one free tag failed alike.      |          |                                          |                              |
++------+--------------------------------------------+----------+------------------------------------------+------------------------------+
+| R4   | A core reset with tags outstanding while   | high     | After core reset every tag is held until | bench run core_reset         |
+|      | the receive side kept running. A new read  |          | it is returned, the completion timeout   |                              |
+|      | took tag 0, the old completion then freed  |          | has run once or the ring releases it     |                              |
+|      | it, and tag 0 was issued twice.            |          | (3.2).                                   |                              |
++------+--------------------------------------------+----------+------------------------------------------+------------------------------+
+| R5   | A TLP with TD set had its digest outside   | high     | The digest lane is reserved at header    | bench run digest             |
+|      | tx_lcrc, so it was Nak'd on every replay.  |          | build and counted in beats, tx_dw_valid  |                              |
+|      | A 4-DW 256-byte write with a digest is 18  |          | and replay length. The LCRC folds in the |                              |
+|      | beats but was given 17.                    |          | digest and sequence terms at stage 9     |                              |
+|      |                                            |          | (2.1).                                   |                              |
++------+--------------------------------------------+----------+------------------------------------------+------------------------------+
+| R6   | A pattern-store beat reached the header    | high     | A pattern-read stage precedes the header | bench runs workload          |
+|      | build one cycle after a 3-DW header's      |          | build. The pipeline has nine stages,     | (write256_cycles) and inject |
+|      | first beat needed it, so back-to-back      |          | inside the trigger latency limit (2.1).  | (inject_cycles)              |
+|      | 256-byte writes took 18 cycles.            |          |                                          |                              |
++------+--------------------------------------------+----------+------------------------------------------+------------------------------+
+| R7   | tx_ready fell for one cycle but was read   | high     | tx_ready acts directly on the output     | bench run tx_ready           |
+|      | through a register, so the output register |          | register and the skid buffer, and a      |                              |
+|      | loaded the next beat and the held beat was |          | registered copy stalls the pipeline      |                              |
+|      | lost. At Gen3 tx_ready is low in about 38% |          | (2.4).                                   |                              |
+|      | of cycles.                                 |          |                                          |                              |
++------+--------------------------------------------+----------+------------------------------------------+------------------------------+
+| R8   | Macro clock pins 50 ps early gave a        | high     | The 60 ps skew covers every sink, with a | own skew script, sign-off    |
+|      | core_clk spread of 75 ps against the 60 ps |          | macro lead of at most 25 ps. SRAM hold   | hold at FF                   |
+|      | limit, and the SRAM hold at FF still       |          | is met by delay cells in the pin         |                              |
+|      | needed about 40 ps of added delay.         |          | channels, and SRAM inputs are budgeted   |                              |
+|      |                                            |          | at 440 ps (6.1 to 6.3).                  |                              |
++------+--------------------------------------------+----------+------------------------------------------+------------------------------+
+| R9   | Two streams each held a read with one NPH  | medium   | Two registered eligibility bits per      | placed timing at SS, bench   |
+|      | credit free. Dropping the second after the |          | class, selected by the last grant's      | run credits                  |
+|      | first grant needed a 16-way select,        |          | class. The gate keeps the exact check,   |                              |
+|      | subtract, compare and round-robin in one   |          | and the arbiter is estimated at 2,000    |                              |
+|      | cycle (500 to 550 ps at SS), and counts a  |          | cells (1, 2.2, 2.3).                     |                              |
+|      | cycle old granted both.                    |          |                                          |                              |
++------+--------------------------------------------+----------+------------------------------------------+------------------------------+
+| R10  | One stream looping on 3-DW reads loaded    | medium   | Each stream computes its fields one TLP  | bench run workload           |
+|      | its request from state that had not seen   |          | ahead (2.3).                             |                              |
+|      | the grant, so it sent a TLP twice or left  |          |                                          |                              |
+|      | every second cycle empty.                  |          |                                          |                              |
++------+--------------------------------------------+----------+------------------------------------------+------------------------------+
+| R11  | Back-to-back one-beat TLPs wrote the       | medium   | Index entries are written two to a word. | bench runs replay_space and  |
+|      | replay index and the outstanding-request   |          | A table read that has waited 16 cycles   | tags                         |
+|      | table every cycle, so Ack purges, ring     |          | takes the port, and tag allocation       |                              |
+|      | reads and the timeout scan never got the   |          | pauses for one cycle (3.2).              |                              |
+|      | port.                                      |          |                                          |                              |
++------+--------------------------------------------+----------+------------------------------------------+------------------------------+
+| R12  | In shift, the mux's synchronizer           | medium   | The mux's flip-flops are clocked through | sign-off early and full runs |
+|      | flip-flops ran on clk_g3 and clk_g2 with   |          | test multiplexers, and clk_g3, clk_g2    | in shift, scan shift         |
+|      | no test multiplexer, so they were          |          | and a core_clk root are timed in shift   | simulation                   |
+|      | unclocked endpoints outside full scan.     |          | (4.1, 4.4).                              |                              |
++------+--------------------------------------------+----------+------------------------------------------+------------------------------+
+| R13  | The 260 ps tree figure came from an SLVT   | medium   | The tree and mux are SLVT with clock     | own insertion script at SS   |
+|      | tree at 52,000 cells while RVT was the     |          | wires on M5 and above, the pin-to-mux    |                              |
+|      | default. An LVT tree at 80,000 cells left  |          | run is one buffered segment, and the     |                              |
+|      | about 5 ps of margin.                      |          | split is re-derived at the first         |                              |
+|      |                                            |          | clock-tree run (6.3).                    |                              |
++------+--------------------------------------------+----------+------------------------------------------+------------------------------+
+
+2 Second reading
+================
+
+A second reading of the plan found the cases below. The last row records
+the decision that data credits do not count the ECRC digest, where the plan
+had counted it.
+
++------+--------------------------------------------+----------+------------------------------------------+------------------------------+
+| ID   | Failing case                               | Severity | Fix in this design                       | Covered by                   |
++======+============================================+==========+==========================================+==============================+
+| S1   | Two grants of different classes in         | high     | A separate replay-space term that, after | bench run replay_space,      |
+|      | consecutive cycles each passed its own     |          | a grant of any class, takes off the      | model tpg_pipeline           |
+|      | class term, and together they overfilled   |          | largest need of any class (2.3).         |                              |
+|      | the replay buffer.                         |          |                                          |                              |
++------+--------------------------------------------+----------+------------------------------------------+------------------------------+
+| S2   | With clk_g3 stopped at power-up and its    | high     | clk_g3 must run during core reset until  | bench run rate_switch, which |
+|      | branch enable at 1, the enable never       |          | the Gen3 branch has closed, as the       | powers up with both clocks   |
+|      | cleared, the Gen2 branch never opened and  |          | interface states (4.2, Interface 2).     | running, own clock-mux       |
+|      | core_clk never started.                    |          |                                          | simulation with the enable   |
+|      |                                            |          |                                          | at 1                         |
++------+--------------------------------------------+----------+------------------------------------------+------------------------------+
+| S3   | The link layer received neither core_clk   | high     | tx_clk and tx_beat ports, and a transfer | bench runs rate_switch and   |
+|      | nor the Gen1 beat phase, so it could not   |          | needs tx_valid, tx_ready and tx_beat     | tx_ready                     |
+|      | time tx_* or tell which cycles carry a     |          | (4.2, Interface 3.1).                    |                              |
+|      | beat at Gen1.                              |          |                                          |                              |
++------+--------------------------------------------+----------+------------------------------------------+------------------------------+
+| S4   | A link partner that advertises infinite    | medium   | Six INF_CREDIT bits, one for each credit | bench run credits            |
+|      | credits could not be expressed with the    |          | kind (Interface 5.1).                    |                              |
+|      | limit inputs.                              |          |                                          |                              |
++------+--------------------------------------------+----------+------------------------------------------+------------------------------+
+| S5   | After a core reset alone, the block        | high     | CONTROL.link_ready low blocks grants     | bench run core_reset         |
+|      | restarted at sequence 0 with no credits    |          | after reset, and software sets it after  |                              |
+|      | consumed while the live link kept its old  |          | the link has restarted (2.3, Interface   |                              |
+|      | numbers and counts.                        |          | 5.5).                                    |                              |
++------+--------------------------------------------+----------+------------------------------------------+------------------------------+
+| S6   | Ring writes to the pattern store waited    | medium   | After 32 cycles the ring access takes    | bench run ring_load          |
+|      | for a cycle without an engine read, which  |          | the port and stage 4 stalls for one      |                              |
+|      | back-to-back pattern traffic never leaves. |          | cycle (3.2).                             |                              |
++------+--------------------------------------------+----------+------------------------------------------+------------------------------+
+| D1   | Data credits counted the ECRC digest, so a | medium   | Data credits count the payload only, as  | bench runs credits and       |
+|      | TLP with TD set and a payload of a whole   |          | PCIe does. The digest still counts in    | digest                       |
+|      | number of 16-byte units took one data      |          | beats, tx_dw_valid and replay length     |                              |
+|      | credit more than the link partner frees.   |          | (2.1, Interface 5.1).                    |                              |
+|      | Posted traffic with digests stopped for    |          |                                          |                              |
+|      | good once the excess reached the partner's |          |                                          |                              |
+|      | buffer.                                    |          |                                          |                              |
++------+--------------------------------------------+----------+------------------------------------------+------------------------------+

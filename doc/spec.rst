@@ -1,0 +1,658 @@
+.. =========================================================================
+.. spec.rst   Lakeshore-TPG block specification
+.. =========================================================================
+
+==============================
+Lakeshore-TPG Specification
+==============================
+
+Lakeshore-TPG is the transmit traffic generator and TLP builder of a PCIe
+Gen3 x16 exerciser. Scripts loaded over the register ring start up to 20
+stream engines. An arbiter grants one TLP at a time, and the TLP is
+assembled, protected by ECRC and LCRC, checked against flow-control
+credits, sent to the link layer one 128-bit beat per core_clk cycle and
+kept in a replay buffer until it is acknowledged.
+
+The block is built flat in ASAP7 at 1.6 GHz and signed off as the single
+level tpg, with the top module tpg_top. It contains about 80,000 cells and
+30 SRAM macros. Ports, formats, registers and the outcome of requests that
+meet are given in the Lakeshore-TPG Interface.
+
+1 Function and units
+====================
+
+The RTL is divided into the units below. The stream count is the parameter
+NUM_STREAMS of tpg_top and tpg_frontend (16 planned, 4 to 20 accepted). Cell
+counts are estimates at 16 streams and will be replaced by the first
+synthesis.
+
+================== ==================== ============ ========== ================================================
+Unit               Instance             Module       Cells      Function
+================== ==================== ============ ========== ================================================
+clocks and resets  u_clkrst             tpg_clkrst   100        core clock mux, test clock multiplexers, reset
+                                                                synchronizers
+ring node          u_ring               tpg_ring     3,000      framed 16-bit ring, register file, store load
+                                                                and read-back, ring-to-core crossing
+capture path       u_capture            tpg_capture  600        two cap_clk stages of the 272-bit capture bus
+front end          u_front              tpg_frontend              stages 1 to 6
+script engine      u_front/u_script     tpg_script   3,000      descriptor fetch and decode, dispatch to
+                                                                streams, loops and waits, script store
+stream engine      u_front/u_stream<k>  tpg_stream   2,700 each address, length and loop counters, header
+                                                                fields, LFSR and counting payload
+arbiter            u_front/u_arb        tpg_arb      2,000      eligibility and round-robin grant, triggered
+                                                                streams first
+crossbar           u_front/u_xbar       tpg_xbar     9,000      header build, tag insertion, payload merge and
+                                                                DW alignment, pattern store
+tag manager        u_front/u_tags       tpg_tags     2,500      free-list bitmap, two returns a cycle,
+                                                                outstanding-request table, completion timeout
+back end           u_back               tpg_backend               stages 7 to 9 and replay
+ECRC               u_back/u_ecrc        tpg_ecrc     4,500      parallel CRC-32 with DW-granular ends, digest
+LCRC               u_back/u_lcrc        tpg_lcrc     4,500      parallel CRC-32 over sequence number and TLP
+credit gate        u_back/u_credit      tpg_credit   1,500      credit check and consumption, sequence number,
+                                                                replay address
+replay buffer      u_back/u_replay      tpg_replay   3,500      data store and index, Ack purge, replay on Nak
+                                                                or timeout, replay timer
+transmit port      u_back/u_txport      tpg_txport   3,000      output register, skid buffer, Gen1 beat enable
+================== ==================== ============ ========== ================================================
+
+The total is about 80,000 cells. Between 3,000 and 6,000 delay cells for
+SRAM input hold are added after layout (section 6.2). Every SRAM, clock
+gate, clock multiplexer, clock OR and synchronizer sits behind its own
+wrapper (tpg_sram_256x128, tpg_sram_256x64, tpg_sram_256x32, tpg_clock_gate,
+tpg_clock_mux2, tpg_clock_or, tpg_sync, tpg_reset_sync).
+
+2 Transmit pipeline
+===================
+
+2.1 Stages
+----------
+
+The pipeline moves one beat per core_clk cycle and leaves no bubble between
+TLPs. The table below gives what each stage registers at its end.
+
+===== ======================================================================= ====================
+Stage Registered at the end of the stage                                      Unit
+===== ======================================================================= ====================
+1     rx_trigger at the port                                                  tpg_script
+2     trigger mapped to its armed stream, request raised                      tpg_stream
+3     grant                                                                   tpg_arb
+4     granted stream's header fields and payload beat selected, pattern-store tpg_xbar
+      address issued to the macro
+5     pattern-store beat, in the wrapper next to its macro                    tpg_xbar
+6     header built with its tag, payload merged and aligned to DW lanes,      tpg_xbar
+      digest lane reserved
+7     ECRC lane terms, the TLP's part of the LCRC, exact credit and           tpg_ecrc, tpg_lcrc
+      replay-space needs
+8     credit check and consumption, sequence number, replay address, ECRC     tpg_credit, tpg_ecrc
+      completed
+9     digest in its lane, LCRC completed with the sequence and digest terms,  tpg_lcrc, tpg_txport
+      output register driving tx_*
+===== ======================================================================= ====================
+
+A 256-byte memory write with a 3-DW or 4-DW header and no digest is 17 beats
+and takes exactly 17 cycles while tx_ready is high. A TLP with TD set counts
+its digest DW from stage 6 on, in its beats, tx_dw_valid and replay length,
+so a 4-DW 256-byte write with a digest is 18 beats. Data credits count the
+payload only, never the digest. The LCRC is linear, so the TLP's own part is
+computed at stage 7, and the terms of the 12-bit sequence number and of the
+digest DW are folded in at stage 9.
+
+With no other traffic, a trigger sampled at the end of stage 1 puts the
+first beat of a header-only TLP on tx_* at the end of stage 9. That is nine
+stages against the limit of 10 cycles, with the beat driven eight cycles
+after the edge that samples the trigger.
+
+2.2 Credit gate
+---------------
+
+The credit gate closes a single-cycle loop at stage 8. In one cycle it
+checks the TLP's needs, computed at stage 7, against the six credit counts
+(PH, NPH, CPLH, PD, NPD, CPLD), consumes them, and assigns the next sequence
+number, a replay-index entry and the replay-data beats, so TLPs can pass the
+gate back to back. The credit rule is given in the Lakeshore-TPG Interface,
+section 5.1.
+
+The arbiter grants only TLPs that fit (section 2.3), but the gate makes the
+exact check all the same. If the check fails, the gate holds the pipeline
+until the TLP fits, so an error in the eligibility terms costs throughput
+rather than data.
+
+2.3 Eligibility
+---------------
+
+The arbiter grants only a stream whose next TLP fits every resource, so a
+stream that waits for credits, tags or replay space never blocks the others.
+The front end keeps reservations for this. At each grant it adds the TLP's
+needs (one header credit, its data credits, one index entry, its beats and,
+for a non-posted TLP, one tag), and it removes them when the TLP passes the
+gate. The registered free counts from the back end less the reservations
+are then exact for every TLP in stages 4 to 7.
+
+A grant is not yet in the registered reservations in the next cycle, and an
+exact recount over 16 streams in that cycle does not fit the period. Each
+stream therefore holds registered eligibility terms that allow for the last
+grant, as the table below gives. A stream is eligible when every term is
+true.
+
+================ ============================================================================
+Term             Rule
+================ ============================================================================
+class credits    Two registered bits for the class of the stream's next TLP. The first
+                 checks that TLP against the free counts less the reservations. The
+                 second also takes off the largest need of that class among the streams'
+                 next TLPs. A grant in the previous cycle selects the second bit for its
+                 own class, and the first bit is used otherwise. For a non-posted TLP the
+                 free tags, less the non-posted TLPs granted and not yet tagged, are one
+                 more count of its class.
+replay space     A separate term for index entries and data beats, which every class uses.
+                 After a grant of any class in the previous cycle it also takes off the
+                 largest entry and beat need of any class.
+link ready       CONTROL.link_ready low blocks every grant.
+trigger          An armed stream is eligible only after its trigger has released it.
+================ ============================================================================
+
+Among eligible streams, those released by a trigger are granted first and
+the others in round-robin order. Each stream computes its fields one TLP
+ahead, so a stream granted in one cycle can be granted again in the next.
+
+2.4 Transmit port
+-----------------
+
+A beat is transferred when tx_valid, tx_ready and tx_beat are high at a
+rising edge of tx_clk (Lakeshore-TPG Interface, section 3.1). tx_ready acts
+directly on the output register and the skid buffer, so no beat is lost
+when it falls for a single cycle. A registered copy of it stalls stages 4 to
+6, and the skid buffer takes the beats that are in flight meanwhile. At Gen1
+the port advances only in cycles with tx_beat high. tx_valid is gated by the
+asynchronously asserted core reset.
+
+3 Memories
+==========
+
+3.1 Macros
+----------
+
+The block contains 30 single-port SRAM macros of the ASAP7 platform, used as
+the table below gives.
+
+========================= ====== ================ ==================================== ===========================
+Store                     Macros Cell             Organization                         Instances
+========================= ====== ================ ==================================== ===========================
+script store (16 KB)      4      fakeram_256x128  1,024 descriptors of 128 bits        u_front/u_script/u_store<k>
+pattern store (32 KB)     8      fakeram_256x128  2,048 beats of 128 bits, one bank    u_front/u_xbar/u_pattern<k>
+                                                  read per cycle
+outstanding-request table 1      fakeram_256x64   one 64-bit entry for each of 256     u_front/u_tags/u_table
+                                                  tags
+replay data (32 KB)       16     fakeram_256x64   8 banks of two macros, 2,048 beats   u_back/u_replay/u_data<k>
+                                                  of 128 bits
+replay index              1      fakeram7_256x32  512 entries of 16 bits, two to a     u_back/u_replay/u_index
+                                                  word
+========================= ====== ================ ==================================== ===========================
+
+The macro views are typical-only, so every figure that rests on their
+timing or power is an estimate, and the macro instances carry a timing
+derate of 10%.
+
+Each wrapper registers the macro's read data in its own output register
+next to the macro, so a read has a latency of two cycles. An address taken
+at edge t gives data in the wrapper register after edge t+1. The wrapper
+captures only in the cycle after a read, because the macro model drives X on
+its outputs while ce_in is low. The macro gates its own clock with ce_in, so
+ce_in is held low whenever the macro is idle. The macros have no write mask.
+
+3.2 Port sharing
+----------------
+
+Every macro has one port, shared as the table below gives.
+
+========================= ======================== ===================== ==========================================
+Store                     Main use                 Other use             Rule
+========================= ======================== ===================== ==========================================
+script store              script engine reads      ring reads and writes The ring access takes a cycle without an
+                                                                         engine read. After waiting 32 cycles it
+                                                                         takes the port, and the script engine
+                                                                         stalls for one cycle.
+pattern store             stage 4 reads            ring reads and writes As for the script store, with stage 4
+                                                                         stalling for one cycle.
+outstanding-request table writes at tag allocation ring reads, timeout   A read that has waited 16 cycles takes
+                                                   scan                  the port, and tag allocation pauses for
+                                                                         one cycle.
+replay data               writes of new TLPs       replay reads          Never in one cycle, because a replay
+                                                                         stops new TLPs.
+replay index              writes, two entries at   Ack purge and replay  The port is free at least every second
+                          a time                   reads                 cycle.
+========================= ======================== ===================== ==========================================
+
+A ring store access takes at least 12 ring_clk cycles of request and
+response words, which is 76 core_clk cycles at Gen3, so ring loads cost at
+most one beat in 76. The sustained throughput is measured without them.
+
+Returned tags clear their bitmap bits directly, two a cycle, with no table
+read. After a core reset every tag is held in use until it is returned, the
+completion timeout has run once or the ring releases it (Lakeshore-TPG
+Interface, section 5.3), because completions of reads sent before the reset
+can still arrive.
+
+4 Clocks, resets and modes
+==========================
+
+4.1 Clocks
+----------
+
+The clocks are those of the sign-off limits and are asynchronous to each
+other. The table below gives them, with periods in ns.
+
+========= ============================================ ======= =================
+Clock     Source                                       Period  Modes
+========= ============================================ ======= =================
+clk_g3    port, PHY Gen3 PLL                           0.625   gen3, gen2, shift
+clk_g2    port, PHY Gen2 PLL                           1.000   gen3, gen2, shift
+core_clk  core clock mux output from clk_g3            0.625   gen3
+core_clk  core clock mux output from clk_g2 (Gen2,     1.000   gen2
+          Gen1)
+core_clk  core clock mux output from scan_clk          10.000  shift
+cap_clk   port, analyzer                               1.250   gen3, gen2
+ring_clk  port, register ring                          4.000   gen3, gen2
+scan_clk  port                                         10.000  shift
+========= ============================================ ======= =================
+
+In shift, the core_clk root carries scan_clk through the test multiplexer,
+and the flip-flops of the core clock mux are clocked from clk_g3 and clk_g2
+through their own test multiplexers.
+
+4.2 Core clock mux
+------------------
+
+The core clock mux contains the parts below.
+
+* One clock gate for each source, enabled by a two-stage synchronizer in
+  that source's domain, with break-before-make feedback so that a branch
+  opens only after the other has closed.
+* An OR of the two gated clocks.
+* A test multiplexer that selects scan_clk while test_mode is high.
+
+The clock path passes only the gate, the OR and the test multiplexer. No
+flip-flop of the mux is reset asynchronously. A new rate is requested by
+CONTROL.gen3, a core register written over the ring, so a ring reset alone
+never changes the rate. core_rst_n reaches each source domain through a
+plain two-stage synchronizer and acts there as a request for clk_g2, so a
+core reset in mid-traffic moves the clock through the normal handshake and
+never cuts a pulse. One clock tree below the mux serves both sources.
+
+Because the mux flip-flops have no asynchronous reset, the source clocks
+must follow two rules.
+
+* clk_g2 runs whenever core_rst_n is asserted and when it is released.
+* clk_g3 runs during core reset until the Gen3 branch has closed, and may
+  stop only while clk_g2 is selected.
+
+Otherwise a Gen3 enable that powers up at 1 with clk_g3 stopped never
+closes, the Gen2 branch never opens and core_clk never starts. The rules
+are stated to the user in the Lakeshore-TPG Interface, section 2.
+
+Core reset ends with clk_g2 selected, Gen1 on and CONTROL.link_ready low.
+Gen1 is core_clk from clk_g2 with the transmit port advancing in every
+second cycle. It is timed as gen2, with no multicycle path.
+
+tx_clk is core_clk forwarded to the link layer. It is driven from a leaf of
+the core_clk tree in the west strip, balanced with the transmit port
+registers, so it leaves the block with their clock. tx_beat is a register
+output of the transmit port in the same strip, so the link layer receives
+both the clock and the Gen1 beat phase at the boundary. cap_clk and ring_clk
+each pass a test multiplexer.
+
+4.3 Resets
+----------
+
+Both resets are asynchronous and active low at the port. They are asserted
+asynchronously and released through a synchronizer in their own domain, as
+the table below gives.
+
+=========== =========== =============================================== ============================
+Reset       Domain      Release                                         Not affected
+=========== =========== =============================================== ============================
+core_rst_n  core_clk    reset synchronizer, registered again in every   ring node, capture path
+                        unit, plus a clk_g2 request in each source
+                        domain of the mux
+ring_rst_n  ring_clk    reset synchronizer in the ring node             core, capture path
+(none)      cap_clk     the capture path has no reset                   
+=========== =========== =============================================== ============================
+
+Logic other than the synchronizers uses synchronous, active-high resets,
+because ASAP7 has no scan flip-flop with an asynchronous reset. The second
+register in each unit keeps the reset tree inside one cycle. What a reset of
+one domain alone does at the ports is given in the Lakeshore-TPG Interface,
+section 2.
+
+4.4 Modes
+---------
+
+The modes below are those of the sign-off limits. Each has its own SDC.
+
+====== ===================== ============================================= ===============================
+Mode   SDC                   Held by case analysis                         Timed clocks
+====== ===================== ============================================= ===============================
+gen3   constraints/gen3.sdc  test_mode 0, scan_en 0, clk_g2 branch off     core_clk at 0.625, clk_g3,
+                                                                           clk_g2, cap_clk, ring_clk
+gen2   constraints/gen2.sdc  test_mode 0, scan_en 0, clk_g3 branch off     core_clk at 1.000, clk_g3,
+                                                                           clk_g2, cap_clk, ring_clk
+shift  constraints/shift.sdc test_mode 1, scan_en free, so that shift and  scan_clk, core_clk root,
+                             capture are both timed                        clk_g3, clk_g2
+====== ===================== ============================================= ===============================
+
+The design has full scan with 16 chains, each within one functional clock
+domain, and clock gating through tpg_clock_gate.
+
+5 Floorplan
+===========
+
+5.1 Outline
+-----------
+
+The outline follows from a starting utilization of 62%, counted as standard
+cells plus macros over the core, and from an aspect ratio of 1.6:1, wide.
+The table below gives the macro areas from the LEF sizes.
+
+================ ============= ========== ===== ============
+Cell             Size (um)     Area (um2) Count Total (um2)
+================ ============= ========== ===== ============
+fakeram_256x128  16.72 x 84.0  1,404.48   12    16,853.76
+fakeram_256x64   16.72 x 42.0  702.24     17    11,938.08
+fakeram7_256x32  8.36 x 42.0   351.12     1     351.12
+all macros                                30    29,142.96
+================ ============= ========== ===== ============
+
+The standard-cell area is to be recomputed from the first synthesis. Until
+then it is estimated at 12,000 um2, from 15,000 scan flip-flops at 0.365 um2
+(5,475 um2) and 65,000 other cells at 0.10 um2 (6,500 um2). The core follows
+as below.
+
+* Core area (29,143 + 12,000) / 0.62 = 66,360 um2.
+* Width sqrt(1.6 x 66,360) = 325.8 um, rounded to 326 um.
+* Height 66,360 / 325.8 = 203.7 um, rounded to 204 um.
+
+The core is 326 x 204 um (66,504 um2), and the same rule is applied again
+to the synthesized area. Macros then cover 44% of the core, and the standard
+cells fill 32% of the rest, which leaves room for the pin channels, the
+hold delay cells (up to 6,000 at 0.058 um2, or 350 um2) and the capture-bus
+repeaters.
+
+5.2 Macro placement
+-------------------
+
+Data moves east to west, from the stream engines to the transmit port. The
+streams, script engine and arbiter are therefore placed east, and the
+credit gate, LCRC and replay control next to the replay wall in the west.
+Every macro has its pins on one vertical edge, the west edge at R0, so each
+macro is placed R0 or MY to face its channel or its logic and is never
+rotated. The table below gives the macro groups, in um from the core
+origin.
+
+=========================== ===================== ============== ======== ======================================
+Group                       Macros                x              y        Orientation
+=========================== ===================== ============== ======== ======================================
+replay wall                 replay data, 16       12.0 to 98.9   0 to 168 four columns of four, two pairs facing
+                                                                          a 10 um channel each (MY, R0)
+north row                   pattern P0 to P5,     101.0 to 313.2 120 to   five pairs facing a 9 um channel each
+                            script S0 to S3                      204      (MY, R0), pattern pairs west
+south pattern pair          P6, P7                101.0 to 143.4 0 to 84  one pair facing a 9 um channel
+replay index                1                     146.0 to 154.4 0 to 42  MY, pins toward the replay control
+outstanding-request table   1                     164.4 to 181.1 0 to 42  MY, pins toward the tag manager
+=========================== ===================== ============== ======== ======================================
+
+A facing pair of 256x64 columns is 2 x 16.72 + 10 = 43.44 um wide, so the
+wall ends at 12 + 2 x 43.44 = 98.88 um. Its columns are four macros or
+168 um high. The north row runs from 101 um to the east strip at 314 um,
+213 um for five pairs of 33.44 um, which leaves 9.16 um for each channel.
+Its channels are therefore 9 um, and the last pair ends at
+101 + 5 x 42.44 = 313.2 um. The coordinates move with the core when it is
+recomputed.
+
+The west strip (x below 12 um) holds the transmit output registers, the
+skid buffer, the tx_clk driver, the receive input registers and the first
+capture stage. The east strip (x above 314 um) holds the second capture
+stage. The crossbar, ECRC, credit gate, LCRC and the replay and tag control
+lie between the two macro rows and above the replay wall. The core clock mux
+is placed at the centroid of its sinks.
+
+5.3 Pins and routing
+--------------------
+
+The table below gives the pins on each edge.
+
+====== ============================================================ ===== ===========
+Edge   Ports                                                        Pins  Length (um)
+====== ============================================================ ===== ===========
+west   tx_* (182), rx_* (96), cap_in_data (272), cap_clk             551   204
+east   cap_out_data                                                 272   204
+north  ring_in_*, ring_out_*, ring_clk, ring_rst_n                  36    326
+south  clk_g3, clk_g2, core_rst_n, scan_clk, test_mode, scan_en,    38    326
+       scan_in, scan_out
+====== ============================================================ ===== ===========
+
+The west edge has one pin per 0.37 um, against a track pitch of 48 nm on M4
+and 64 nm on M6. clk_g3 and clk_g2 enter on the south edge below the mux.
+Routing goes up to M7. The macros block M1 to M4 only, so power straps and
+long wires pass over them. The capture bus crosses the die on M6 and M7
+over the replay wall and the logic, where its repeaters are placed. Its 272
+wires take 17.4 um of M6 tracks.
+
+6 Budgets
+=========
+
+6.1 Cycle budget
+----------------
+
+Setup is timed at SS (0.63 V, 100 C) with 3% of each period as uncertainty,
+5% derates on cells and nets and 10% on the SRAMs. Hold is timed at SS and
+FF with 10 ps of uncertainty. The table below gives what a Gen3 cycle leaves
+for logic and wire, in ps, with the kit's LVT DFFHQNx1 at SS and a light
+load as the flip-flop.
+
+=============================== ============== ============== ==============
+Item                            Register to    Register to    SRAM output to
+                                register       SRAM input     register
+=============================== ============== ============== ==============
+period                          625            625            625
+setup uncertainty (3%)          19             19             19
+setup at the capturing pin      14             55             14
+clock to output at the launch   50             50             240
+macro clock lead, worst case    0              25             0
+left for the path               542            476            352
+after the 5% derate             516            453            335
+planned logic and wire          about 515      440            wire only
+=============================== ============== ============== ==============
+
+A launch from an SLVT flip-flop (clock to output about 43 ps) leaves about
+525 ps, and a Gen2 cycle leaves about 860 ps, so Gen3 sets the budgets. A
+stage is planned at 12 to 14 gates at SS.
+
+The SRAM figures are estimates. The macro's clock to output of 218 ps
+(240 ps derated) leaves about 335 ps, too little for a wire to the logic and
+a stage of logic, so read data is registered in the wrapper next to the
+macro. SRAM inputs are budgeted at 440 ps because the derated setup of 55 ps
+replaces the flip-flop's and the macro clock may lead by 25 ps.
+
+6.2 SRAM hold
+-------------
+
+The kit's SRAM views ask for 50 ps of hold on every input at every corner.
+With the 10% derate and 10 ps of uncertainty, and a flip-flop clock to
+output of about 34 ps at FF, an SRAM input fed straight from a register
+needs up to about 30 ps of added delay (an estimate), less any macro clock
+lead. Hold at FF is met with delay cells on the SRAM inputs, placed in
+the pin channels. There are 2,956 SRAM input pins, which gives the 3,000 to
+6,000 delay cells counted in section 1.
+
+Note that a delay cell also lies on the setup path of its input, where it
+is about twice as slow at SS as at FF. Hold repair on an input whose setup
+path is near 440 ps must therefore be checked by placed timing at SS.
+
+6.3 Clock budgets
+-----------------
+
+The core_clk insertion from either source pin must stay under 380 ps in
+both rate modes, and cap_clk has the same limit. The table below gives the
+split at SS, in ps.
+
+=========================================== ======== =======
+Segment                                     core_clk cap_clk
+=========================================== ======== =======
+source pin to mux, one buffered segment     25       25
+clock gate, OR and test multiplexer         55       20
+tree to flip-flops and macro clock pins     260      295
+margin                                      40       40
+total                                       380      380
+=========================================== ======== =======
+
+cap_clk passes only a test multiplexer, and its two stages lie at opposite
+edges of the core, so its tree takes what the gate and OR leave. The tree
+and the mux use SLVT cells of the BUFx12 class, with clock wires on M5 and
+above. The split is re-derived from the first clock-tree run.
+
+The skew limit of 60 ps covers every core_clk sink, macro clock pins
+included, in both rate modes, and every cap_clk sink. Macro clock pins may
+lead the flip-flops by at most 25 ps, so a macro that leads by the full
+amount leaves 35 ps for the spread of the flip-flops.
+
+No core_clk pulse may be shorter than 280 ps. The table below gives the
+duty-cycle distortion that the mux and tree may add, with the source clocks
+at 50% duty cycle.
+
+============== =========== ====== ============
+Clock          High phase  Limit  Allowance
+============== =========== ====== ============
+core_clk Gen3  312.5 ps    280 ps 32 ps
+core_clk Gen2  500 ps      280 ps 220 ps
+cap_clk        625 ps      none   not budgeted
+============== =========== ====== ============
+
+One tree serves both rates, so the Gen3 allowance of 32 ps holds for the
+mux and tree. cap_clk has no pulse limit beyond the cells' own minimum
+pulse width.
+
+6.4 Port budgets
+----------------
+
+The budgets are fractions of the named clock's period for the delay outside
+the block, counted from the mean clock arrival at the port registers, with
+minimum delays of 0. Every port is driven by BUFx4_ASAP7_75t_R and loaded
+with 5 fF. The table below gives the time left inside the block.
+
+================ ========================== ========= ======= ===============================
+Interface        Ports                      Clock     Outside Inside
+================ ========================== ========= ======= ===============================
+link layer out   tx_* outputs               core_clk  45%     344 ps at Gen3, 550 ps at Gen2
+link layer in    tx_ready                   core_clk  50%     312 ps at Gen3, 500 ps at Gen2
+receive side     rx_*                       core_clk  50%     312 ps at Gen3, 500 ps at Gen2
+register ring    ring_in_*, ring_out_*      ring_clk  40%     2,400 ps
+capture bus      cap_in_data, cap_out_data  cap_clk   40%     750 ps
+every port       all ports in shift         scan_clk  40%     6,000 ps
+================ ========================== ========= ======= ===============================
+
+tx_ready drives the enables of the output register and the skid buffer,
+several hundred flip-flops, within its 312 ps at Gen3, so its buffer tree is
+placed in the west strip next to them. tx_clk is a clock and carries no data
+budget.
+
+6.5 Power
+---------
+
+Static IR drop must stay under 3% of the supply on VDD and on VSS. The
+macros are counted at the power that the table below gives.
+
+================ ===== ====== ==========
+Cell             Count Each   Total
+================ ===== ====== ==========
+fakeram_256x128  12    6 mW   72 mW
+fakeram_256x64   17    4 mW   68 mW
+fakeram7_256x32  1     2 mW   2 mW
+all macros       30           142 mW
+================ ===== ====== ==========
+
+The logic's power is taken from the activity of the sustained workload run.
+The grid runs from the M1 rails to straps on M7, over the macros too, and
+is fed at the points where the chip's upper grid meets the block. The block
+is one level, so the whole 3% belongs to this grid.
+
+6.6 Threshold voltage mix
+-------------------------
+
+SLVT cells are limited to 28% of the cell count. RVT is the default, LVT and
+SLVT are used on critical paths only, and the clock tree and mux are SLVT.
+
+6.7 Timing across levels
+------------------------
+
+The block is flat and signed off as one level, so there is no timing across
+levels.
+
+7 Replay rules and model results
+================================
+
+The replay rules (sequence numbers, Ack purge, replay on Nak or timeout) and
+the credit gate's single-cycle loop are model-checked before their RTL is
+written. The models, what they leave out and what they found are given in
+the Lakeshore-TPG Replay Model. Every counterexample becomes a testbench
+test.
+
+8 Verification
+==============
+
+A reference model of the TLP stream, written from this specification and
+the Lakeshore-TPG Interface, predicts every beat with its tx_dw_valid,
+tx_seq and tx_lcrc, and checks the testbench's scoreboard. The self-checking
+top-level testbench is written from the specification by an engineer who
+did not write the RTL. The table below gives its runs.
+
+============= ===================================================== ===================================================
+Run           Stimulus                                              Checks
+============= ===================================================== ===================================================
+workload      back-to-back 256-byte writes from the pattern store   FIGURE write256_cycles (limit 17), one read a
+              with 3-DW headers, then one stream of back-to-back    cycle, activity for power
+              3-DW reads
+inject        triggers with no other traffic                        FIGURE inject_cycles (limit 10)
+core_reset    core reset alone in mid-traffic at Gen3 with tags     no transfer during reset, no tag issued twice,
+              outstanding and returned late, access in the first    no grant before link_ready, sequence from 0
+              cycle after reset
+ring_reset    ring reset alone in mid-traffic, frame word in the    traffic and registers unaffected, partial frame
+              first ring_clk cycle after reset                      discarded
+rate_switch   power-up with both source clocks running, rate        no beat lost or repeated, tx_clk and tx_beat
+              switches and Gen1 by enable during traffic            at every rate
+nak_replay    Naks, replay timeouts, Acks and Naks during a replay  replay order, counters
+credits       exhaustion of each credit kind, INF_CREDIT, 16        no TLP beyond its credits, no stream blocked by
+              streams of header-only reads with one credit free     another
+tags          completions withheld until 256 tags are in use with   no tag issued twice, posted traffic continues,
+              posted writes alongside, ring reads of the            table read within its bound
+              outstanding-request table under full read traffic
+replay_space  Acks held back past 511 TLPs and past 2,048 beats,    no unacknowledged index entry or data beat
+              grants of different classes back to back, one-beat    overwritten (assertion)
+              TLPs back to back with frequent Acks
+tx_ready      random tx_ready with single-cycle drops, at Gen3 and  every beat transferred exactly once
+              Gen1
+ring_load     ring loads of both stores during traffic              ring access within 32 cycles, one-cycle stall,
+                                                                    store contents
+digest        TD set and clear, 3-DW and 4-DW headers, one-beat     tx_lcrc, digest and tx_dw_valid against the
+              and 18-beat TLPs                                      reference model
+============= ===================================================== ===================================================
+
+The testbench runs on the RTL and on the netlists. Mutants are run from the
+first landing whose testbench passes, and coverage is collected from RTL
+freeze on.
+
+The project's own scripts cover what the sign-off command does not measure:
+
+* a netlist simulation of 100 rate switches each way at random phase, with
+  core resets at random phase, in which every core_clk pulse is at least
+  280 ps,
+* a simulation of the core clock mux that powers up with the Gen3 enable
+  at 1,
+* the skew over every core_clk sink in both rate modes, with the lead of
+  the macro clock pins,
+* the insertion from each source pin at SS in both rate modes,
+* a scan shift simulation through every chain,
+* a short four-state simulation in which no control output is unknown
+  after reset.
+
+The two models of section 7 run outside CI with make model. Results of
+every run are kept in runs/.
