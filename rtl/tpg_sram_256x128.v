@@ -1,0 +1,36 @@
+// ============================================================================
+// tpg_sram_256x128.v    256x128 SRAM macro with registered read data
+// ============================================================================
+
+module tpg_sram_256x128 (
+    input  wire         clk,
+    input  wire         ce_in,
+    input  wire         we_in,
+    input  wire [7:0]   addr_in,
+    input  wire [127:0] wd_in,
+    output reg  [127:0] rd_out
+);
+
+    wire [127:0] ram_out;
+    reg          read_done;
+
+    fakeram_256x128 u_ram (
+        .clk     (clk),
+        .ce_in   (ce_in),
+        .we_in   (we_in),
+        .addr_in (addr_in),
+        .wd_in   (wd_in),
+        .rd_out  (ram_out)
+    );
+
+    // The macro drives unknown data in a cycle after ce_in was low, so the
+    // output register loads only in the cycle after a read.
+    always @(posedge clk)
+        read_done <= ce_in & ~we_in;
+
+    always @(posedge clk) begin
+        if (read_done)
+            rd_out <= ram_out;
+    end
+
+endmodule

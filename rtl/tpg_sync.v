@@ -1,0 +1,21 @@
+// ============================================================================
+// tpg_sync.v   two-stage synchronizer
+// ============================================================================
+
+module tpg_sync (
+    input  wire clk,
+    input  wire d,
+    output wire q
+);
+
+reg stage1;
+reg stage2;
+
+always @(posedge clk) begin
+    stage1 <= d;
+    stage2 <= stage1;
+end
+
+assign q = stage2;
+
+endmodule
