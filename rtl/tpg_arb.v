@@ -8,13 +8,13 @@ module tpg_arb #(
     input  wire                     clk,
     input  wire                     rst_in,
 
-    input  wire [NUM_STREAMS-1:0]   st_req,
-    input  wire [NUM_STREAMS-1:0]   st_more,
-    input  wire [NUM_STREAMS-1:0]   st_armed,
-    input  wire [3*NUM_STREAMS-1:0] st_class_bits,
-    input  wire [9*NUM_STREAMS-1:0] st_data_credits,
-    input  wire [9*NUM_STREAMS-1:0] st_beats_max,
-    input  wire [9*NUM_STREAMS-1:0] st_beats,
+    input  wire [NUM_STREAMS-1:0]   stream_req,
+    input  wire [NUM_STREAMS-1:0]   stream_more,
+    input  wire [NUM_STREAMS-1:0]   stream_armed,
+    input  wire [3*NUM_STREAMS-1:0] stream_class_bits,
+    input  wire [9*NUM_STREAMS-1:0] stream_data_credits,
+    input  wire [9*NUM_STREAMS-1:0] stream_beats_max,
+    input  wire [9*NUM_STREAMS-1:0] stream_beats,
 
     input  wire                     accept,
     input  wire                     take,
@@ -120,9 +120,9 @@ module tpg_arb #(
 
     always @* begin
         for (i = 0; i < NUM_STREAMS; i = i + 1) begin
-            is_p[i]   = st_class_bits[3*i];
-            is_np[i]  = st_class_bits[3*i + 1];
-            is_cpl[i] = st_class_bits[3*i + 2];
+            is_p[i]   = stream_class_bits[3*i];
+            is_np[i]  = stream_class_bits[3*i + 1];
+            is_cpl[i] = stream_class_bits[3*i + 2];
         end
     end
 
@@ -130,81 +130,76 @@ module tpg_arb #(
     // Reservations
     // ------------------------------------------------------------------------
 
-    // new_grant is high in the cycle after a grant, while grant_q holds it,
-    // and grant_new holds that grant for this one cycle only. grant_own is
-    // a copy of grant_q for the logic here, so that the crossbar's wide
-    // select does not load the grant loop.
+    // new_grant is high in the cycle after a grant, and grant_new holds that
+    // grant for this one cycle. grant_own is a copy of grant_q for the logic
+    // here, so that the crossbar's wide select does not load the grant loop.
     reg                   new_grant;
     reg [NUM_STREAMS-1:0] grant_new;
     reg [NUM_STREAMS-1:0] grant_own;
-    reg        grant_p;
-    reg        grant_np;
-    reg        grant_cpl;
-    reg [8:0]  grant_pd;
-    reg [8:0]  grant_cpld;
-    reg [8:0]  grant_beats;
+
+    // Needs of the new grant
+    reg        add_p;
+    reg        add_np;
+    reg        add_cpl;
+    reg [8:0]  add_pd;
+    reg [8:0]  add_cpld;
+    reg [8:0]  add_beats;
 
     always @* begin
-        grant_p     = 1'b0;
-        grant_np    = 1'b0;
-        grant_cpl   = 1'b0;
-        grant_pd    = 9'd0;
-        grant_cpld  = 9'd0;
-        grant_beats = 9'd0;
+        add_p     = 1'b0;
+        add_np    = 1'b0;
+        add_cpl   = 1'b0;
+        add_pd    = 9'd0;
+        add_cpld  = 9'd0;
+        add_beats = 9'd0;
         for (i = 0; i < NUM_STREAMS; i = i + 1) begin
-            grant_p     = grant_p | (grant_new[i] & is_p[i]);
-            grant_np    = grant_np | (grant_new[i] & is_np[i]);
-            grant_cpl   = grant_cpl | (grant_new[i] & is_cpl[i]);
-            grant_pd    = grant_pd | (st_data_credits[9*i +: 9] & {9{grant_new[i] & is_p[i]}});
-            grant_cpld  = grant_cpld | (st_data_credits[9*i +: 9] & {9{grant_new[i] & is_cpl[i]}});
-            grant_beats = grant_beats | (st_beats[9*i +: 9] & {9{grant_new[i]}});
+            add_p     = add_p | (grant_new[i] & is_p[i]);
+            add_np    = add_np | (grant_new[i] & is_np[i]);
+            add_cpl   = add_cpl | (grant_new[i] & is_cpl[i]);
+            add_pd    = add_pd | (stream_data_credits[9*i +: 9] & {9{grant_new[i] & is_p[i]}});
+            add_cpld  = add_cpld | (stream_data_credits[9*i +: 9] & {9{grant_new[i] & is_cpl[i]}});
+            add_beats = add_beats | (stream_beats[9*i +: 9] & {9{grant_new[i]}});
         end
     end
 
-    wire        add_p     = grant_p;
-    wire        add_np    = grant_np;
-    wire        add_cpl   = grant_cpl;
-    wire [8:0]  add_pd    = grant_pd;
-    wire [8:0]  add_cpld  = grant_cpld;
-    wire [8:0]  add_beats = grant_beats;
-
-    wire        sub_p     = consume_2 & (consume_class_2 == CLASS_P);
-    wire        sub_np    = consume_2 & (consume_class_2 == CLASS_NP);
-    wire        sub_cpl   = consume_2 & (consume_class_2 == CLASS_CPL);
-    wire [8:0]  sub_pd    = sub_p ? consume_data_2 : 9'd0;
-    wire [8:0]  sub_cpld  = sub_cpl ? consume_data_2 : 9'd0;
-    wire [8:0]  sub_beats = consume_2 ? consume_beats_2 : 9'd0;
+    // Needs of the consumed TLP
+    wire       sub_p     = consume_2 & (consume_class_2 == CLASS_P);
+    wire       sub_np    = consume_2 & (consume_class_2 == CLASS_NP);
+    wire       sub_cpl   = consume_2 & (consume_class_2 == CLASS_CPL);
+    wire [8:0] sub_pd    = sub_p ? consume_data_2 : 9'd0;
+    wire [8:0] sub_cpld  = sub_cpl ? consume_data_2 : 9'd0;
+    wire [8:0] sub_beats = consume_2 ? consume_beats_2 : 9'd0;
 
     // Needs of the TLPs granted and not yet through the credit gate. A grant
     // enters them at the end of the cycle after it.
-    reg  [7:0]  res_ph;
-    reg  [7:0]  res_nph;
-    reg  [7:0]  res_cplh;
-    reg  [11:0] res_pd;
-    reg  [11:0] res_cpld;
-    reg  [9:0]  res_entries;
-    reg  [11:0] res_beats;
-    reg  [8:0]  res_untagged;
+    reg  [7:0]  reserved_ph;
+    reg  [7:0]  reserved_nph;
+    reg  [7:0]  reserved_cplh;
+    reg  [11:0] reserved_pd;
+    reg  [11:0] reserved_cpld;
+    reg  [9:0]  reserved_entries;
+    reg  [11:0] reserved_beats;
+    reg  [8:0]  reserved_untagged;
 
     always @(posedge clk) begin
         if (rst) begin
-            res_ph       <= 8'd0;
-            res_nph      <= 8'd0;
-            res_cplh     <= 8'd0;
-            res_pd       <= 12'd0;
-            res_cpld     <= 12'd0;
-            res_entries  <= 10'd0;
-            res_beats    <= 12'd0;
-            res_untagged <= 9'd0;
+            reserved_ph       <= 8'd0;
+            reserved_nph      <= 8'd0;
+            reserved_cplh     <= 8'd0;
+            reserved_pd       <= 12'd0;
+            reserved_cpld     <= 12'd0;
+            reserved_entries  <= 10'd0;
+            reserved_beats    <= 12'd0;
+            reserved_untagged <= 9'd0;
         end else begin
-            res_ph       <= res_ph + {7'd0, add_p} - {7'd0, sub_p};
-            res_nph      <= res_nph + {7'd0, add_np} - {7'd0, sub_np};
-            res_cplh     <= res_cplh + {7'd0, add_cpl} - {7'd0, sub_cpl};
-            res_pd       <= res_pd + {3'd0, add_pd} - {3'd0, sub_pd};
-            res_cpld     <= res_cpld + {3'd0, add_cpld} - {3'd0, sub_cpld};
-            res_entries  <= res_entries + {9'd0, new_grant} - {9'd0, consume_2};
-            res_beats    <= res_beats + {3'd0, add_beats} - {3'd0, sub_beats};
-            res_untagged <= res_untagged + {8'd0, add_np} - {8'd0, tag_alloc};
+            reserved_ph       <= reserved_ph + {7'd0, add_p} - {7'd0, sub_p};
+            reserved_nph      <= reserved_nph + {7'd0, add_np} - {7'd0, sub_np};
+            reserved_cplh     <= reserved_cplh + {7'd0, add_cpl} - {7'd0, sub_cpl};
+            reserved_pd       <= reserved_pd + {3'd0, add_pd} - {3'd0, sub_pd};
+            reserved_cpld     <= reserved_cpld + {3'd0, add_cpld} - {3'd0, sub_cpld};
+            reserved_entries  <= reserved_entries + {9'd0, new_grant} - {9'd0, consume_2};
+            reserved_beats    <= reserved_beats + {3'd0, add_beats} - {3'd0, sub_beats};
+            reserved_untagged <= reserved_untagged + {8'd0, add_np} - {8'd0, tag_alloc};
         end
     end
 
@@ -221,14 +216,14 @@ module tpg_arb #(
     // A header kind fits while avail - need is 0 to 128 as an integer, so an
     // avail above 129, more than a link partner may advertise, blocks its
     // class. Data kinds block likewise above 2049.
-    wire [13:0] room_ph_next      = {6'd0, ph_avail} - {6'd0, res_ph} - {13'd0, add_p} + {13'd0, sub_p};
-    wire [13:0] room_nph_next     = {6'd0, nph_avail} - {6'd0, res_nph} - {13'd0, add_np} + {13'd0, sub_np};
-    wire [13:0] room_cplh_next    = {6'd0, cplh_avail} - {6'd0, res_cplh} - {13'd0, add_cpl} + {13'd0, sub_cpl};
-    wire [13:0] room_entries_next = {4'd0, free_entries} - {4'd0, res_entries} - {13'd0, new_grant} + {13'd0, consume_2};
-    wire [13:0] room_tags_next    = {5'd0, free_tags} - {5'd0, res_untagged} - {13'd0, add_np};
-    wire [13:0] room_pd_next      = {2'd0, pd_avail} - {2'd0, res_pd} - {5'd0, add_pd} + {5'd0, sub_pd};
-    wire [13:0] room_cpld_next    = {2'd0, cpld_avail} - {2'd0, res_cpld} - {5'd0, add_cpld} + {5'd0, sub_cpld};
-    wire [13:0] room_beats_next   = {2'd0, free_beats} - {2'd0, res_beats} - {5'd0, add_beats} + {5'd0, sub_beats};
+    wire [13:0] room_ph_next      = {6'd0, ph_avail} - {6'd0, reserved_ph} - {13'd0, add_p} + {13'd0, sub_p};
+    wire [13:0] room_nph_next     = {6'd0, nph_avail} - {6'd0, reserved_nph} - {13'd0, add_np} + {13'd0, sub_np};
+    wire [13:0] room_cplh_next    = {6'd0, cplh_avail} - {6'd0, reserved_cplh} - {13'd0, add_cpl} + {13'd0, sub_cpl};
+    wire [13:0] room_entries_next = {4'd0, free_entries} - {4'd0, reserved_entries} - {13'd0, new_grant} + {13'd0, consume_2};
+    wire [13:0] room_tags_next    = {5'd0, free_tags} - {5'd0, reserved_untagged} - {13'd0, add_np};
+    wire [13:0] room_pd_next      = {2'd0, pd_avail} - {2'd0, reserved_pd} - {5'd0, add_pd} + {5'd0, sub_pd};
+    wire [13:0] room_cpld_next    = {2'd0, cpld_avail} - {2'd0, reserved_cpld} - {5'd0, add_cpld} + {5'd0, sub_cpld};
+    wire [13:0] room_beats_next   = {2'd0, free_beats} - {2'd0, reserved_beats} - {5'd0, add_beats} + {5'd0, sub_beats};
 
     // The second copy leaves a margin of two for the grants of the two
     // cycles before the bits are used. The crossbar accepts a grant only
@@ -249,9 +244,9 @@ module tpg_arb #(
     reg         legal_pd;
     reg         legal_cpld;
 
-    wire [13:0] room_pd_less    = {2'd0, pd_avail} - {2'd0, res_pd} - {5'd0, add_pd} + {5'd0, sub_pd} - 14'd2;
-    wire [13:0] room_cpld_less  = {2'd0, cpld_avail} - {2'd0, res_cpld} - {5'd0, add_cpld} + {5'd0, sub_cpld} - 14'd2;
-    wire [13:0] room_beats_less = {2'd0, free_beats} - {2'd0, res_beats} - {5'd0, add_beats} + {5'd0, sub_beats} - 14'd2;
+    wire [13:0] room_pd_less    = {2'd0, pd_avail} - {2'd0, reserved_pd} - {5'd0, add_pd} + {5'd0, sub_pd} - 14'd2;
+    wire [13:0] room_cpld_less  = {2'd0, cpld_avail} - {2'd0, reserved_cpld} - {5'd0, add_cpld} + {5'd0, sub_cpld} - 14'd2;
+    wire [13:0] room_beats_less = {2'd0, free_beats} - {2'd0, reserved_beats} - {5'd0, add_beats} + {5'd0, sub_beats} - 14'd2;
 
     always @(posedge clk) begin
         room_pd_a     <= room_pd_next;
@@ -312,8 +307,8 @@ module tpg_arb #(
 
     always @* begin
         for (i = 0; i < NUM_STREAMS; i = i + 1) begin
-            data_need     = {5'd0, st_data_credits[9*i +: 9]};
-            beat_need     = {5'd0, st_beats_max[9*i +: 9]};
+            data_need     = {5'd0, stream_data_credits[9*i +: 9]};
+            beat_need     = {5'd0, stream_beats_max[9*i +: 9]};
             data_free     = is_np[i] | (is_cpl[i] ? infinite[5] : infinite[3]);
             data_legal    = is_cpl[i] ? legal_cpld : legal_pd;
             data_fit_a    = data_free | (data_legal & at_least(is_cpl[i] ? room_cpld_a : room_pd_a, data_need));
@@ -350,34 +345,40 @@ module tpg_arb #(
     reg  [NUM_STREAMS-1:0] mask_q;
     reg                    recent;
 
-    wire [NUM_STREAMS-1:0] request   = (grant_own & st_more) | (~grant_own & st_req);
+    // Streams released by a trigger go first. Each group is served round
+    // robin from the stream after the last grant, so four vectors are
+    // searched at once and the first one that is not empty wins. A stream
+    // granted in the last cycle already presents its next TLP.
+    wire [NUM_STREAMS-1:0] request   = (grant_own & stream_more) | (~grant_own & stream_req);
     wire [NUM_STREAMS-1:0] candidate = request & (recent ? fit_b : fit_a);
-    wire [NUM_STREAMS-1:0] triggered     = candidate & st_armed;
+    wire [NUM_STREAMS-1:0] triggered = candidate & stream_armed;
 
     wire [NUM_STREAMS-1:0] vector_0 = triggered & mask_q;
     wire [NUM_STREAMS-1:0] vector_1 = triggered;
     wire [NUM_STREAMS-1:0] vector_2 = candidate & mask_q;
     wire [NUM_STREAMS-1:0] vector_3 = candidate;
 
-    wire [NUM_STREAMS-1:0] lower_0  = lower_any(vector_0);
-    wire [NUM_STREAMS-1:0] lower_1  = lower_any(vector_1);
-    wire [NUM_STREAMS-1:0] lower_2  = lower_any(vector_2);
-    wire [NUM_STREAMS-1:0] lower_3  = lower_any(vector_3);
+    wire [NUM_STREAMS-1:0] lower_0 = lower_any(vector_0);
+    wire [NUM_STREAMS-1:0] lower_1 = lower_any(vector_1);
+    wire [NUM_STREAMS-1:0] lower_2 = lower_any(vector_2);
+    wire [NUM_STREAMS-1:0] lower_3 = lower_any(vector_3);
 
-    wire                   use_0    = |vector_0;
-    wire                   use_1    = ~use_0 & (|vector_1);
-    wire                   use_2    = ~use_0 & ~(|vector_1) & (|vector_2);
-    wire                   use_3    = ~use_0 & ~(|vector_1) & ~(|vector_2);
+    wire use_0 = |vector_0;
+    wire use_1 = ~use_0 & (|vector_1);
+    wire use_2 = ~use_0 & ~(|vector_1) & (|vector_2);
+    wire use_3 = ~use_0 & ~(|vector_1) & ~(|vector_2);
 
-    wire [NUM_STREAMS-1:0] winner   = ({NUM_STREAMS{use_0}} & vector_0 & ~lower_0) |
-                                      ({NUM_STREAMS{use_1}} & vector_1 & ~lower_1) |
-                                      ({NUM_STREAMS{use_2}} & vector_2 & ~lower_2) |
-                                      ({NUM_STREAMS{use_3}} & vector_3 & ~lower_3);
-    wire [NUM_STREAMS-1:0] after    = ({NUM_STREAMS{use_0}} & lower_0) |
-                                      ({NUM_STREAMS{use_1}} & lower_1) |
-                                      ({NUM_STREAMS{use_2}} & lower_2) |
-                                      ({NUM_STREAMS{use_3}} & lower_3);
+    wire [NUM_STREAMS-1:0] winner = ({NUM_STREAMS{use_0}} & vector_0 & ~lower_0) |
+                                    ({NUM_STREAMS{use_1}} & vector_1 & ~lower_1) |
+                                    ({NUM_STREAMS{use_2}} & vector_2 & ~lower_2) |
+                                    ({NUM_STREAMS{use_3}} & vector_3 & ~lower_3);
+    wire [NUM_STREAMS-1:0] after  = ({NUM_STREAMS{use_0}} & lower_0) |
+                                    ({NUM_STREAMS{use_1}} & lower_1) |
+                                    ({NUM_STREAMS{use_2}} & lower_2) |
+                                    ({NUM_STREAMS{use_3}} & lower_3);
 
+    // A grant needs stage 4 free in the next cycle, link_ready and be_hold
+    // low. A grant that stage 4 has not taken yet stays in grant_q.
     wire enable = accept & link_ready_q & ~be_hold;
     wire grant  = enable & (|candidate);
     wire hold   = grant_valid & ~take;
@@ -387,17 +388,17 @@ module tpg_arb #(
             grant_q       <= {NUM_STREAMS{1'b0}};
             grant_pattern <= {NUM_STREAMS{1'b0}};
             grant_own     <= {NUM_STREAMS{1'b0}};
-            grant_new   <= {NUM_STREAMS{1'b0}};
-            grant_valid <= 1'b0;
-            new_grant   <= 1'b0;
-            recent      <= 1'b0;
-            mask_q      <= {NUM_STREAMS{1'b0}};
+            grant_new     <= {NUM_STREAMS{1'b0}};
+            grant_valid   <= 1'b0;
+            new_grant     <= 1'b0;
+            recent        <= 1'b0;
+            mask_q        <= {NUM_STREAMS{1'b0}};
         end else begin
             if (~hold) begin
                 grant_q       <= winner & {NUM_STREAMS{grant}};
                 grant_pattern <= winner & {NUM_STREAMS{grant}};
                 grant_own     <= winner & {NUM_STREAMS{grant}};
-                grant_valid <= grant;
+                grant_valid   <= grant;
             end
             new_grant <= grant;
             grant_new <= winner & {NUM_STREAMS{grant}};

@@ -76,43 +76,43 @@ module tpg_frontend #(
 
     wire [3:0]                 trigger_q;
     wire [NUM_STREAMS-1:0]     stream_load;
-    wire [1:0]                 ld_class;
-    wire                       ld_td;
-    wire [1:0]                 ld_source;
-    wire                       ld_armed;
-    wire [1:0]                 ld_trigger;
-    wire [9:0]                 ld_len;
-    wire [10:0]                ld_dwords;
-    wire [3:0]                 ld_first_be;
-    wire [3:0]                 ld_last_be;
-    wire [16:0]                ld_count;
-    wire [10:0]                ld_start;
-    wire [63:0]                ld_addr;
-    wire                       ld_is4;
-    wire [8:0]                 ld_data_credits;
-    wire [8:0]                 ld_beats3;
-    wire                       ld_extra_beat;
+    wire [1:0]                 load_class;
+    wire                       load_td;
+    wire [1:0]                 load_source;
+    wire                       load_armed;
+    wire [1:0]                 load_trigger;
+    wire [9:0]                 load_length;
+    wire [10:0]                load_dwords;
+    wire [3:0]                 load_first_be;
+    wire [3:0]                 load_last_be;
+    wire [16:0]                load_count;
+    wire [10:0]                load_start;
+    wire [63:0]                load_addr;
+    wire                       load_four_dw;
+    wire [8:0]                 load_data_credits;
+    wire [8:0]                 load_short_beats;
+    wire                       load_extra_beat;
 
-    wire [NUM_STREAMS-1:0]     st_busy;
-    wire [NUM_STREAMS-1:0]     st_req;
-    wire [NUM_STREAMS-1:0]     st_more;
-    wire [NUM_STREAMS-1:0]     st_armed;
-    wire [2*NUM_STREAMS-1:0]   st_class;
-    wire [3*NUM_STREAMS-1:0]   st_class_bits;
-    wire [9*NUM_STREAMS-1:0]   st_data_credits;
-    wire [9*NUM_STREAMS-1:0]   st_beats_max;
-    wire [9*NUM_STREAMS-1:0]   st_beats;
-    wire [NUM_STREAMS-1:0]     st_one_beat;
-    wire [NUM_STREAMS-1:0]     st_td;
-    wire [NUM_STREAMS-1:0]     st_is4;
-    wire [10*NUM_STREAMS-1:0]  st_len;
-    wire [4*NUM_STREAMS-1:0]   st_first_be;
-    wire [4*NUM_STREAMS-1:0]   st_last_be;
-    wire [64*NUM_STREAMS-1:0]  st_addr;
-    wire [2*NUM_STREAMS-1:0]   st_source;
-    wire [11*NUM_STREAMS-1:0]  st_start;
-    wire [8*NUM_STREAMS-1:0]   st_pattern_bank;
-    wire [128*NUM_STREAMS-1:0] st_gen;
+    wire [NUM_STREAMS-1:0]     stream_active;
+    wire [NUM_STREAMS-1:0]     stream_req;
+    wire [NUM_STREAMS-1:0]     stream_more;
+    wire [NUM_STREAMS-1:0]     stream_armed;
+    wire [2*NUM_STREAMS-1:0]   stream_class;
+    wire [3*NUM_STREAMS-1:0]   stream_class_bits;
+    wire [9*NUM_STREAMS-1:0]   stream_data_credits;
+    wire [9*NUM_STREAMS-1:0]   stream_beats_max;
+    wire [9*NUM_STREAMS-1:0]   stream_beats;
+    wire [NUM_STREAMS-1:0]     stream_one_beat;
+    wire [NUM_STREAMS-1:0]     stream_td;
+    wire [NUM_STREAMS-1:0]     stream_four_dw;
+    wire [10*NUM_STREAMS-1:0]  stream_length;
+    wire [4*NUM_STREAMS-1:0]   stream_first_be;
+    wire [4*NUM_STREAMS-1:0]   stream_last_be;
+    wire [64*NUM_STREAMS-1:0]  stream_addr;
+    wire [2*NUM_STREAMS-1:0]   stream_source;
+    wire [11*NUM_STREAMS-1:0]  stream_start;
+    wire [8*NUM_STREAMS-1:0]   stream_pattern_bank;
+    wire [128*NUM_STREAMS-1:0] stream_seed;
 
     wire [NUM_STREAMS-1:0]     grant_q;
     wire [NUM_STREAMS-1:0]     grant_pattern;
@@ -125,12 +125,12 @@ module tpg_frontend #(
     wire                       table_force;
     wire                       tag_alloc;
     wire [31:0]                alloc_addr;
-    wire [9:0]                 alloc_len;
+    wire [9:0]                 alloc_length;
     wire [4:0]                 alloc_stream;
 
     // A stream stays busy while its last TLP waits in grant_q, so the script
     // engine never reloads it under the crossbar.
-    wire [NUM_STREAMS-1:0]     busy = st_busy | grant_q;
+    wire [NUM_STREAMS-1:0] busy = stream_active | grant_q;
 
     // Status for the register file
     reg [19:0] busy_all;
@@ -161,22 +161,22 @@ module tpg_frontend #(
         .reg_script_start   (reg_script_start),
         .stream_busy        (busy),
         .stream_load        (stream_load),
-        .ld_class           (ld_class),
-        .ld_td              (ld_td),
-        .ld_source          (ld_source),
-        .ld_armed           (ld_armed),
-        .ld_trigger         (ld_trigger),
-        .ld_len             (ld_len),
-        .ld_dwords          (ld_dwords),
-        .ld_first_be        (ld_first_be),
-        .ld_last_be         (ld_last_be),
-        .ld_count           (ld_count),
-        .ld_start           (ld_start),
-        .ld_addr            (ld_addr),
-        .ld_is4             (ld_is4),
-        .ld_data_credits    (ld_data_credits),
-        .ld_beats3          (ld_beats3),
-        .ld_extra_beat      (ld_extra_beat),
+        .load_class         (load_class),
+        .load_td            (load_td),
+        .load_source        (load_source),
+        .load_armed         (load_armed),
+        .load_trigger       (load_trigger),
+        .load_length        (load_length),
+        .load_dwords        (load_dwords),
+        .load_first_be      (load_first_be),
+        .load_last_be       (load_last_be),
+        .load_count         (load_count),
+        .load_start         (load_start),
+        .load_addr          (load_addr),
+        .load_four_dw       (load_four_dw),
+        .load_data_credits  (load_data_credits),
+        .load_short_beats   (load_short_beats),
+        .load_extra_beat    (load_extra_beat),
         .store_start        (store_start),
         .store_write        (store_write),
         .store_sel          (store_sel),
@@ -196,48 +196,48 @@ module tpg_frontend #(
     generate
         for (k = 0; k < NUM_STREAMS; k = k + 1) begin : u_stream
             tpg_stream u_engine (
-                .clk             (clk),
-                .rst_in          (rst_in),
-                .load            (stream_load[k]),
-                .ld_class        (ld_class),
-                .ld_td           (ld_td),
-                .ld_source       (ld_source),
-                .ld_armed        (ld_armed),
-                .ld_trigger      (ld_trigger),
-                .ld_len          (ld_len),
-                .ld_dwords       (ld_dwords),
-                .ld_first_be     (ld_first_be),
-                .ld_last_be      (ld_last_be),
-                .ld_count        (ld_count),
-                .ld_start        (ld_start),
-                .ld_addr         (ld_addr),
-                .ld_is4          (ld_is4),
-                .ld_data_credits (ld_data_credits),
-                .ld_beats3       (ld_beats3),
-                .ld_extra_beat   (ld_extra_beat),
-                .trigger_q       (trigger_q),
-                .take            (take & grant_q[k]),
-                .stop            (cmd_stop),
-                .busy            (st_busy[k]),
-                .req             (st_req[k]),
-                .more            (st_more[k]),
-                .armed           (st_armed[k]),
-                .tlp_class       (st_class[2*k +: 2]),
-                .class_bits      (st_class_bits[3*k +: 3]),
-                .data_credits    (st_data_credits[9*k +: 9]),
-                .beats_max       (st_beats_max[9*k +: 9]),
-                .beats           (st_beats[9*k +: 9]),
-                .one_beat        (st_one_beat[k]),
-                .td              (st_td[k]),
-                .is4             (st_is4[k]),
-                .len             (st_len[10*k +: 10]),
-                .first_be        (st_first_be[4*k +: 4]),
-                .last_be         (st_last_be[4*k +: 4]),
-                .addr            (st_addr[64*k +: 64]),
-                .source          (st_source[2*k +: 2]),
-                .start           (st_start[11*k +: 11]),
-                .pattern_bank    (st_pattern_bank[8*k +: 8]),
-                .gen             (st_gen[128*k +: 128])
+                .clk               (clk),
+                .rst_in            (rst_in),
+                .load              (stream_load[k]),
+                .load_class        (load_class),
+                .load_td           (load_td),
+                .load_source       (load_source),
+                .load_armed        (load_armed),
+                .load_trigger      (load_trigger),
+                .load_length       (load_length),
+                .load_dwords       (load_dwords),
+                .load_first_be     (load_first_be),
+                .load_last_be      (load_last_be),
+                .load_count        (load_count),
+                .load_start        (load_start),
+                .load_addr         (load_addr),
+                .load_four_dw      (load_four_dw),
+                .load_data_credits (load_data_credits),
+                .load_short_beats  (load_short_beats),
+                .load_extra_beat   (load_extra_beat),
+                .trigger_q         (trigger_q),
+                .take              (take & grant_q[k]),
+                .stop              (cmd_stop),
+                .busy              (stream_active[k]),
+                .req               (stream_req[k]),
+                .more              (stream_more[k]),
+                .armed             (stream_armed[k]),
+                .tlp_class         (stream_class[2*k +: 2]),
+                .class_bits        (stream_class_bits[3*k +: 3]),
+                .data_credits      (stream_data_credits[9*k +: 9]),
+                .beats_max         (stream_beats_max[9*k +: 9]),
+                .beats             (stream_beats[9*k +: 9]),
+                .one_beat          (stream_one_beat[k]),
+                .td                (stream_td[k]),
+                .four_dw           (stream_four_dw[k]),
+                .length            (stream_length[10*k +: 10]),
+                .first_be          (stream_first_be[4*k +: 4]),
+                .last_be           (stream_last_be[4*k +: 4]),
+                .addr              (stream_addr[64*k +: 64]),
+                .source            (stream_source[2*k +: 2]),
+                .start             (stream_start[11*k +: 11]),
+                .pattern_bank      (stream_pattern_bank[8*k +: 8]),
+                .seed              (stream_seed[128*k +: 128])
             );
         end
     endgenerate
@@ -251,13 +251,13 @@ module tpg_frontend #(
     ) u_arb (
         .clk                     (clk),
         .rst_in                  (rst_in),
-        .st_req                  (st_req),
-        .st_more                 (st_more),
-        .st_armed                (st_armed),
-        .st_class_bits           (st_class_bits),
-        .st_data_credits         (st_data_credits),
-        .st_beats_max            (st_beats_max),
-        .st_beats                (st_beats),
+        .stream_req              (stream_req),
+        .stream_more             (stream_more),
+        .stream_armed            (stream_armed),
+        .stream_class_bits       (stream_class_bits),
+        .stream_data_credits     (stream_data_credits),
+        .stream_beats_max        (stream_beats_max),
+        .stream_beats            (stream_beats),
         .accept                  (accept),
         .take                    (take),
         .grant_q                 (grant_q),
@@ -296,27 +296,27 @@ module tpg_frontend #(
         .grant_valid         (grant_valid),
         .take                (take),
         .accept              (accept),
-        .st_td               (st_td),
-        .st_is4              (st_is4),
-        .st_one_beat         (st_one_beat),
-        .st_class            (st_class),
-        .st_source           (st_source),
-        .st_len              (st_len),
-        .st_first_be         (st_first_be),
-        .st_last_be          (st_last_be),
-        .st_addr             (st_addr),
-        .st_start            (st_start),
-        .st_pattern_bank     (st_pattern_bank),
-        .st_gen              (st_gen),
-        .st_beats            (st_beats),
-        .st_data_credits     (st_data_credits),
+        .stream_td           (stream_td),
+        .stream_four_dw      (stream_four_dw),
+        .stream_one_beat     (stream_one_beat),
+        .stream_class        (stream_class),
+        .stream_source       (stream_source),
+        .stream_length       (stream_length),
+        .stream_first_be     (stream_first_be),
+        .stream_last_be      (stream_last_be),
+        .stream_addr         (stream_addr),
+        .stream_start        (stream_start),
+        .stream_pattern_bank (stream_pattern_bank),
+        .stream_seed          (stream_seed),
+        .stream_beats        (stream_beats),
+        .stream_data_credits (stream_data_credits),
         .reg_requester_id    (reg_requester_id),
         .tag_value           (tag_value),
         .tag_valid           (tag_valid),
         .table_force         (table_force),
         .tag_alloc           (tag_alloc),
         .alloc_addr          (alloc_addr),
-        .alloc_len           (alloc_len),
+        .alloc_length        (alloc_length),
         .alloc_stream        (alloc_stream),
         .store_start         (store_start),
         .store_write         (store_write),
@@ -349,7 +349,7 @@ module tpg_frontend #(
         .rx_tag1          (rx_tag1),
         .tag_alloc        (tag_alloc),
         .alloc_addr       (alloc_addr),
-        .alloc_len        (alloc_len),
+        .alloc_length     (alloc_length),
         .alloc_stream     (alloc_stream),
         .tag_value        (tag_value),
         .tag_valid        (tag_valid),

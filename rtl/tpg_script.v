@@ -16,22 +16,22 @@ module tpg_script #(
 
     input  wire [NUM_STREAMS-1:0] stream_busy,
     output reg  [NUM_STREAMS-1:0] stream_load,
-    output reg  [1:0]             ld_class,
-    output reg                    ld_td,
-    output reg  [1:0]             ld_source,
-    output reg                    ld_armed,
-    output reg  [1:0]             ld_trigger,
-    output reg  [9:0]             ld_len,
-    output reg  [10:0]            ld_dwords,
-    output reg  [3:0]             ld_first_be,
-    output reg  [3:0]             ld_last_be,
-    output reg  [16:0]            ld_count,
-    output reg  [10:0]            ld_start,
-    output reg  [63:0]            ld_addr,
-    output reg                    ld_is4,
-    output reg  [8:0]             ld_data_credits,
-    output reg  [8:0]             ld_beats3,
-    output reg                    ld_extra_beat,
+    output reg  [1:0]             load_class,
+    output reg                    load_td,
+    output reg  [1:0]             load_source,
+    output reg                    load_armed,
+    output reg  [1:0]             load_trigger,
+    output reg  [9:0]             load_length,
+    output reg  [10:0]            load_dwords,
+    output reg  [3:0]             load_first_be,
+    output reg  [3:0]             load_last_be,
+    output reg  [16:0]            load_count,
+    output reg  [10:0]            load_start,
+    output reg  [63:0]            load_addr,
+    output reg                    load_four_dw,
+    output reg  [8:0]             load_data_credits,
+    output reg  [8:0]             load_short_beats,
+    output reg                    load_extra_beat,
 
     input  wire                   store_start,
     input  wire                   store_write,
@@ -89,9 +89,9 @@ module tpg_script #(
     reg          ring_force;
     reg          ring_read;
 
-    wire         engine_read = (state == STATE_FETCH) & ~ring_force;
-    wire [1:0]   ring_bank   = store_index[9:8];
-    wire         ring_go     = ring_pending & ~(engine_read & (pc[9:8] == ring_bank));
+    wire       engine_read = (state == STATE_FETCH) & ~ring_force;
+    wire [1:0] ring_bank   = store_index[9:8];
+    wire       ring_go     = ring_pending & ~(engine_read & (pc[9:8] == ring_bank));
 
     wire [3:0]   bank_ce;
     wire [3:0]   bank_we;
@@ -183,14 +183,14 @@ module tpg_script #(
 
     wire [127:0] word = bank_data[128*pc[9:8] +: 128];
 
-    wire [1:0]   word_kind    = word[10:9];
-    wire [1:0]   word_class   = (word_kind == 2'd1) ? CLASS_NP : (word_kind == 2'd2) ? CLASS_CPL : CLASS_P;
-    wire [1:0]   word_source  = (word[13:12] == 2'd1) ? SOURCE_COUNT : (word[13:12] == 2'd2) ? SOURCE_PATTERN : SOURCE_LFSR;
-    wire [10:0]  word_dwords  = {word[27:18] == 10'd0, word[27:18]};
-    wire [10:0]  word_payload = (word_class == CLASS_NP) ? 11'd0 : word_dwords;
-    wire [10:0]  word_n3      = 11'd3 + word_payload + {10'd0, word[11]};
-    wire [8:0]   word_credits = word_payload[10:2] + {8'd0, |word_payload[1:0]};
-    wire [8:0]   word_beats3  = word_n3[10:2] + {8'd0, |word_n3[1:0]};
+    wire [1:0]  word_kind        = word[10:9];
+    wire [1:0]  word_class       = (word_kind == 2'd1) ? CLASS_NP : (word_kind == 2'd2) ? CLASS_CPL : CLASS_P;
+    wire [1:0]  word_source      = (word[13:12] == 2'd1) ? SOURCE_COUNT : (word[13:12] == 2'd2) ? SOURCE_PATTERN : SOURCE_LFSR;
+    wire [10:0] word_dwords      = {word[27:18] == 10'd0, word[27:18]};
+    wire [10:0] word_payload     = (word_class == CLASS_NP) ? 11'd0 : word_dwords;
+    wire [10:0] word_n3          = 11'd3 + word_payload + {10'd0, word[11]};
+    wire [8:0]  word_credits     = word_payload[10:2] + {8'd0, |word_payload[1:0]};
+    wire [8:0]  word_short_beats = word_n3[10:2] + {8'd0, |word_n3[1:0]};
 
     reg  [3:0]             op;
     reg  [NUM_STREAMS-1:0] target_stream;
@@ -202,26 +202,26 @@ module tpg_script #(
 
     always @(posedge clk) begin
         if (state == STATE_LATCH) begin
-            op              <= word[3:0];
-            loop_target     <= word[13:4];
-            loop_count      <= word[29:14];
-            delay_count     <= word[19:4];
-            ld_class        <= word_class;
-            ld_td           <= word[11];
-            ld_source       <= word_source;
-            ld_armed        <= word[14];
-            ld_trigger      <= word[16:15];
-            ld_len          <= word[27:18];
-            ld_dwords       <= word_dwords;
-            ld_first_be     <= word[31:28];
-            ld_last_be      <= word[35:32];
-            ld_count        <= {word[51:36] == 16'd0, word[51:36]};
-            ld_start        <= word[62:52];
-            ld_addr         <= word[127:64];
-            ld_is4          <= (word_class != CLASS_CPL) & (|word[127:96]);
-            ld_data_credits <= word_credits;
-            ld_beats3       <= word_beats3;
-            ld_extra_beat   <= (word_class != CLASS_CPL) & (word_n3[1:0] == 2'd0);
+            op                <= word[3:0];
+            loop_target       <= word[13:4];
+            loop_count        <= word[29:14];
+            delay_count       <= word[19:4];
+            load_class        <= word_class;
+            load_td           <= word[11];
+            load_source       <= word_source;
+            load_armed        <= word[14];
+            load_trigger      <= word[16:15];
+            load_length       <= word[27:18];
+            load_dwords       <= word_dwords;
+            load_first_be     <= word[31:28];
+            load_last_be      <= word[35:32];
+            load_count        <= {word[51:36] == 16'd0, word[51:36]};
+            load_start        <= word[62:52];
+            load_addr         <= word[127:64];
+            load_four_dw      <= (word_class != CLASS_CPL) & (|word[127:96]);
+            load_data_credits <= word_credits;
+            load_short_beats  <= word_short_beats;
+            load_extra_beat   <= (word_class != CLASS_CPL) & (word_n3[1:0] == 2'd0);
             for (s = 0; s < NUM_STREAMS; s = s + 1)
                 target_stream[s] <= (word[8:4] == s[4:0]);
         end
@@ -237,10 +237,10 @@ module tpg_script #(
     reg [15:0] loop_left;
     reg [15:0] delay_left;
 
-    wire       run_rise     = reg_run & ~run_q;
-    wire       target_busy  = |(stream_busy & target_stream);
-    wire       target_known = |target_stream;
-    wire [15:0] loop_value  = loop_idle ? loop_count : loop_left;
+    wire        run_rise     = reg_run & ~run_q;
+    wire        target_busy  = |(stream_busy & target_stream);
+    wire        target_known = |target_stream;
+    wire [15:0] loop_value   = loop_idle ? loop_count : loop_left;
 
     // A descriptor ends by moving to next_pc. The engine stops there when
     // CONTROL.run has fallen, and restarts when it has risen again.

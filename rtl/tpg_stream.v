@@ -7,22 +7,22 @@ module tpg_stream (
     input  wire         rst_in,
 
     input  wire         load,
-    input  wire [1:0]   ld_class,
-    input  wire         ld_td,
-    input  wire [1:0]   ld_source,
-    input  wire         ld_armed,
-    input  wire [1:0]   ld_trigger,
-    input  wire [9:0]   ld_len,
-    input  wire [10:0]  ld_dwords,
-    input  wire [3:0]   ld_first_be,
-    input  wire [3:0]   ld_last_be,
-    input  wire [16:0]  ld_count,
-    input  wire [10:0]  ld_start,
-    input  wire [63:0]  ld_addr,
-    input  wire         ld_is4,
-    input  wire [8:0]   ld_data_credits,
-    input  wire [8:0]   ld_beats3,
-    input  wire         ld_extra_beat,
+    input  wire [1:0]   load_class,
+    input  wire         load_td,
+    input  wire [1:0]   load_source,
+    input  wire         load_armed,
+    input  wire [1:0]   load_trigger,
+    input  wire [9:0]   load_length,
+    input  wire [10:0]  load_dwords,
+    input  wire [3:0]   load_first_be,
+    input  wire [3:0]   load_last_be,
+    input  wire [16:0]  load_count,
+    input  wire [10:0]  load_start,
+    input  wire [63:0]  load_addr,
+    input  wire         load_four_dw,
+    input  wire [8:0]   load_data_credits,
+    input  wire [8:0]   load_short_beats,
+    input  wire         load_extra_beat,
 
     input  wire [3:0]   trigger_q,
     input  wire         take,
@@ -39,15 +39,15 @@ module tpg_stream (
     output reg  [8:0]   beats,
     output reg          one_beat,
     output reg          td,
-    output reg          is4,
-    output reg  [9:0]   len,
+    output reg          four_dw,
+    output reg  [9:0]   length,
     output reg  [3:0]   first_be,
     output reg  [3:0]   last_be,
     output reg  [63:0]  addr,
     output reg  [1:0]   source,
     output reg  [10:0]  start,
     output reg  [7:0]   pattern_bank,
-    output reg  [127:0] gen
+    output reg  [127:0] seed
 );
 
     localparam [1:0] CLASS_NP  = 2'd1;
@@ -63,7 +63,7 @@ module tpg_stream (
     reg [16:0]  count;
     reg [8:0]   skip;
     reg [10:0]  dwords;
-    reg [8:0]   beats3;
+    reg [8:0]   short_beats;
     reg         extra_beat;
 
     always @(posedge clk)
@@ -80,12 +80,12 @@ module tpg_stream (
     wire taken       = take & busy;
     wire payload     = (tlp_class != CLASS_NP);
 
-    wire [32:0] low_next   = {1'b0, addr[31:0]} + {20'd0, dwords, 2'b00};
-    wire [31:0] high_next  = addr[63:32] + {31'd0, low_next[32]};
-    wire        high_zero  = ~|addr[63:32];
-    wire        high_ones  = &addr[63:32];
-    wire        is4_next   = (tlp_class != CLASS_CPL) & (low_next[32] ? ~high_ones : ~high_zero);
-    wire [8:0]  beats_next = beats3 + {8'd0, is4_next & extra_beat};
+    wire [32:0] low_next     = {1'b0, addr[31:0]} + {20'd0, dwords, 2'b00};
+    wire [31:0] high_next    = addr[63:32] + {31'd0, low_next[32]};
+    wire        high_zero    = ~|addr[63:32];
+    wire        high_ones    = &addr[63:32];
+    wire        four_dw_next = (tlp_class != CLASS_CPL) & (low_next[32] ? ~high_ones : ~high_zero);
+    wire [8:0]  beats_next   = short_beats + {8'd0, four_dw_next & extra_beat};
 
     // ------------------------------------------------------------------------
     // Request and state
@@ -102,7 +102,7 @@ module tpg_stream (
         end else if (load) begin
             busy   <= 1'b1;
             req    <= 1'b0;
-            more   <= ~ld_armed & (|ld_count[16:1]);
+            more   <= ~load_armed & (|load_count[16:1]);
             settle <= 1'b1;
         end else if (stop) begin
             busy   <= 1'b0;
@@ -141,41 +141,41 @@ module tpg_stream (
     // blocks, so the seed is ready before the stream can be selected again.
     always @(posedge clk) begin
         if (load) begin
-            tlp_class    <= ld_class;
-            class_bits   <= {ld_class == CLASS_CPL, ld_class == CLASS_NP, ld_class != CLASS_CPL && ld_class != CLASS_NP};
-            td           <= ld_td;
-            source       <= ld_source;
-            armed        <= ld_armed;
-            trigger_sel  <= ld_trigger;
-            len          <= ld_len;
-            dwords       <= ld_dwords;
-            first_be     <= ld_first_be;
-            last_be      <= ld_last_be;
-            count        <= ld_count;
-            start        <= ld_start;
-            pattern_bank <= ((ld_source == SOURCE_PATTERN) && (ld_class != CLASS_NP)) ? (8'd1 << ld_start[10:8]) : 8'd0;
-            addr         <= ld_addr;
-            is4          <= ld_is4;
-            data_credits <= ld_data_credits;
-            beats3       <= ld_beats3;
-            extra_beat   <= ld_extra_beat;
-            beats_max    <= ld_beats3 + {8'd0, ld_extra_beat};
-            beats        <= ld_beats3 + {8'd0, ld_is4 & ld_extra_beat};
-            one_beat     <= (ld_beats3 + {8'd0, ld_is4 & ld_extra_beat}) == 9'd1;
-            gen          <= {~ld_addr, ld_addr};
+            tlp_class    <= load_class;
+            class_bits   <= {load_class == CLASS_CPL, load_class == CLASS_NP, load_class != CLASS_CPL && load_class != CLASS_NP};
+            td           <= load_td;
+            source       <= load_source;
+            armed        <= load_armed;
+            trigger_sel  <= load_trigger;
+            length       <= load_length;
+            dwords       <= load_dwords;
+            first_be     <= load_first_be;
+            last_be      <= load_last_be;
+            count        <= load_count;
+            start        <= load_start;
+            pattern_bank <= ((load_source == SOURCE_PATTERN) && (load_class != CLASS_NP)) ? (8'd1 << load_start[10:8]) : 8'd0;
+            addr         <= load_addr;
+            four_dw      <= load_four_dw;
+            data_credits <= load_data_credits;
+            short_beats  <= load_short_beats;
+            extra_beat   <= load_extra_beat;
+            beats_max    <= load_short_beats + {8'd0, load_extra_beat};
+            beats        <= load_short_beats + {8'd0, load_four_dw & load_extra_beat};
+            one_beat     <= (load_short_beats + {8'd0, load_four_dw & load_extra_beat}) == 9'd1;
+            seed         <= {~load_addr, load_addr};
         end else if (taken) begin
             count    <= count - 17'd1;
-            is4      <= is4_next;
+            four_dw  <= four_dw_next;
             beats    <= beats_next;
             one_beat <= (beats_next == 9'd1);
             if (tlp_class != CLASS_CPL)
                 addr <= {high_next, low_next[31:0]};
             if (payload & (source == SOURCE_LFSR))
-                gen <= lfsr_step(gen);
+                seed <= lfsr_step(seed);
             if (payload & (source == SOURCE_COUNT))
-                gen[31:0] <= gen[31:0] + {21'd0, dwords};
+                seed[31:0] <= seed[31:0] + {21'd0, dwords};
         end else if (skip != 9'd0) begin
-            gen <= lfsr_step(gen);
+            seed <= lfsr_step(seed);
         end
     end
 

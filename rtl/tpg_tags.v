@@ -12,9 +12,9 @@ module tpg_tags (
 
     input  wire         tag_alloc,
     input  wire [31:0]  alloc_addr,
-    input  wire [9:0]   alloc_len,
+    input  wire [9:0]   alloc_length,
     input  wire [4:0]   alloc_stream,
-    output reg  [7:0]   tag_value,
+    output wire [7:0]   tag_value,
     output reg          tag_valid,
     output reg          table_force,
 
@@ -105,9 +105,9 @@ module tpg_tags (
 
     // A returned or expired tag is freed only if it is in use, and a tag
     // returned twice in one cycle counts once.
-    wire         scan_returned = (return_valid[0] & (return_tag0 == scan_tag_3)) | (return_valid[1] & (return_tag1 == scan_tag_3));
-    wire         held_timeout  = ~held_expired & (since_reset > {1'b0, reg_cpl_timeout});
-    wire         release_all   = release_q | held_timeout;
+    wire scan_returned = (return_valid[0] & (return_tag0 == scan_tag_3)) | (return_valid[1] & (return_tag1 == scan_tag_3));
+    wire held_timeout  = ~held_expired & (since_reset > {1'b0, reg_cpl_timeout});
+    wire release_all   = release_q | held_timeout;
 
     wire [255:0] return_map0 = return_valid[0] ? (256'd1 << return_tag0) : 256'd0;
     wire [255:0] return_map1 = return_valid[1] ? (256'd1 << return_tag1) : 256'd0;
@@ -183,27 +183,24 @@ module tpg_tags (
     // taken in one cycle is thus never offered in the next.
     wire [32:0] first_all  = lowest(free_map);
     wire [32:0] first_rest = lowest(free_map & ~offer_map);
-    wire [7:0]  index_all  = {encode16(first_all[31:16]), encode16(first_all[15:0])};
-    wire [7:0]  index_rest = {encode16(first_rest[31:16]), encode16(first_rest[15:0])};
 
     always @(posedge clk) begin
         if (rst) begin
             tag_valid  <= 1'b0;
-            tag_value  <= 8'd0;
             offer_high <= 16'd0;
             offer_low  <= 16'd0;
         end else if (tag_alloc) begin
             tag_valid  <= first_rest[32];
-            tag_value  <= index_rest;
             offer_high <= first_rest[31:16];
             offer_low  <= first_rest[15:0];
         end else begin
             tag_valid  <= first_all[32];
-            tag_value  <= index_all;
             offer_high <= first_all[31:16];
             offer_low  <= first_all[15:0];
         end
     end
+
+    assign tag_value = {encode16(offer_high), encode16(offer_low)};
 
     // ------------------------------------------------------------------------
     // Outstanding-request table
@@ -227,7 +224,7 @@ module tpg_tags (
     wire        scan_go     = ~tag_alloc & ~ring_go & tags_in_use;
     wire        table_ce    = tag_alloc | ring_go | scan_go;
     wire [7:0]  table_addr  = tag_alloc ? tag_value : ring_go ? store_index[7:0] : scan_ptr;
-    wire [63:0] table_entry = {now, 1'b0, alloc_stream, alloc_len, alloc_addr};
+    wire [63:0] table_entry = {now, 1'b0, alloc_stream, alloc_length, alloc_addr};
 
     tpg_sram_256x64 u_table (
         .clk     (clk),

@@ -14,20 +14,20 @@ module tpg_xbar #(
     output wire                        take,
     output wire                        accept,
 
-    input  wire [NUM_STREAMS-1:0]      st_td,
-    input  wire [NUM_STREAMS-1:0]      st_is4,
-    input  wire [NUM_STREAMS-1:0]      st_one_beat,
-    input  wire [2*NUM_STREAMS-1:0]    st_class,
-    input  wire [2*NUM_STREAMS-1:0]    st_source,
-    input  wire [10*NUM_STREAMS-1:0]   st_len,
-    input  wire [4*NUM_STREAMS-1:0]    st_first_be,
-    input  wire [4*NUM_STREAMS-1:0]    st_last_be,
-    input  wire [64*NUM_STREAMS-1:0]   st_addr,
-    input  wire [11*NUM_STREAMS-1:0]   st_start,
-    input  wire [8*NUM_STREAMS-1:0]    st_pattern_bank,
-    input  wire [128*NUM_STREAMS-1:0]  st_gen,
-    input  wire [9*NUM_STREAMS-1:0]    st_beats,
-    input  wire [9*NUM_STREAMS-1:0]    st_data_credits,
+    input  wire [NUM_STREAMS-1:0]      stream_td,
+    input  wire [NUM_STREAMS-1:0]      stream_four_dw,
+    input  wire [NUM_STREAMS-1:0]      stream_one_beat,
+    input  wire [2*NUM_STREAMS-1:0]    stream_class,
+    input  wire [2*NUM_STREAMS-1:0]    stream_source,
+    input  wire [10*NUM_STREAMS-1:0]   stream_length,
+    input  wire [4*NUM_STREAMS-1:0]    stream_first_be,
+    input  wire [4*NUM_STREAMS-1:0]    stream_last_be,
+    input  wire [64*NUM_STREAMS-1:0]   stream_addr,
+    input  wire [11*NUM_STREAMS-1:0]   stream_start,
+    input  wire [8*NUM_STREAMS-1:0]    stream_pattern_bank,
+    input  wire [128*NUM_STREAMS-1:0]  stream_seed,
+    input  wire [9*NUM_STREAMS-1:0]    stream_beats,
+    input  wire [9*NUM_STREAMS-1:0]    stream_data_credits,
 
     input  wire [15:0]                 reg_requester_id,
 
@@ -36,7 +36,7 @@ module tpg_xbar #(
     input  wire                        table_force,
     output wire                        tag_alloc,
     output wire [31:0]                 alloc_addr,
-    output wire [9:0]                  alloc_len,
+    output wire [9:0]                  alloc_length,
     output wire [4:0]                  alloc_stream,
 
     input  wire                        store_start,
@@ -59,10 +59,9 @@ module tpg_xbar #(
     output reg  [8:0]                  fe_beats
 );
 
-    localparam [1:0] CLASS_NP  = 2'd1;
-    localparam [1:0] CLASS_CPL = 2'd2;
-
-    localparam [1:0] SOURCE_COUNT   = 2'd1;
+    localparam [1:0] CLASS_NP     = 2'd1;
+    localparam [1:0] CLASS_CPL    = 2'd2;
+    localparam [1:0] SOURCE_COUNT = 2'd1;
 
     integer i;
 
@@ -76,64 +75,64 @@ module tpg_xbar #(
     // ------------------------------------------------------------------------
 
     reg         sel_td;
-    reg         sel_is4;
+    reg         sel_four_dw;
     reg         sel_one_beat;
     reg [1:0]   sel_class;
     reg [1:0]   sel_source;
-    reg [9:0]   sel_len;
+    reg [9:0]   sel_length;
     reg [3:0]   sel_first_be;
     reg [3:0]   sel_last_be;
     reg [63:0]  sel_addr;
     reg [10:0]  sel_start;
     reg [7:0]   sel_bank;
-    reg [127:0] sel_gen;
+    reg [127:0] sel_seed;
     reg [8:0]   sel_beats;
     reg [8:0]   sel_data_credits;
     reg [4:0]   sel_stream;
 
     always @* begin
         sel_td           = 1'b0;
-        sel_is4          = 1'b0;
+        sel_four_dw          = 1'b0;
         sel_one_beat     = 1'b0;
         sel_class        = 2'd0;
         sel_source       = 2'd0;
-        sel_len          = 10'd0;
+        sel_length          = 10'd0;
         sel_first_be     = 4'd0;
         sel_last_be      = 4'd0;
         sel_addr         = 64'd0;
         sel_start        = 11'd0;
         sel_bank         = 8'd0;
-        sel_gen          = 128'd0;
+        sel_seed          = 128'd0;
         sel_beats        = 9'd0;
         sel_data_credits = 9'd0;
         sel_stream       = 5'd0;
         for (i = 0; i < NUM_STREAMS; i = i + 1) begin
-            sel_td           = sel_td | (st_td[i] & grant_q[i]);
-            sel_is4          = sel_is4 | (st_is4[i] & grant_q[i]);
-            sel_one_beat     = sel_one_beat | (st_one_beat[i] & grant_q[i]);
-            sel_class        = sel_class | (st_class[2*i +: 2] & {2{grant_q[i]}});
-            sel_source       = sel_source | (st_source[2*i +: 2] & {2{grant_q[i]}});
-            sel_len          = sel_len | (st_len[10*i +: 10] & {10{grant_q[i]}});
-            sel_first_be     = sel_first_be | (st_first_be[4*i +: 4] & {4{grant_q[i]}});
-            sel_last_be      = sel_last_be | (st_last_be[4*i +: 4] & {4{grant_q[i]}});
-            sel_addr         = sel_addr | (st_addr[64*i +: 64] & {64{grant_q[i]}});
-            sel_start        = sel_start | (st_start[11*i +: 11] & {11{grant_pattern[i]}});
-            sel_bank         = sel_bank | (st_pattern_bank[8*i +: 8] & {8{grant_pattern[i]}});
-            sel_gen          = sel_gen | (st_gen[128*i +: 128] & {128{grant_q[i]}});
-            sel_beats        = sel_beats | (st_beats[9*i +: 9] & {9{grant_q[i]}});
-            sel_data_credits = sel_data_credits | (st_data_credits[9*i +: 9] & {9{grant_q[i]}});
+            sel_td           = sel_td | (stream_td[i] & grant_q[i]);
+            sel_four_dw          = sel_four_dw | (stream_four_dw[i] & grant_q[i]);
+            sel_one_beat     = sel_one_beat | (stream_one_beat[i] & grant_q[i]);
+            sel_class        = sel_class | (stream_class[2*i +: 2] & {2{grant_q[i]}});
+            sel_source       = sel_source | (stream_source[2*i +: 2] & {2{grant_q[i]}});
+            sel_length          = sel_length | (stream_length[10*i +: 10] & {10{grant_q[i]}});
+            sel_first_be     = sel_first_be | (stream_first_be[4*i +: 4] & {4{grant_q[i]}});
+            sel_last_be      = sel_last_be | (stream_last_be[4*i +: 4] & {4{grant_q[i]}});
+            sel_addr         = sel_addr | (stream_addr[64*i +: 64] & {64{grant_q[i]}});
+            sel_start        = sel_start | (stream_start[11*i +: 11] & {11{grant_pattern[i]}});
+            sel_bank         = sel_bank | (stream_pattern_bank[8*i +: 8] & {8{grant_pattern[i]}});
+            sel_seed          = sel_seed | (stream_seed[128*i +: 128] & {128{grant_q[i]}});
+            sel_beats        = sel_beats | (stream_beats[9*i +: 9] & {9{grant_q[i]}});
+            sel_data_credits = sel_data_credits | (stream_data_credits[9*i +: 9] & {9{grant_q[i]}});
             sel_stream       = sel_stream | (i[4:0] & {5{grant_q[i]}});
         end
     end
 
     // The last beat has ((H + P + TD - 1) mod 4) + 1 valid lanes, and a
     // digest is its highest one.
-    wire        sel_np      = (sel_class == CLASS_NP);
-    wire        sel_pattern = |sel_bank;
-    wire        sel_count   = (sel_source == SOURCE_COUNT);
-    wire [1:0]  sel_rest    = (sel_is4 ? 2'd0 : 2'd3) + (sel_np ? 2'd0 : sel_len[1:0]) + {1'b0, sel_td};
-    wire [3:0]  sel_tail    = last_lanes(sel_rest);
-    wire [3:0]  sel_top     = last_lane(sel_rest);
+    wire       sel_np      = (sel_class == CLASS_NP);
+    wire       sel_pattern = |sel_bank;
+    wire       sel_count   = (sel_source == SOURCE_COUNT);
+    wire [1:0] sel_rest    = (sel_four_dw ? 2'd0 : 2'd3) + (sel_np ? 2'd0 : sel_length[1:0]) + {1'b0, sel_td};
+    wire [3:0] sel_tail    = last_lanes(sel_rest);
+    wire [3:0] sel_top     = last_lane(sel_rest);
 
     // ------------------------------------------------------------------------
     // Stage 4: beat issue
@@ -141,88 +140,90 @@ module tpg_xbar #(
 
     reg         pattern_force;
     reg  [8:0]  pending;
-    reg         ctx_td;
-    reg         ctx_is4;
-    reg         ctx_count;
-    reg         ctx_pattern;
-    reg  [1:0]  ctx_class;
-    reg  [3:0]  ctx_tail;
-    reg  [3:0]  ctx_top;
-    reg  [10:0] ctx_paddr;
-    reg  [8:0]  ctx_reads;
+    reg         tlp_td;
+    reg         tlp_four_dw;
+    reg         tlp_count;
+    reg         tlp_pattern;
+    reg  [1:0]  tlp_class;
+    reg  [3:0]  tlp_tail;
+    reg  [3:0]  tlp_top;
+    reg  [10:0] tlp_paddr;
+    reg  [8:0]  tlp_reads;
 
-    reg         s5_valid;
-    reg         s5_fresh;
-    reg         s5_held;
+    reg          s5_valid;
+    reg          s5_fresh;
+    reg          s5_held;
     reg  [127:0] s5_data;
-    reg         s6_valid;
-    reg         s6_sop;
-    reg  [1:0]  s6_class;
+    reg          s6_valid;
+    reg          s6_sop;
+    reg  [1:0]   s6_class;
 
     // be_hold stops stages 4 to 6 and the output register. A missing tag or
     // a forced table read stops stages 4 to 6 and sends a bubble. A forced
     // ring access to the pattern store stops stage 4 only.
-    wire        tag_need  = s6_valid & s6_sop & (s6_class == CLASS_NP);
-    wire        tag_stall = tag_need & (table_force | ~tag_valid);
-    wire        advance   = ~be_hold & ~tag_stall;
-    wire        issue_ok  = advance & ~pattern_force;
-    wire        issue_ctx = issue_ok & ~grant_valid & (|pending[8:1]);
-    wire        issue     = take | issue_ctx;
+    wire tag_need    = s6_valid & s6_sop & (s6_class == CLASS_NP);
+    wire tag_stall   = tag_need & (table_force | ~tag_valid);
+    wire advance     = ~be_hold & ~tag_stall;
+    wire issue_ok    = advance & ~pattern_force;
+    wire issue_later = issue_ok & ~grant_valid & (|pending[8:1]);
+    wire issue       = take | issue_later;
 
     assign take   = grant_valid & issue_ok;
     assign accept = issue_ok & (grant_valid ? sel_one_beat : (pending <= 9'd2));
 
     wire        beat_eop     = take ? sel_one_beat : (pending == 9'd2);
-    wire        beat_td      = take ? sel_td : ctx_td;
-    wire        beat_is4     = take ? sel_is4 : ctx_is4;
-    wire [1:0]  beat_class   = take ? sel_class : ctx_class;
-    wire        beat_count   = take ? sel_count : ctx_count;
-    wire        beat_pattern = take ? sel_pattern : (ctx_pattern & (|ctx_reads[8:1]));
-    wire [3:0]  beat_tail    = take ? sel_tail : ctx_tail;
-    wire [3:0]  beat_top     = take ? sel_top : ctx_top;
-    wire [10:0] beat_paddr   = take ? sel_start : ctx_paddr;
+    wire        beat_td      = take ? sel_td : tlp_td;
+    wire        beat_four_dw = take ? sel_four_dw : tlp_four_dw;
+    wire [1:0]  beat_class   = take ? sel_class : tlp_class;
+    wire        beat_count   = take ? sel_count : tlp_count;
+    wire        beat_pattern = take ? sel_pattern : (tlp_pattern & (|tlp_reads[8:1]));
+    wire [3:0]  beat_tail    = take ? sel_tail : tlp_tail;
+    wire [3:0]  beat_top     = take ? sel_top : tlp_top;
+    wire [10:0] beat_paddr   = take ? sel_start : tlp_paddr;
     wire [3:0]  beat_lanes   = beat_eop ? beat_tail : 4'b1111;
-    wire [3:0]  beat_header  = take ? {sel_is4, 3'b111} : 4'b0000;
+    wire [3:0]  beat_header  = take ? {sel_four_dw, 3'b111} : 4'b0000;
     wire [3:0]  beat_digest  = (beat_eop & beat_td) ? beat_top : 4'b0000;
     wire [3:0]  beat_payload = beat_lanes & ~beat_header & ~beat_digest;
-    // Macro selects for the pattern read of this beat. The first beat's bank
-    // comes from the stream's own one-hot bank through grant_pattern.
-    wire [7:0]  ctx_bank     = (ctx_pattern & (|ctx_reads[8:1])) ? (8'd1 << ctx_paddr[10:8]) : 8'd0;
-    wire [7:0]  read_bank    = {8{issue}} & (take ? sel_bank : ctx_bank);
+
+    // Pattern-store macro read by this beat. The first beat's bank comes
+    // from the stream's own one-hot bank through grant_pattern, a short
+    // path to the macro pins.
+    wire [7:0] tlp_bank  = (tlp_pattern & (|tlp_reads[8:1])) ? (8'd1 << tlp_paddr[10:8]) : 8'd0;
+    wire [7:0] read_bank = {8{issue}} & (take ? sel_bank : tlp_bank);
 
     // Beat k carries block k of the payload, read from the pattern store or
     // stepped from the block that beat k-1 left in s5_data. A last beat past
     // the payload reads nothing.
-    wire [127:0] next_block = ctx_count ? {s5_data[127:32], s5_data[31:0] + 32'd4} : lfsr_step(s5_data);
-    wire [127:0] beat_block = take ? sel_gen : next_block;
+    wire [127:0] next_block = tlp_count ? {s5_data[127:32], s5_data[31:0] + 32'd4} : lfsr_step(s5_data);
+    wire [127:0] beat_block = take ? sel_seed : next_block;
 
     // pending counts the beats of the TLP in stage 4 that are not yet
-    // issued, plus one, and ctx_reads the blocks not yet read, plus one, so
+    // issued, plus one, and tlp_reads the blocks not yet read, plus one, so
     // that a take loads the stream's figures unchanged.
     always @(posedge clk) begin
         if (rst)
             pending <= 9'd0;
         else if (take)
             pending <= sel_beats;
-        else if (issue_ctx)
+        else if (issue_later)
             pending <= pending - 9'd1;
     end
 
     always @(posedge clk) begin
         if (take) begin
-            ctx_td      <= sel_td;
-            ctx_is4     <= sel_is4;
-            ctx_count   <= sel_count;
-            ctx_pattern <= sel_pattern;
-            ctx_class   <= sel_class;
-            ctx_tail    <= sel_tail;
-            ctx_top     <= sel_top;
-            ctx_paddr   <= sel_start + 11'd1;
-            ctx_reads   <= sel_data_credits;
-        end else if (issue_ctx) begin
-            ctx_paddr <= ctx_paddr + 11'd1;
-            if (|ctx_reads[8:1])
-                ctx_reads <= ctx_reads - 9'd1;
+            tlp_td      <= sel_td;
+            tlp_four_dw <= sel_four_dw;
+            tlp_count   <= sel_count;
+            tlp_pattern <= sel_pattern;
+            tlp_class   <= sel_class;
+            tlp_tail    <= sel_tail;
+            tlp_top     <= sel_top;
+            tlp_paddr   <= sel_start + 11'd1;
+            tlp_reads   <= sel_data_credits;
+        end else if (issue_later) begin
+            tlp_paddr <= tlp_paddr + 11'd1;
+            if (|tlp_reads[8:1])
+                tlp_reads <= tlp_reads - 9'd1;
         end
     end
 
@@ -238,10 +239,10 @@ module tpg_xbar #(
     // A ring access to a macro that stage 4 reads in this cycle waits. The
     // macro is enabled in either case, so its enable does not wait for the
     // decision.
-    wire [2:0]    ring_bank   = store_index[10:8];
-    wire [7:0]    ring_target = {8{ring_pending}} & (8'd1 << ring_bank);
-    wire [7:0]    ring_hit    = ring_target & ~read_bank;
-    wire          ring_go     = |ring_hit;
+    wire [2:0] ring_bank   = store_index[10:8];
+    wire [7:0] ring_target = {8{ring_pending}} & (8'd1 << ring_bank);
+    wire [7:0] ring_hit    = ring_target & ~read_bank;
+    wire       ring_go     = |ring_hit;
 
     wire [7:0]    bank_ce = read_bank | ring_target;
     wire [7:0]    bank_we = ring_hit & {8{store_write}};
@@ -366,7 +367,7 @@ module tpg_xbar #(
     reg         s5_sop;
     reg         s5_eop;
     reg         s5_td;
-    reg         s5_is4;
+    reg         s5_four_dw;
     reg         s5_count;
     reg         s5_pattern;
     reg  [1:0]  s5_class;
@@ -374,7 +375,7 @@ module tpg_xbar #(
     reg  [3:0]  s5_header;
     reg  [3:0]  s5_payload;
     reg  [2:0]  s5_bank;
-    reg  [9:0]  s5_len;
+    reg  [9:0]  s5_length;
     reg  [3:0]  s5_first_be;
     reg  [3:0]  s5_last_be;
     reg  [63:0] s5_addr;
@@ -408,7 +409,7 @@ module tpg_xbar #(
             s5_sop     <= take;
             s5_eop     <= beat_eop;
             s5_td      <= beat_td;
-            s5_is4     <= beat_is4;
+            s5_four_dw <= beat_four_dw;
             s5_count   <= beat_count;
             s5_pattern <= beat_pattern;
             s5_class   <= beat_class;
@@ -416,13 +417,12 @@ module tpg_xbar #(
             s5_header  <= beat_header;
             s5_payload <= beat_payload;
             s5_bank    <= beat_paddr[10:8];
-        end
-        if (issue)
-            s5_data <= beat_block;
-        else if (s5_copy)
+            s5_data    <= beat_block;
+        end else if (s5_copy) begin
             s5_data <= bank_data_5;
+        end
         if (take) begin
-            s5_len          <= sel_len;
+            s5_length       <= sel_length;
             s5_first_be     <= sel_first_be;
             s5_last_be      <= sel_last_be;
             s5_addr         <= sel_addr;
@@ -433,12 +433,12 @@ module tpg_xbar #(
     end
 
     // Header, tag field left zero
-    wire [2:0]   header_fmt  = (s5_class == CLASS_NP) ? {2'b00, s5_is4} : (s5_class == CLASS_CPL) ? 3'b010 : {2'b01, s5_is4};
+    wire [2:0]   header_fmt  = (s5_class == CLASS_NP) ? {2'b00, s5_four_dw} : (s5_class == CLASS_CPL) ? 3'b010 : {2'b01, s5_four_dw};
     wire [4:0]   header_type = (s5_class == CLASS_CPL) ? 5'b01010 : 5'b00000;
-    wire [31:0]  header_dw0  = {header_fmt, header_type, 8'd0, s5_td, 5'd0, s5_len};
-    wire [31:0]  header_dw1  = (s5_class == CLASS_CPL) ? {reg_requester_id, 4'd0, s5_len, 2'b00} : {reg_requester_id, 8'd0, s5_last_be, s5_first_be};
+    wire [31:0]  header_dw0  = {header_fmt, header_type, 8'd0, s5_td, 5'd0, s5_length};
+    wire [31:0]  header_dw1  = (s5_class == CLASS_CPL) ? {reg_requester_id, 4'd0, s5_length, 2'b00} : {reg_requester_id, 8'd0, s5_last_be, s5_first_be};
     wire [31:0]  header_low  = {s5_addr[31:2], 2'b00};
-    wire [31:0]  header_dw2  = (s5_class == CLASS_CPL) ? {s5_addr[31:8], 1'b0, s5_addr[6:0]} : s5_is4 ? s5_addr[63:32] : header_low;
+    wire [31:0]  header_dw2  = (s5_class == CLASS_CPL) ? {s5_addr[31:8], 1'b0, s5_addr[6:0]} : s5_four_dw ? s5_addr[63:32] : header_low;
     wire [127:0] header_5    = {header_low, header_dw2, header_dw1, header_dw0};
 
     // ------------------------------------------------------------------------
@@ -448,7 +448,7 @@ module tpg_xbar #(
     reg          s6_held;
     reg          s6_eop;
     reg          s6_td;
-    reg          s6_is4;
+    reg          s6_four_dw;
     reg          s6_pattern;
     reg  [3:0]   s6_lanes;
     reg  [3:0]   s6_header;
@@ -459,9 +459,9 @@ module tpg_xbar #(
     reg  [8:0]   s6_beats;
     reg  [8:0]   s6_data_credits;
     reg  [31:0]  s6_addr;
-    reg  [9:0]   s6_len;
+    reg  [9:0]   s6_length;
     reg  [4:0]   s6_stream;
-    reg  [127:0] prev;
+    reg  [127:0] previous;
 
     wire [127:0] bank_data_6 = bank_data[128*s6_bank +: 128];
     wire         s6_copy     = ~advance & s6_valid & s6_pattern & ~s6_held;
@@ -476,7 +476,7 @@ module tpg_xbar #(
             s6_held  <= ~s5_pattern | s5_held | ~s5_fresh;
             s6_sop   <= s5_valid & s5_sop;
         end else begin
-            s6_held  <= s6_held | s6_copy;
+            s6_held <= s6_held | s6_copy;
         end
     end
 
@@ -484,7 +484,7 @@ module tpg_xbar #(
         if (advance & s5_valid) begin
             s6_eop     <= s5_eop;
             s6_td      <= s5_td;
-            s6_is4     <= s5_is4;
+            s6_four_dw <= s5_four_dw;
             s6_pattern <= s5_pattern;
             s6_class   <= s5_class;
             s6_lanes   <= s5_lanes;
@@ -505,7 +505,7 @@ module tpg_xbar #(
             s6_beats        <= s5_beats;
             s6_data_credits <= s5_data_credits;
             s6_addr         <= s5_addr[31:0];
-            s6_len          <= s5_len;
+            s6_length       <= s5_length;
             s6_stream       <= s5_stream;
         end
     end
@@ -513,7 +513,7 @@ module tpg_xbar #(
     // Payload DW i of a TLP is lane i mod 4 of block i/4, so a 3-DW header
     // shifts every block up by three lanes.
     wire [127:0] block   = s6_held ? s6_data : bank_data_6;
-    wire [127:0] payload = s6_is4 ? prev : {block[31:0], prev[127:32]};
+    wire [127:0] payload = s6_four_dw ? previous : {block[31:0], previous[127:32]};
     wire [127:0] words   = {s6_words[127:48], tag_need ? tag_value : s6_words[47:40], s6_words[39:0]};
     wire         send    = advance & s6_valid;
 
@@ -531,15 +531,15 @@ module tpg_xbar #(
     end
 
     // A tag stall holds only the first beat of a read, which no later beat
-    // takes payload from, so prev need not wait for it.
+    // takes payload from, so previous need not wait for it.
     always @(posedge clk) begin
         if (~be_hold & s6_valid)
-            prev <= block;
+            previous <= block;
     end
 
     assign tag_alloc    = tag_need & advance;
     assign alloc_addr   = s6_addr;
-    assign alloc_len    = s6_len;
+    assign alloc_length = s6_length;
     assign alloc_stream = s6_stream;
 
     // ------------------------------------------------------------------------
