@@ -337,7 +337,9 @@ returned, when COMMAND.release_tags is written, or when the completion
 timeout (CPL_TIMEOUT) has expired once after the end of reset. A tag that
 stays in use longer than CPL_TIMEOUT units of 256 cycles after it was
 taken is freed and counted in CPL_TIMEOUTS. It is freed within two more
-units when the ring does not read the outstanding-request table.
+units when the ring does not read the outstanding-request table. Tags held
+since core reset are released CPL_TIMEOUT + 1 units after the end of reset
+at the latest.
 
 5.4 Triggers
 ------------
@@ -466,7 +468,10 @@ Address Name               Access Reset   Contents
 Writing CONTROL.run from 0 to 1 starts the script engine at
 SCRIPT_START. Writing it to 0 stops the engine after the descriptor being
 executed. COMMAND.stop ends every stream after the TLP that it is
-building, and clear_counts zeroes the five counters. The counters wrap
+building, and leaves the script engine running. clear_counts zeroes the
+five counters. A stream counts as idle (STREAM_BUSY, WAIT and STATUS bit
+6) once the crossbar has taken its last TLP, which can be a few cycles
+before that TLP leaves the block. The counters wrap
 modulo 2^16. COMMAND reads as 0. A read of an address
 not in the map, or a write to a read-only register, gets an error
 response.

@@ -99,8 +99,9 @@ digest DW are folded in at stage 9.
 
 With no other traffic, a trigger sampled at the end of stage 1 puts the
 first beat of a header-only TLP on tx_* at the end of stage 9. That is nine
-stages against the limit of 10 cycles, with the beat driven eight cycles
-after the edge that samples the trigger.
+cycles as the Lakeshore-TPG Interface counts them (section 5.4), against
+the limit of 10, with the beat driven eight cycles after the edge that
+samples the trigger.
 
 2.2 Credit gate
 ---------------
@@ -128,28 +129,32 @@ for a non-posted TLP, one tag), and it removes them when the TLP passes the
 gate. The registered free counts from the back end less the reservations
 are then exact for every TLP in stages 4 to 7.
 
-A grant is not yet in the registered reservations in the next cycle, and an
-exact recount over 16 streams in that cycle does not fit the period. Each
-stream therefore holds registered eligibility terms that allow for the last
-grant, as the table below gives. A stream is eligible when every term is
-true.
+A grant enters the registered reservations two cycles later, and an exact
+recount over 16 streams in the cycle after a grant does not fit the period
+(about 1.1 ns at SS in a trial synthesis). Each stream therefore holds two
+registered eligibility bits, as the table below gives. A stream is eligible
+when every term is true.
 
 ================ ============================================================================
 Term             Rule
 ================ ============================================================================
-class credits    Two registered bits for the class of the stream's next TLP. The first
-                 checks that TLP against the free counts less the reservations. The
-                 second also takes off the largest need of that class among the streams'
-                 next TLPs. A grant in the previous cycle selects the second bit for its
-                 own class, and the first bit is used otherwise. For a non-posted TLP the
-                 free tags, less the non-posted TLPs granted and not yet tagged, are one
-                 more count of its class.
-replay space     A separate term for index entries and data beats, which every class uses.
-                 After a grant of any class in the previous cycle it also takes off the
-                 largest entry and beat need of any class.
+first bit        The stream's next TLP against the free counts less the reservations of
+                 every grant made at least two cycles earlier: credits of its class, free
+                 tags for a non-posted TLP, index entries and data beats.
+second bit       The same check with a margin of two in every count. It is used whenever
+                 a grant was made in either of the last two cycles.
 link ready       CONTROL.link_ready low blocks every grant.
 trigger          An armed stream is eligible only after its trigger has released it.
 ================ ============================================================================
+
+The margin of two is exact, not a guess. The crossbar takes a new grant
+only in the cycle in which stage 4 becomes free, so grants in two
+consecutive cycles are possible only for one-beat TLPs, and each such TLP
+needs at most one header credit, one data credit, one index entry, one beat
+and one tag. A TLP with the larger of its 3-DW and 4-DW beat counts is
+reserved, so a stream that crosses the 4 GB boundary never reserves too
+little. The separate replay-space term of the plan, which after any grant
+also takes off the largest need of any class, is covered by the same margin.
 
 Among eligible streams, those released by a trigger are granted first and
 the others in round-robin order. Each stream computes its fields one TLP

@@ -293,32 +293,26 @@ module tpg_arb #(
     // use, and the second allows for the grants of those two cycles.
     reg  [NUM_STREAMS-1:0] fit_a;
     reg  [NUM_STREAMS-1:0] fit_b;
-    reg  [NUM_STREAMS-1:0] next_fit_a;
-    reg  [NUM_STREAMS-1:0] next_fit_b;
+    wire [NUM_STREAMS-1:0] next_fit_a;
+    wire [NUM_STREAMS-1:0] next_fit_b;
 
-    reg  [13:0] data_need;
-    reg  [13:0] beat_need;
-    reg         data_free;
-    reg         data_legal;
-    reg         data_fit_a;
-    reg         data_fit_b;
-    reg         class_fit_a;
-    reg         class_fit_b;
+    genvar s;
 
-    always @* begin
-        for (i = 0; i < NUM_STREAMS; i = i + 1) begin
-            data_need     = {5'd0, stream_data_credits[9*i +: 9]};
-            beat_need     = {5'd0, stream_beats_max[9*i +: 9]};
-            data_free     = is_np[i] | (is_cpl[i] ? infinite[5] : infinite[3]);
-            data_legal    = is_cpl[i] ? legal_cpld : legal_pd;
-            data_fit_a    = data_free | (data_legal & at_least(is_cpl[i] ? room_cpld_a : room_pd_a, data_need));
-            data_fit_b    = data_free | (data_legal & at_least(is_cpl[i] ? room_cpld_b : room_pd_b, data_need));
-            class_fit_a   = is_np[i] ? (head_fit_a[1] & tag_fit_a) : is_cpl[i] ? head_fit_a[2] : head_fit_a[0];
-            class_fit_b   = is_np[i] ? (head_fit_b[1] & tag_fit_b) : is_cpl[i] ? head_fit_b[2] : head_fit_b[0];
-            next_fit_a[i] = class_fit_a & data_fit_a & entry_fit_a & at_least(room_beats_a, beat_need);
-            next_fit_b[i] = class_fit_b & data_fit_b & entry_fit_b & at_least(room_beats_b, beat_need);
+    generate
+        for (s = 0; s < NUM_STREAMS; s = s + 1) begin : u_fit
+            wire [13:0] data_need   = {5'd0, stream_data_credits[9*s +: 9]};
+            wire [13:0] beat_need   = {5'd0, stream_beats_max[9*s +: 9]};
+            wire        data_free   = is_np[s] | (is_cpl[s] ? infinite[5] : infinite[3]);
+            wire        data_legal  = is_cpl[s] ? legal_cpld : legal_pd;
+            wire        data_fit_a  = data_free | (data_legal & at_least(is_cpl[s] ? room_cpld_a : room_pd_a, data_need));
+            wire        data_fit_b  = data_free | (data_legal & at_least(is_cpl[s] ? room_cpld_b : room_pd_b, data_need));
+            wire        class_fit_a = is_np[s] ? (head_fit_a[1] & tag_fit_a) : is_cpl[s] ? head_fit_a[2] : head_fit_a[0];
+            wire        class_fit_b = is_np[s] ? (head_fit_b[1] & tag_fit_b) : is_cpl[s] ? head_fit_b[2] : head_fit_b[0];
+
+            assign next_fit_a[s] = class_fit_a & data_fit_a & entry_fit_a & at_least(room_beats_a, beat_need);
+            assign next_fit_b[s] = class_fit_b & data_fit_b & entry_fit_b & at_least(room_beats_b, beat_need);
         end
-    end
+    endgenerate
 
     always @(posedge clk) begin
         fit_a <= next_fit_a;
