@@ -1,0 +1,195 @@
+# ============================================================================
+# flow.mk   Flow targets from synthesis to GDS
+# ============================================================================
+
+FLOW_THREADS     ?= 8
+FLOW_TOP         ?= tpg_top
+FLOW_RTL         ?= $(sort $(wildcard rtl/*.v))
+FLOW_SDC         ?= constraints/gen3.sdc
+FLOW_BUILD       ?= build/flow
+FLOW_HOME        ?= /opt/orfs/flow
+
+FLOW_WORK        := $(abspath $(FLOW_BUILD))
+FLOW_RESULTS     := $(FLOW_WORK)/results/asap7/tpg/base
+FLOW_STAMPS      := $(FLOW_WORK)/stamps
+FLOW_DEFS        := $(FLOW_WORK)/def
+FLOW_NETLIST     := $(FLOW_WORK)/synth/$(FLOW_TOP).v
+FLOW_LEF_DIR     := $(FLOW_HOME)/platforms/asap7/lef
+FLOW_LEFS        := $(FLOW_LEF_DIR)/asap7_tech_1x_201209.lef \
+                    $(foreach vt,R L SL,$(FLOW_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                    $(foreach name,fakeram_256x128 fakeram_256x64 fakeram7_256x32,$(FLOW_LEF_DIR)/$(name).lef)
+
+FLOW_LIB_DIR     := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+# Liberty of one corner (SS or FF), as the flow reads it, macros last
+flow_corner_libs = $(foreach vt,RVT LVT SLVT,$(addprefix $(FLOW_LIB_DIR)/asap7sc7p5t_, \
+                     AO_$(vt)_$(1)_nldm_211120.lib.gz INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+                     OA_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib \
+                     SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)) \
+                   $(foreach name,fakeram_256x128 fakeram_256x64 fakeram7_256x32,$(FLOW_LIB_DIR)/$(name).lib)
+
+# Kit cells that no step may choose: tiny ones, and flip-flops, latches and
+# gates without a scan twin.
+FLOW_DONT_USE    := *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
+
+FLOW_MAKE         = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+                    DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FLOW_WORK) \
+                    NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)' $(PNR_VARIABLES)
+
+# ----------------------------------------------------------------------------
+# Stage inputs
+# ----------------------------------------------------------------------------
+FLOW_CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
+SYNTH_INPUTS     := $(FLOW_RTL) $(FLOW_CONSTRAINTS) tools/synth.tcl tools/tools.mk
+FLOORPLAN_INPUTS := $(FLOW_CONSTRAINTS) flow/config.mk flow/outline.tcl flow/plan.tcl flow/dont_use.tcl \
+                    flow/scan_swap.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl tools/tools.mk
+PLACE_INPUTS     := flow/placed.tcl flow/scan_stitch.tcl flow/clock_mux.tcl flow/clock_domains.tcl flow/reset_path.tcl \
+                    flow/placed_repair.tcl flow/place_report.tcl
+CTS_INPUTS       := flow/clock_tree_setup.tcl flow/clock_tree.tcl flow/modes.tcl flow/clock_report.tcl
+GRT_INPUTS       := flow/global_route_setup.tcl flow/global_route_report.tcl flow/modes.tcl flow/clock_report.tcl
+ROUTE_INPUTS     :=
+GDS_INPUTS       :=
+
+# A stage runs again only when the content of its inputs changes: its stamp
+# holds a hash of them and is rewritten, and so dated anew, only when that
+# hash moves. Each stamp takes in the one before it.
+# $(1) stamp, $(2) files, $(3) settings
+define flow_stamp
+	@mkdir -p $(dir $(1))
+	@{ cat $(2) /dev/null | sha256sum; echo '$(3)' | sha256sum; } | sha256sum > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "$(notdir $(1)): inputs changed"; fi
+endef
+
+# $(1) stage database under results, $(2) DEF
+define flow_def
+	@mkdir -p $(FLOW_DEFS)
+	STAGE_ODB=$(FLOW_RESULTS)/$(1) STAGE_DEF=$(FLOW_DEFS)/$(2) $(PNR_EXE) -exit flow/write_def.tcl > $(FLOW_DEFS)/$(2).log 2>&1
+endef
+
+.PHONY: synth floorplan place cts grt route gds floorcheck floorcheck-case clockcheck slvtcheck pictures FORCE
+FORCE:
+
+$(FLOW_STAMPS)/synth.hash: FORCE
+	$(call flow_stamp,$@,$(SYNTH_INPUTS),$(FLOW_TOP) $(SYNTH_SETTINGS))
+$(FLOW_STAMPS)/floorplan.hash: $(FLOW_STAMPS)/synth.done FORCE
+	$(call flow_stamp,$@,$(FLOW_NETLIST) $(FLOORPLAN_INPUTS),$(PNR_SETTINGS) $(FLOW_DONT_USE) $(FLOW_THREADS))
+$(FLOW_STAMPS)/place.hash: $(FLOW_STAMPS)/floorplan.done FORCE
+	$(call flow_stamp,$@,$(FLOW_STAMPS)/floorplan.hash $(PLACE_INPUTS),)
+$(FLOW_STAMPS)/cts.hash: $(FLOW_STAMPS)/place.done FORCE
+	$(call flow_stamp,$@,$(FLOW_STAMPS)/place.hash $(CTS_INPUTS),)
+$(FLOW_STAMPS)/grt.hash: $(FLOW_STAMPS)/cts.done FORCE
+	$(call flow_stamp,$@,$(FLOW_STAMPS)/cts.hash $(GRT_INPUTS),)
+$(FLOW_STAMPS)/route.hash: $(FLOW_STAMPS)/grt.done FORCE
+	$(call flow_stamp,$@,$(FLOW_STAMPS)/grt.hash $(ROUTE_INPUTS),)
+$(FLOW_STAMPS)/gds.hash: $(FLOW_STAMPS)/route.done FORCE
+	$(call flow_stamp,$@,$(FLOW_STAMPS)/route.hash $(GDS_INPUTS),)
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+synth: $(FLOW_STAMPS)/synth.done
+$(FLOW_STAMPS)/synth.done: $(FLOW_STAMPS)/synth.hash
+	$(call synth_command,$(FLOW_WORK)/synth,$(FLOW_TOP),$(FLOW_RTL),$(FLOW_SDC))
+	@touch $@
+
+# ----------------------------------------------------------------------------
+# Floorplan: outline, scan flip-flops, macros, pins, taps and grid
+# ----------------------------------------------------------------------------
+# The synthesized netlist stands in for the stock flow's synthesis step. Its
+# constraints are read from constraints/ through a one-line file, so that the
+# mode file finds the files it sources.
+floorplan: $(FLOW_STAMPS)/floorplan.done
+$(FLOW_STAMPS)/floorplan.done: $(FLOW_STAMPS)/floorplan.hash
+	rm -f $(FLOW_STAMPS)/place.done $(FLOW_WORK)/outline.mk
+	mkdir -p $(FLOW_RESULTS)
+	cp $(FLOW_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
+	echo 'source $(abspath $(FLOW_SDC))' > $(FLOW_RESULTS)/1_2_yosys.sdc
+	$(FLOW_MAKE) do-1_synth
+	OUTLINE_DB=$(FLOW_RESULTS)/1_synth.odb OUTLINE_FILE=$(FLOW_WORK)/outline.mk FLOW_SCRIPTS=$(abspath flow) \
+	  $(PNR_EXE) -exit flow/outline.tcl > $(FLOW_WORK)/outline.log 2>&1
+	$(FLOW_MAKE) do-floorplan
+	$(call flow_def,2_floorplan.odb,2_floorplan.def)
+	@touch $@
+
+# ----------------------------------------------------------------------------
+# Placement, with scan stitching after global placement
+# ----------------------------------------------------------------------------
+place: $(FLOW_STAMPS)/place.done
+$(FLOW_STAMPS)/place.done: $(FLOW_STAMPS)/place.hash
+	rm -f $(FLOW_STAMPS)/cts.done
+	$(FLOW_MAKE) do-place
+	$(call flow_def,3_place.odb,3_place.def)
+	@touch $@
+
+# ----------------------------------------------------------------------------
+# Clock tree, routing and GDS
+# ----------------------------------------------------------------------------
+cts: $(FLOW_STAMPS)/cts.done
+$(FLOW_STAMPS)/cts.done: $(FLOW_STAMPS)/cts.hash
+	rm -f $(FLOW_STAMPS)/grt.done
+	$(FLOW_MAKE) do-cts
+	$(call flow_def,4_cts.odb,4_cts.def)
+	@touch $@
+
+# Global routing with the repairs on its parasitics, then detailed routing
+# and filler cells. The global route must end without overflow.
+grt: $(FLOW_STAMPS)/grt.done
+$(FLOW_STAMPS)/grt.done: $(FLOW_STAMPS)/grt.hash
+	rm -f $(FLOW_STAMPS)/route.done
+	$(FLOW_MAKE) do-5_1_grt
+	$(call flow_def,5_1_grt.odb,5_1_grt.def)
+	@touch $@
+
+route: $(FLOW_STAMPS)/route.done
+$(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/route.hash
+	rm -f $(FLOW_STAMPS)/gds.done
+	$(FLOW_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call flow_def,5_route.odb,5_route.def)
+	@touch $@
+
+gds: $(FLOW_STAMPS)/gds.done
+$(FLOW_STAMPS)/gds.done: $(FLOW_STAMPS)/gds.hash
+	$(FLOW_MAKE) do-finish
+	$(call flow_def,6_final.odb,6_final.def)
+	@touch $@
+
+# ----------------------------------------------------------------------------
+# Checks and pictures of the placed design
+# ----------------------------------------------------------------------------
+floorcheck: $(FLOW_STAMPS)/place.done
+	CHECK_DEF=$(FLOW_DEFS)/3_place.def CHECK_LEFS='$(FLOW_LEFS)' CHECK_OUTLINE=$(FLOW_WORK)/outline.mk \
+	CHECK_CONFIG=flow/config.mk CHECK_LIMITS=signoff/tpg.limits.toml CHECK_NETLIST=$(FLOW_NETLIST) \
+	  $(PNR_EXE) -exit scripts/check_floorplan.tcl
+
+# The check must fail on the placed design with one SRAM turned.
+floorcheck-case: $(FLOW_STAMPS)/place.done
+	FLOW_BUILD=$(FLOW_BUILD) FLOW_HOME=$(FLOW_HOME) PNR_EXE=$(PNR_EXE) tests/cases/check_floorplan_turned_macro.sh
+
+# ----------------------------------------------------------------------------
+# Clock trees and cell flavours
+# ----------------------------------------------------------------------------
+# Insertion, skew and macro lead of core_clk and cap_clk in both rate modes at
+# both corners. A routed layout is checked on its extracted parasitics.
+CLOCK_DEF        ?= $(FLOW_DEFS)/4_cts.def
+CLOCK_SPEF       ?=
+CLOCK_REPORTS    := $(FLOW_WORK)/reports/clocks
+CLOCK_CASES      := gen3.slow gen3.fast gen2.slow gen2.fast
+
+clockcheck: $(FLOW_STAMPS)/cts.done
+	@mkdir -p $(CLOCK_REPORTS)
+	@status=0; for case in $(CLOCK_CASES); do \
+	  mode=$${case%.*}; corner=$${case#*.}; \
+	  libs="$(call flow_corner_libs,SS)"; [ $$corner = fast ] && libs="$(call flow_corner_libs,FF)"; \
+	  CHECK_DEF=$(CLOCK_DEF) CHECK_SPEF=$(CLOCK_SPEF) CHECK_LEFS='$(FLOW_LEFS)' CHECK_LIBS="$$libs" \
+	  CHECK_SDC=constraints/$$mode.sdc CHECK_MODE=$$mode CHECK_CORNER=$$corner \
+	  CHECK_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl \
+	    $(call timer_command,scripts/check_clocks.tcl) > $(CLOCK_REPORTS)/$$case.log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL|check_clocks)' $(CLOCK_REPORTS)/$$case.log || { echo "check_clocks: $$case did not run"; status=1; }; \
+	done; exit $$status
+
+slvtcheck: $(FLOW_STAMPS)/cts.done
+	CHECK_DEF=$(CLOCK_DEF) CHECK_LEFS='$(FLOW_LEFS)' $(call timer_command,scripts/check_slvt.tcl)
+
+pictures: $(FLOW_STAMPS)/place.done
+	PICTURE_LEFS='$(FLOW_LEFS)' PICTURE_DEF=$(FLOW_DEFS)/3_place.def PICTURE_FILE=$(FLOW_WORK)/place.png \
+	PICTURE_RESOLUTION=0.25 $(call picture_command,flow/picture.tcl) > $(FLOW_WORK)/place.png.log 2>&1

@@ -1,0 +1,126 @@
+# ============================================================================
+# pins.tcl   Pin placement by interface, in bus order
+# ============================================================================
+# Pins of one interface stay together on their edge, each bus in ascending
+# bit order (bottom to top, west to east). This order is handed off.
+
+source $::env(FLOW_SCRIPTS)/plan.tcl
+
+set block [ord::get_db_block]
+set die   [$block getDieArea]
+set die_x0 [ord::dbu_to_microns [$die xMin]]
+set die_y0 [ord::dbu_to_microns [$die yMin]]
+set die_x1 [ord::dbu_to_microns [$die xMax]]
+set die_y1 [ord::dbu_to_microns [$die yMax]]
+set die_width  [expr {$die_x1 - $die_x0}]
+set die_height [expr {$die_y1 - $die_y0}]
+
+# Track grids of the pin layers
+set track(M4) {0.012 0.048}
+set track(M5) {0.012 0.048}
+
+# ----------------------------------------------------------------------------
+# Interfaces
+# ----------------------------------------------------------------------------
+# Each entry: edge, first and last fraction of the edge, name patterns in order.
+# core_rst_n and tx_valid meet at the south-west corner, because the reset
+# takes tx_valid down within the Gen2 output budget. tx_ready stands next to
+# the transmit group, whose registers it enables.
+set interfaces {
+  left   0.06 0.32 {tx_valid tx_clk tx_data* tx_dw_valid* tx_sop tx_eop tx_beat tx_seq* tx_lcrc*}
+  left   0.34 0.56 {tx_ready rx_ph_limit* rx_nph_limit* rx_cplh_limit* rx_pd_limit* rx_npd_limit*
+                    rx_cpld_limit* rx_ack_valid rx_ack_nak rx_ack_seq* rx_tag_valid* rx_tag0* rx_tag1*
+                    rx_trigger*}
+  left   0.58 0.59 {cap_clk}
+  left   0.60 0.96 {cap_in_data*}
+  right  0.60 0.96 {cap_out_data*}
+  top    0.60 0.80 {ring_in_data* ring_in_frame ring_clk ring_rst_n ring_out_frame ring_out_data*}
+  bottom 0.04 0.20 {core_rst_n scan_in* scan_en test_mode}
+  bottom 0.80 0.96 {scan_out*}
+}
+
+# ----------------------------------------------------------------------------
+# Clock pins below the core clock mux
+# ----------------------------------------------------------------------------
+# The mux and these pins move to the centroid of its sinks after global
+# placement; until then the centroid of the free core area stands for it.
+set core [$block getCoreArea]
+set blocked {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { lappend blocked [$inst getBBox] }
+}
+set sum_x 0.0
+set samples 0
+set step [ord::microns_to_dbu 2.0]
+set x0 [expr {[$core xMin] + [ord::microns_to_dbu $west_strip]}]
+set x1 [expr {[$core xMax] - [ord::microns_to_dbu $east_strip]}]
+for {set x $x0} {$x < $x1} {incr x $step} {
+  for {set y [$core yMin]} {$y < [$core yMax]} {incr y $step} {
+    set free 1
+    foreach box $blocked {
+      if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} { set free 0; break }
+    }
+    if {$free} { set sum_x [expr {$sum_x + $x}]; incr samples }
+  }
+}
+set mux_x [expr {[ord::dbu_to_microns [expr {round($sum_x / $samples)}]] - $die_x0}]
+set mux_fraction [expr {$mux_x / $die_width}]
+lappend interfaces bottom [expr {$mux_fraction - 0.01}] [expr {$mux_fraction + 0.01}] {clk_g2 clk_g3 scan_clk}
+puts [format "pins.tcl: core clock mux expected at x = %.1f um" $mux_x]
+
+# ----------------------------------------------------------------------------
+# Placing
+# ----------------------------------------------------------------------------
+proc ports_matching {patterns} {
+  set block [ord::get_db_block]
+  set found {}
+  foreach pattern $patterns {
+    set names {}
+    foreach bterm [$block getBTerms] {
+      if {[string match $pattern [$bterm getName]]} { lappend names [$bterm getName] }
+    }
+    if {![llength $names]} { utl::error FLW 911 "pins.tcl: no port matches $pattern" }
+    lappend found {*}[lsort -dictionary $names]
+  }
+  return $found
+}
+
+set placed {}
+foreach {edge first last patterns} $interfaces {
+  set names [ports_matching $patterns]
+  if {$edge in {left right}} {
+    set layer M4
+    set length $die_height
+    set origin $die_y0
+  } else {
+    set layer M5
+    set length $die_width
+    set origin $die_x0
+  }
+  lassign $track($layer) offset pitch
+  set start [expr {$origin + $first * $length}]
+  set span  [expr {($last - $first) * $length}]
+  set count [llength $names]
+  set step  [expr {max(2, int($span / max($count, 1) / $pitch)) * $pitch}]
+  set at    [expr {$start + ($span - $step * ($count - 1)) / 2}]
+  set at    [expr {$offset + round(($at - $offset) / $pitch) * $pitch}]
+  foreach name $names {
+    switch $edge {
+      left   { set location [list $die_x0 $at] }
+      right  { set location [list $die_x1 $at] }
+      bottom { set location [list $at $die_y0] }
+      top    { set location [list $at $die_y1] }
+    }
+    place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary
+    lappend placed $name
+    set at [expr {$at + $step}]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Every port has its place
+# ----------------------------------------------------------------------------
+foreach bterm [$block getBTerms] {
+  if {[$bterm getName] ni $placed} { utl::error FLW 912 "pins.tcl: port [$bterm getName] belongs to no interface" }
+}
+puts "pins.tcl: [llength $placed] pins placed"
