@@ -64,6 +64,7 @@ tpg_clock_mux2 u_ring_test_mux (
 
 wire gen3_request_g2;
 wire core_run_g2;
+wire core_run_g3;
 wire g3_enable;
 wire g3_enable_g2;
 
@@ -88,8 +89,16 @@ tpg_sync u_g3_enable_sync (
 );
 
 wire want_g3;
+wire g3_held_g2;
 
 assign want_g3 = gen3_request_g2 & core_run_g2;
+
+// High once the clk_g3 side has held its enable low for core reset
+tpg_sync u_g3_held_sync (
+    .clk (g2_flop_clk),
+    .d   (~core_run_g3),
+    .q   (g3_held_g2)
+);
 
 // The switch is decided on this side alone. clk_g3 is granted only after the
 // clk_g2 gate has closed, and the grant is withdrawn only after clk_g3 has
@@ -100,10 +109,15 @@ reg g2_enable;
 reg g3_grant;
 reg release_ok;
 
+// The grant is dropped without its acknowledge only while the clk_g3 side
+// holds its enable low, so no grant on its way can open that branch. This
+// also gives every flip-flop of the handshake a known value in core reset.
 always @(posedge g2_flop_clk) begin
     release_ok <= g2_enable & ~core_run_g2;
     g2_enable  <= ~want_g3 & ~g3_grant & ~g3_enable_g2;
-    if (g3_grant)
+    if (g3_held_g2)
+        g3_grant <= 1'b0;
+    else if (g3_grant)
         g3_grant <= want_g3 | ~g3_enable_g2;
     else
         g3_grant <= want_g3 & ~g2_enable & ~g3_enable_g2;
@@ -113,12 +127,26 @@ end
 // clk_g3 enable
 // ----------------------------------------------------------------------------
 
-// Powers up in either state and is cleared only by clk_g3 edges.
+wire g3_grant_g3;
+reg  g3_enable_q;
+
 tpg_sync u_g3_grant_sync (
     .clk (g3_flop_clk),
     .d   (g3_grant),
-    .q   (g3_enable)
+    .q   (g3_grant_g3)
 );
+
+tpg_sync u_core_run_g3_sync (
+    .clk (g3_flop_clk),
+    .d   (core_rst_sync_n),
+    .q   (core_run_g3)
+);
+
+// Cleared only by clk_g3 edges, within three of them after core reset
+always @(posedge g3_flop_clk)
+    g3_enable_q <= g3_grant_g3 & core_run_g3;
+
+assign g3_enable = g3_enable_q;
 
 // ----------------------------------------------------------------------------
 // Core clock path
