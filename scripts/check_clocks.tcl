@@ -115,7 +115,7 @@ foreach clock $checked_clocks {
   set source [source_of $clock]
 
   set insertion [tcl::mathfunc::max {*}$late]
-  set worst [lindex [dict get $sinks $clock] [lsearch -real $late $insertion] 1]
+  set worst [lindex [lsort -real -decreasing -index 2 [dict get $sinks $clock]] 0 1]
   result [expr {$insertion < $insertion_limit}] "$clock.insertion" \
     [format "%.1f ps from %s at %s (limit %.0f)" $insertion $source $worst $insertion_limit]
 

@@ -1,0 +1,237 @@
+# ============================================================================
+# sim.mk   Equivalence, netlist simulations and capture path check
+# ============================================================================
+
+include tools/equiv.mk
+include tools/sim.mk
+
+.PHONY: equiv equiv-case resetsim resetsim-case capcheck capcheck-case rateswitch rateswitch-case \
+        scanshift scanshift-case checks-landing checks-signoff checks-cases
+
+CHECK_CPUS      ?= 0-3
+CHECK_BUILD     := $(or $(realpath build),$(abspath build))
+SIM_WORK        := $(CHECK_BUILD)/sim
+SIM_LAYOUT      := $(SIM_WORK)/layout
+DESIGN_FILES    ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# Groups: on every landing, in sign-off, and the failure cases
+checks-landing: equiv resetsim capcheck
+checks-signoff: rateswitch scanshift
+checks-cases: equiv-case resetsim-case capcheck-case rateswitch-case scanshift-case
+
+# ----------------------------------------------------------------------------
+# Layout netlist and delays
+# ----------------------------------------------------------------------------
+# A stamp left from an earlier run must not count, so the stage is the last
+# of an unbroken row of stamps from placement on. LAYOUT_STAGE names a
+# database instead (3_place, say).
+layout_stage = $(or $(LAYOUT_STAGE),$$(last=; for step in place:3_place cts:4_cts grt:5_1_grt route:5_route gds:6_final; do \
+                 [ -f $(FLOW_STAMPS)/$${step%%:*}.done ] || break; last=$$(echo $$step | cut -d: -f2); done; echo $$last))
+
+# Netlist of the last stage. $(1) check
+define layout_netlist
+stage=$(layout_stage); \
+[ -n "$$stage" ] || { echo "$(1): FAIL, the flow has no placed stage"; exit 1; }; \
+database=$(FLOW_RESULTS)/$$stage.odb; netlist=$(SIM_LAYOUT)/$$stage.v; \
+[ -f $$database ] || { echo "$(1): FAIL, no database $$database"; exit 1; }; \
+mkdir -p $(SIM_LAYOUT); \
+if [ ! -s $$netlist ] || [ $$database -nt $$netlist ]; then \
+  $(call layout_netlist_command,$$database,$$netlist) || { echo "$(1): FAIL, no netlist from $$database"; exit 1; }; \
+fi
+endef
+
+# Delays of the last stage. $(1) check, $(2) slow or fast
+define layout_sdf
+sdf=$(SIM_LAYOUT)/$$stage.$(2).sdf; \
+case $$stage in 5_route|6_final) wires=extract;; *) wires=estimate;; esac; \
+if [ ! -s $$sdf ] || [ $$database -nt $$sdf ]; then \
+  $(call layout_sdf_command,$$database,$$sdf,$(2),$$wires) || { echo "$(1): FAIL, no SDF from $$database"; exit 1; }; \
+fi; \
+echo "$(1): $(2) corner delays of $$stage, wires by $$wires"
+endef
+
+# The PDK models its RVT cells alone. LVT and SLVT cells have the same
+# functions, so their models are copies under the other names.
+SIM_CELLS := $(foreach flavour,R L SL,$(SIM_WORK)/cells/asap7_$(flavour).v)
+
+$(SIM_WORK)/cells/asap7_%.v: $(SIM_KIT_MODELS)
+	@mkdir -p $(dir $@)
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' $(SIM_KIT_MODELS) > $@
+
+# ----------------------------------------------------------------------------
+# Equivalence of the last netlist of the flow with the RTL
+# ----------------------------------------------------------------------------
+# EQUIV_NETLIST=synth compares the synthesized netlist instead.
+EQUIV_WORK      := $(CHECK_BUILD)/equiv
+EQUIV_NETLIST   ?= layout
+
+# $(1) work folder, $(2) netlist, $(3) change made to the netlist or nothing
+define equiv_run
+rm -rf $(1)/in $(1)/checker.out; mkdir -p $(1)/in; \
+if [ -n "$(3)" ]; then python3 $(3) $(2) $(1)/in/changed.v || exit 1; netlist_in=$(1)/in/changed.v; \
+else netlist_in=$(2); fi; \
+python3 scripts/netlist_without_ports.py --top $(FLOW_TOP) --port scan_out $$netlist_in $(1)/in/netlist.v || exit 1; \
+$(call equiv_reference_command,$(1)/in/reference.v,$(1)/in/reference.findings,$(DESIGN_FILES)) \
+  || { echo "equiv: FAIL, no reference (see $(1)/in/reference.v.log)"; exit 1; }; \
+hints=; if [ -d $(FLOW_WORK)/synth/stages ]; then cp -r $(FLOW_WORK)/synth/stages $(1)/in/stages; hints=in/stages; \
+else echo "equiv: no synthesis stages, so the search runs without hints"; fi; \
+$(call equiv_job_command,$(1)/job.yaml,in/reference.v,in/netlist.v,$$hints,$(1)/in/reference.findings) || exit 1; \
+start=$$(date +%s); $(call equiv_command,$(1)); status=$$?; \
+echo "equiv: exit $$status after $$(( $$(date +%s) - start )) s, $$($(call equiv_verdict,$(1)))"
+endef
+
+equiv:
+	@set -o pipefail; \
+	if [ "$(EQUIV_NETLIST)" = synth ]; then netlist=$(FLOW_NETLIST); \
+	  [ -f $$netlist ] || { echo "equiv: FAIL, no synthesized netlist"; exit 1; }; \
+	else $(call layout_netlist,equiv); fi; \
+	echo "equiv: $$netlist against the RTL of design.json"; \
+	$(call equiv_run,$(EQUIV_WORK),$$netlist,); \
+	if [ $$status -eq 0 ]; then echo "PASS  equiv"; else echo "FAIL  equiv  (exit $$status, see $(EQUIV_WORK)/checker.log)"; exit 1; fi
+
+# Inverted capture output
+equiv-case:
+	@set -o pipefail; netlist=$(FLOW_NETLIST); \
+	[ -f $$netlist ] || { echo "equiv-case: FAIL, no synthesized netlist"; exit 1; }; \
+	$(call equiv_run,$(EQUIV_WORK)_case,$$netlist,tests/cases/equiv_inverted_output.py); \
+	if [ $$status -eq 1 ]; then echo "PASS  equiv-case  (the check found the inverted output)"; \
+	else echo "FAIL  equiv-case  (exit $$status where 1 was due)"; exit 1; fi
+
+# ----------------------------------------------------------------------------
+# Reset from unknown state
+# ----------------------------------------------------------------------------
+RESET_WORK      := $(SIM_WORK)/reset_x
+RESET_SEED      ?= 1
+
+# $(1) name, $(2) files, $(3) options
+define reset_run
+mkdir -p $(RESET_WORK); printf '%s\n' $(2) sim/reset_x_tb.sv > $(RESET_WORK)/$(1).f; \
+$(call sim_command,$(RESET_WORK)/$(1).f,reset_x_tb,$(3) +seed=$(RESET_SEED),$(RESET_WORK)/$(1).log); \
+status=$$?; grep -h '^RESET_X' $(RESET_WORK)/$(1).log | sed 's/^/  /' | head -12; \
+if [ $$status -eq 0 ] && grep -q '^RESET_X PASS' $(RESET_WORK)/$(1).log; then echo "PASS  resetsim $(1)"; \
+else echo "FAIL  resetsim $(1)  (exit $$status, see $(RESET_WORK)/$(1).log)"; failed=1; fi
+endef
+
+resetsim: $(SIM_CELLS)
+	@failed=0; \
+	$(call reset_run,rtl,sim/asap7_clock_cells.v $(SIM_MACRO_MODELS) $(DESIGN_FILES),$(sim_rtl_options)); \
+	[ -f $(FLOW_NETLIST) ] || { echo "FAIL  resetsim synthesized  (no netlist)"; exit 1; }; \
+	$(call reset_run,synthesized,$(SIM_CELLS) $(SIM_MACRO_MODELS) $(FLOW_NETLIST),$(sim_netlist_options)); \
+	exit $$failed
+
+# tx_sop left out of the reset
+resetsim-case:
+	@rm -rf $(RESET_WORK)/case; mkdir -p $(RESET_WORK)/case; cp -r rtl $(RESET_WORK)/case/; \
+	patch -s -p1 -d $(RESET_WORK)/case < tests/cases/reset_x_unreset_sop.patch || { echo "FAIL  resetsim-case  (patch)"; exit 1; }; \
+	failed=0; \
+	$(call reset_run,case,sim/asap7_clock_cells.v $(SIM_MACRO_MODELS) $(addprefix $(RESET_WORK)/case/,$(DESIGN_FILES)),$(sim_rtl_options)); \
+	if [ $$failed -eq 1 ] && grep -q 'RESET_X unknown tx_sop' $(RESET_WORK)/case.log; then \
+	  echo "PASS  resetsim-case  (the check found tx_sop unknown)"; \
+	else echo "FAIL  resetsim-case  (the check passed the unreset tx_sop)"; exit 1; fi
+
+# ----------------------------------------------------------------------------
+# Capture path
+# ----------------------------------------------------------------------------
+capcheck:
+	@failed=0; \
+	[ -f $(FLOW_NETLIST) ] || { echo "FAIL  cap_path  no synthesized netlist"; exit 1; }; \
+	echo "capcheck: $(FLOW_NETLIST)"; python3 scripts/check_cap_path.py $(FLOW_NETLIST) || failed=1; \
+	$(call layout_netlist,capcheck); \
+	echo "capcheck: $$netlist"; python3 scripts/check_cap_path.py $$netlist || failed=1; \
+	exit $$failed
+
+capcheck-case:
+	@[ -f $(FLOW_NETLIST) ] || { echo "FAIL  capcheck-case  no synthesized netlist"; exit 1; }; \
+	python3 tests/cases/cap_path_stages.py $(FLOW_NETLIST) $(SIM_WORK)/cap_case
+
+# ----------------------------------------------------------------------------
+# Rate switches on the layout netlist with delays
+# ----------------------------------------------------------------------------
+RATE_WORK       := $(SIM_WORK)/rate_switch
+RATE_RUNS       ?= slow.max.1 slow.max.2 fast.min.1 fast.min.2
+
+# $(1) name, $(2) netlist, $(3) SDF, $(4) min or max, $(5) seed
+define rate_run
+printf '%s\n' $(SIM_CELLS) $(SIM_MACRO_MODELS) $(2) sim/rate_switch_tb.sv > $(RATE_WORK)/$(1).f; \
+$(call sim_command,$(RATE_WORK)/$(1).f,rate_switch_tb,$(call sim_sdf_options,rate_switch_tb.dut,$(3),$(4)) \
+  $(sim_no_timing_checks) +seed=$(5),$(RATE_WORK)/$(1).log); \
+status=$$?; grep -h '^RATE_SWITCH' $(RATE_WORK)/$(1).log | grep -v 'after clk_g2' | sed 's/^/  /' | head -12; \
+$(call sim_sdf_applied,$(RATE_WORK)/$(1).log) || { echo "  SDF not applied to every cell"; status=sdf; }; \
+if [ "$$status" = 0 ] && grep -q '^RATE_SWITCH PASS' $(RATE_WORK)/$(1).log; then echo "PASS  rateswitch $(1)"; \
+else echo "FAIL  rateswitch $(1)  (exit $$status, see $(RATE_WORK)/$(1).log)"; failed=1; fi
+endef
+
+rateswitch: $(SIM_CELLS)
+	@$(call layout_netlist,rateswitch); \
+	$(call layout_sdf,rateswitch,slow); slow_sdf=$$sdf; $(call layout_sdf,rateswitch,fast); fast_sdf=$$sdf; \
+	mkdir -p $(RATE_WORK); failed=0; echo "rateswitch: $$netlist"; \
+	for run in $(RATE_RUNS); do \
+	  corner=$${run%%.*}; rest=$${run#*.}; delays=$${rest%%.*}; seed=$${rest#*.}; \
+	  [ $$corner = slow ] && sdf=$$slow_sdf || sdf=$$fast_sdf; \
+	  $(call rate_run,$$run,$$netlist,$$sdf,$$delays,$$seed); \
+	done; exit $$failed
+
+# clk_g2 gate always open
+rateswitch-case: $(SIM_CELLS)
+	@$(call layout_netlist,rateswitch-case); $(call layout_sdf,rateswitch-case,slow); \
+	mkdir -p $(RATE_WORK); failed=0; \
+	python3 tests/cases/rate_switch_open_gate.py $$netlist $(RATE_WORK)/open_gate.v || exit 1; \
+	$(call rate_run,case,$(RATE_WORK)/open_gate.v,$$sdf,max,1); \
+	if [ $$failed -eq 1 ] && grep -Eq 'RATE_SWITCH .* (high|low) for' $(RATE_WORK)/case.log; then \
+	  echo "PASS  rateswitch-case  (the check found a short pulse)"; \
+	else echo "FAIL  rateswitch-case  (no short pulse found)"; exit 1; fi
+
+# ----------------------------------------------------------------------------
+# Scan shift through every chain
+# ----------------------------------------------------------------------------
+# The clock nets leave X during the first ns and set off timing checks, so
+# only violations after the first shift edge count. The two clock gates of
+# the core clock mux take an enable that moves with scan_clk against a
+# running clk_g3 or clk_g2. The test multiplexer blocks their output in
+# shift, so their violations do not count either.
+SCAN_WORK       := $(SIM_WORK)/scan_shift
+SCAN_RUNS       ?= fast.min slow.max
+SCAN_FIRST_PS   := 5000
+SCAN_BLOCKED    := *.u_clkrst.u_g3_gate.u_icg *.u_clkrst.u_g2_gate.u_icg
+
+# $(1) name, $(2) netlist, $(3) SDF, $(4) min or max
+define scan_run
+printf '%s\n' $(SIM_CELLS) $(SIM_MACRO_MODELS) $(2) sim/scan_shift_tb.sv > $(SCAN_WORK)/$(1).f; \
+rm -f $(SCAN_WORK)/$(1).chains; \
+python3 scripts/scan_chains.py --plusargs $(SCAN_WORK)/$(1).chains $(2) > $(SCAN_WORK)/$(1).chains.log \
+  || { tail -5 $(SCAN_WORK)/$(1).chains.log; echo "FAIL  scanshift $(1)  (chains)"; failed=1; }; \
+if [ -s $(SCAN_WORK)/$(1).chains ]; then \
+  rm -f $(SCAN_WORK)/$(1).violations; \
+  $(call sim_command,$(SCAN_WORK)/$(1).f,scan_shift_tb,$(call sim_sdf_options,scan_shift_tb.dut,$(3),$(4)) \
+    $(call sim_timing_report,$(SCAN_WORK)/$(1).violations) $$(cat $(SCAN_WORK)/$(1).chains) +seed=1,$(SCAN_WORK)/$(1).log); \
+  status=$$?; grep -h '^SCAN_SHIFT' $(SCAN_WORK)/$(1).log | sed 's/^/  /' | head -12; \
+  $(call sim_sdf_applied,$(SCAN_WORK)/$(1).log) || { echo "  SDF not applied to every cell"; status=sdf; }; \
+  late=$$(python3 tools/timing_violations.py --after-ps $(SCAN_FIRST_PS) \
+    $(foreach pattern,$(SCAN_BLOCKED),--except-instance '$(pattern)') $(SCAN_WORK)/$(1).violations) \
+    || { echo "  $$late"; late=unread; }; \
+  echo "  timing violations after $(SCAN_FIRST_PS) ps: $$late"; \
+  if [ "$$status" = 0 ] && [ "$$late" = 0 ] && grep -q '^SCAN_SHIFT PASS' $(SCAN_WORK)/$(1).log; then \
+    echo "PASS  scanshift $(1)"; \
+  else echo "FAIL  scanshift $(1)  (exit $$status, $$late late violations, see $(SCAN_WORK)/$(1).log)"; failed=1; fi; \
+fi
+endef
+
+scanshift: $(SIM_CELLS)
+	@$(call layout_netlist,scanshift); \
+	$(call layout_sdf,scanshift,slow); slow_sdf=$$sdf; $(call layout_sdf,scanshift,fast); fast_sdf=$$sdf; \
+	mkdir -p $(SCAN_WORK); failed=0; echo "scanshift: $$netlist"; \
+	for run in $(SCAN_RUNS); do \
+	  corner=$${run%%.*}; delays=$${run#*.}; \
+	  [ $$corner = slow ] && sdf=$$slow_sdf || sdf=$$fast_sdf; \
+	  $(call scan_run,$$run,$$netlist,$$sdf,$$delays); \
+	done; exit $$failed
+
+# One scan enable tied low
+scanshift-case: $(SIM_CELLS)
+	@$(call layout_netlist,scanshift-case); $(call layout_sdf,scanshift-case,slow); \
+	mkdir -p $(SCAN_WORK); failed=0; \
+	python3 tests/cases/scan_shift_open_enable.py $$netlist $(SCAN_WORK)/open_enable.v || exit 1; \
+	$(call scan_run,case,$(SCAN_WORK)/open_enable.v,$$sdf,max); \
+	if [ $$failed -eq 1 ] && grep -q '^SCAN_SHIFT chain' $(SCAN_WORK)/case.log; then \
+	  echo "PASS  scanshift-case  (the check found the broken chain)"; \
+	else echo "FAIL  scanshift-case  (the broken chain was not found)"; exit 1; fi
