@@ -2,10 +2,8 @@
 # ============================================================================
 # equiv_job.sh   Job file of the equivalence checker
 # ============================================================================
-# Run as: tools/equiv_job.sh JOB GOLDEN CANDIDATE, with EQUIV_LIBS, EQUIV_CLOCKS,
-# EQUIV_HINTS, EQUIV_THREADS and EQUIV_BUDGET_S set, and EQUIV_FINDINGS where
-# the reference was written with findings. GOLDEN and CANDIDATE are relative
-# to the folder of JOB and lie one folder below it.
+# Run by equiv.mk, which sets the EQUIV_ variables. GOLDEN and CANDIDATE are
+# relative to the folder of JOB and lie one folder below it.
 
 set -euo pipefail
 job=$1
@@ -23,7 +21,7 @@ quoted() {
   printf ']'
 }
 
-# The reference holds word-level cells and names its black boxes beside it.
+# Word-level reference with its black boxes, or a gate-level golden
 if [ -f "$(dirname "$job")/$golden.boxes" ]; then
   golden_paths="['$golden', '$golden.boxes']"
   candidate_paths="['$candidate', '$golden.boxes']"
@@ -35,7 +33,7 @@ else
 fi
 
 # An x that the reference writer reports (a case arm with no value, say) may
-# take any value in the netlist; without one the netlist must match it as it is.
+# take any value in the netlist. Without one the netlist must match exactly.
 golden_x=free
 if [ -n "${EQUIV_FINDINGS:-}" ] && grep -Eq '^(x|undriven|full_case|parallel_case) ' "$EQUIV_FINDINGS"; then
   golden_x=dont_care
@@ -60,5 +58,5 @@ hints: $(quoted $EQUIV_HINTS)
 threads: $EQUIV_THREADS
 budget_wall_s: $EQUIV_BUDGET_S
 report_json: report.json
-log_file: eqcheck.log
+log_file: checker.log
 JOB

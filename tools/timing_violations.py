@@ -6,12 +6,14 @@
 # the time in ps first.
 
 import argparse
+import fnmatch
 import sys
 
 HEADER = ["t", "instance", "cell", "check", "t_ref", "t_event", "limit", "short_by"]
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--after-ps", type=int, default=0)
+parser.add_argument("--except-instance", action="append", default=[])
 parser.add_argument("report")
 arguments = parser.parse_args()
 
@@ -30,6 +32,9 @@ for number, line in enumerate(lines[1:], start=2):
     if len(fields) != len(HEADER) or not fields[0].isdigit():
         print(f"timing_violations: line {number} unread: {line[:80]}")
         sys.exit(1)
-    if int(fields[0]) >= arguments.after_ps:
-        count += 1
+    if int(fields[0]) < arguments.after_ps:
+        continue
+    if any(fnmatch.fnmatchcase(fields[1], pattern) for pattern in arguments.except_instance):
+        continue
+    count += 1
 print(count)
