@@ -11,6 +11,7 @@ FLOW_HOME        ?= /opt/orfs/flow
 
 FLOW_WORK        := $(abspath $(FLOW_BUILD))
 FLOW_RESULTS     := $(FLOW_WORK)/results/asap7/tpg/base
+FLOW_REPORTS     := $(FLOW_WORK)/reports/asap7/tpg/base
 FLOW_STAMPS      := $(FLOW_WORK)/stamps
 FLOW_DEFS        := $(FLOW_WORK)/def
 FLOW_NETLIST     := $(FLOW_WORK)/synth/$(FLOW_TOP).v
@@ -46,9 +47,9 @@ FLOORPLAN_INPUTS := $(FLOW_CONSTRAINTS) flow/config.mk flow/outline.tcl flow/pla
 PLACE_INPUTS     := flow/placed.tcl flow/scan_stitch.tcl flow/clock_mux.tcl flow/clock_domains.tcl flow/reset_path.tcl \
                     flow/placed_repair.tcl flow/place_report.tcl
 CTS_INPUTS       := flow/clock_tree_setup.tcl flow/clock_tree.tcl flow/modes.tcl flow/clock_report.tcl
-GRT_INPUTS       := flow/global_route_setup.tcl flow/global_route_report.tcl flow/modes.tcl flow/clock_report.tcl
-ROUTE_INPUTS     :=
-GDS_INPUTS       :=
+GRT_INPUTS       := flow/global_route_setup.tcl flow/global_routed.tcl flow/port_buffers.tcl flow/modes.tcl flow/clock_report.tcl
+ROUTE_INPUTS     := flow/routed.tcl flow/modes.tcl flow/clock_report.tcl
+GDS_INPUTS       := flow/gds_pins.py
 
 # A stage runs again only when the content of its inputs changes: its stamp
 # holds a hash of them and is rewritten, and so dated anew, only when that
@@ -66,7 +67,7 @@ define flow_def
 	STAGE_ODB=$(FLOW_RESULTS)/$(1) STAGE_DEF=$(FLOW_DEFS)/$(2) $(PNR_EXE) -exit flow/write_def.tcl > $(FLOW_DEFS)/$(2).log 2>&1
 endef
 
-.PHONY: synth floorplan place cts grt route gds floorcheck floorcheck-case clockcheck slvtcheck pictures FORCE
+.PHONY: synth floorplan place cts grt route gds floorcheck floorcheck-case clockcheck slvtcheck clockcheck-case slvtcheck-case routecheck-case signoff pictures FORCE
 FORCE:
 
 $(FLOW_STAMPS)/synth.hash: FORCE
@@ -83,6 +84,9 @@ $(FLOW_STAMPS)/route.hash: $(FLOW_STAMPS)/grt.done FORCE
 	$(call flow_stamp,$@,$(FLOW_STAMPS)/grt.hash $(ROUTE_INPUTS),)
 $(FLOW_STAMPS)/gds.hash: $(FLOW_STAMPS)/route.done FORCE
 	$(call flow_stamp,$@,$(FLOW_STAMPS)/route.hash $(GDS_INPUTS),)
+
+# $(1) KLayout Python script, $(2) GDS that it edits in place
+gds_command = klayout -zz -rd gds=$(2) -r $(1)
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -141,17 +145,38 @@ $(FLOW_STAMPS)/grt.done: $(FLOW_STAMPS)/grt.hash
 	@touch $@
 
 route: $(FLOW_STAMPS)/route.done
+	tclsh scripts/check_route.tcl $(FLOW_REPORTS)/5_route_drc.rpt $(FLOW_REPORTS)/5_route_timing.rpt
 $(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/route.hash
 	rm -f $(FLOW_STAMPS)/gds.done
 	$(FLOW_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(call flow_def,5_route.odb,5_route.def)
 	@touch $@
 
+# The route check must fail on a router fault and on a negative slack.
+routecheck-case: $(FLOW_STAMPS)/route.done
+	FLOW_REPORTS=$(FLOW_REPORTS) tests/cases/check_route_faults.sh
+
+# Final report with extracted parasitics, then the GDS merge, whose port pins
+# are copied onto the drawn metal.
 gds: $(FLOW_STAMPS)/gds.done
 $(FLOW_STAMPS)/gds.done: $(FLOW_STAMPS)/gds.hash
 	$(FLOW_MAKE) do-finish
 	$(call flow_def,6_final.odb,6_final.def)
+	$(FLOW_MAKE) do-gds
+	$(call gds_command,flow/gds_pins.py,$(FLOW_RESULTS)/6_final.gds) > $(FLOW_RESULTS)/6_final.gds.log 2>&1
 	@touch $@
+
+# ----------------------------------------------------------------------------
+# Whole sign-off
+# ----------------------------------------------------------------------------
+# Rebuilds what changed up to the GDS, runs the project's own clock and
+# flavour checks on the routed layout, then the sign-off command.
+SIGNOFF_OUT      ?= build/signoff/full
+
+signoff: $(FLOW_STAMPS)/gds.done
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) clockcheck slvtcheck \
+	  CLOCK_DEF=$(FLOW_DEFS)/6_final.def CLOCK_SPEF=$(FLOW_RESULTS)/6_final.spef
+	signoff run signoff/tpg.toml --out $(SIGNOFF_OUT)
 
 # ----------------------------------------------------------------------------
 # Checks and pictures of the placed design
@@ -189,6 +214,17 @@ clockcheck: $(FLOW_STAMPS)/cts.done
 
 slvtcheck: $(FLOW_STAMPS)/cts.done
 	CHECK_DEF=$(CLOCK_DEF) CHECK_LEFS='$(FLOW_LEFS)' $(call timer_command,scripts/check_slvt.tcl)
+
+# Each check must fail on a bad layout: the placed one without its tree, and
+# the tree's with every cell made SLVT.
+clockcheck-case: $(FLOW_STAMPS)/cts.done
+	FLOW_BUILD=$(FLOW_BUILD) CHECK_LEFS='$(FLOW_LEFS)' CHECK_LIBS='$(call flow_corner_libs,SS)' \
+	CHECK_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl TIMER_COMMAND='$(call timer_command,)' \
+	  tests/cases/check_clocks_no_tree.sh
+
+slvtcheck-case: $(FLOW_STAMPS)/cts.done
+	FLOW_BUILD=$(FLOW_BUILD) CHECK_LEFS='$(FLOW_LEFS)' TIMER_COMMAND='$(call timer_command,)' \
+	  tests/cases/check_slvt_all_slvt.sh
 
 pictures: $(FLOW_STAMPS)/place.done
 	PICTURE_LEFS='$(FLOW_LEFS)' PICTURE_DEF=$(FLOW_DEFS)/3_place.def PICTURE_FILE=$(FLOW_WORK)/place.png \

@@ -2,13 +2,16 @@
 # clock_report.tcl   Slack of every mode and corner after a repair
 # ============================================================================
 
-# After global routing the routes give the parasitics, before it the placement.
-if {[info exists ::env(STAGE_REPORT)]} {
-  set report $::env(REPORTS_DIR)/$::env(STAGE_REPORT)
-  estimate_parasitics -global_routing
-} else {
+# Extracted parasitics once routed, the global routes after global routing,
+# else the placement.
+if {![info exists ::env(STAGE_REPORT)]} {
   set report $::env(REPORTS_DIR)/4_cts_timing.rpt
   estimate_parasitics -placement
+} elseif {[info exists ::env(STAGE_PARASITICS)]} {
+  set report $::env(REPORTS_DIR)/$::env(STAGE_REPORT)
+} else {
+  set report $::env(REPORTS_DIR)/$::env(STAGE_REPORT)
+  estimate_parasitics -global_routing
 }
 
 set block [ord::get_db_block]

@@ -78,7 +78,8 @@ export HOLD_SLACK_MARGIN    = 5
 export MIN_ROUTING_LAYER    = M2
 export MAX_ROUTING_LAYER    = M7
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_setup.tcl
-export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_report.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_routed.tcl
+export POST_FILLCELL_TCL    = $(FLOW_DIR)/routed.tcl
 
 # ----------------------------------------------------------------------------
 # Reports

@@ -51,9 +51,10 @@ foreach {store count} {script_store 4 pattern_store 8 replay_data 16 outstanding
 # ----------------------------------------------------------------------------
 # Placing
 # ----------------------------------------------------------------------------
-# Locations are snapped to the site in x and to rows and M4 tracks in y.
+# Locations are snapped to rows and M4 tracks in y. In x they stay where the
+# exact widths put them, on the manufacturing grid.
 proc put {inst x y orient} {
-  set location [list [snap $x $::grid_x] [snap $y $::grid_y]]
+  set location [list [snap $x 0.001] [snap $y $::grid_y]]
   place_macro -macro_name [$inst getName] -location $location -orientation $orient -exact
   $inst setPlacementStatus FIRM
 }
@@ -89,7 +90,7 @@ for {set bank 0} {$bank < 8} {incr bank} {
 # Pattern store P0-P5 next to the crossbar, script store S0-S3 towards the
 # script engine in the east, as five facing pairs along the top edge.
 set north_row [concat [lrange $pattern_store 0 5] $script_store]
-set north_x   [snap_up $wall_x1 $grid_x]
+set north_x   $wall_x1
 foreach {left right} $north_row {
   set y [expr {$core_y1 - [height_of $left]}]
   put $left  $north_x $y MY
@@ -106,11 +107,11 @@ if {$north_x > $core_x1 - $east_strip} {
 # ----------------------------------------------------------------------------
 # P6-P7, then the replay index facing the outstanding-request table, both
 # beside the credit gate and tag manager.
-set south_x [snap_up $wall_x1 $grid_x]
+set south_x $wall_x1
 foreach {left right} [list [lindex $pattern_store 6] [lindex $pattern_store 7] \
                            [lindex $replay_index 0] [lindex $outstanding 0]] {
   put $left  $south_x $core_y0 MY
   set south_x [expr {$south_x + [width_of $left] + $channel}]
   put $right $south_x $core_y0 R0
-  set south_x [snap_up [expr {$south_x + [width_of $right]}] $grid_x]
+  set south_x [expr {$south_x + [width_of $right]}]
 }

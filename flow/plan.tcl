@@ -19,10 +19,12 @@ set grid_y       2.16
 proc snap_up {value step} { expr {ceil($value / $step - 1e-9) * $step} }
 proc snap    {value step} { expr {round($value / $step) * $step} }
 
-# Macro sizes, snapped up so that abutting macros stay on the grid
+# Macro sizes: the height snapped up to rows, the width exact, because back
+# to back macros must touch. A gap under the M4 spacing between their
+# obstructions is a spacing fault that the router cannot mend.
 proc macro_size {name} {
   set master [[ord::get_db] findMaster $name]
-  list [snap_up [ord::dbu_to_microns [$master getWidth]] $::grid_x] \
+  list [ord::dbu_to_microns [$master getWidth]] \
        [snap_up [ord::dbu_to_microns [$master getHeight]] $::grid_y]
 }
 

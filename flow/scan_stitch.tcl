@@ -240,6 +240,14 @@ foreach item $chain_list {
     }
   }
 
+  # A tie-off that other pins keep may still bear the port's name, and a
+  # netlist written from the layout then joins it to the port as a second
+  # driver. It takes another name.
+  set namesake [$block findNet [$out_port getName]]
+  if {$namesake ne "NULL" && $namesake ne [$out_port getNet]} {
+    $namesake rename "scan_out_tie_$index"
+  }
+
   puts [format "scan_stitch.tcl: chain %2d  %-10s %6d flip-flops" $index $domain [llength $chain]]
   incr index
 }
