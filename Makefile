@@ -40,6 +40,6 @@ early: $(FLOW_STAMPS)/place.done
 # Continuous integration
 # -----------------------------------------------------------------------------
 
-ci: bench mutants place early floorcheck equiv
+ci: bench mutants coverage route early floorcheck checks-landing
 
 check: ci
