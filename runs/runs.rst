@@ -1,0 +1,29 @@
+.. ===========================================================================
+.. runs.rst   Table of the runs that decided something
+.. ===========================================================================
+
+Runs of Lakeshore-TPG
+=====================
+
+Each run that decided something has a record in this folder. The table
+below gives the stage that each reached and its figures. Slack is at SS in
+gen3 unless the record says otherwise, hold at FF, in ps. Overflow counts
+the global-route edges over the adjusted capacity, and DRC the router's
+faults after detailed routing.
+
+===== ======================== ============ ======== ======= ======= ========== ====== =====================
+Run   Record                   Stage        WNS      TNS     Hold    Overflow   DRC    Area (core, um)
+===== ======================== ============ ======== ======= ======= ========== ====== =====================
+R01   r01_stream_count         synthesis    --       --      --      --         --     --
+R02   r02_first_placement      placement    +17.3    0       --      --         --     322.7 x 203.0
+R03   r03_clock_tree           clock tree   +1.6     0       +5.0    --         --     325.7 x 205.2
+R04   r04_repairs_by_mode      clock tree   +1.6     0       +5.0    --         --     325.7 x 205.2
+R05   r05_global_route_m6      routing      +7.9     0       +5.5    337 to 91  0      325.7 x 205.2
+R06   r06_macro_abutment       routing      --       --      --      --         8 to 0 325.7 x 205.2
+R07   r07_first_signoff        sign-off     +17.9    0       +4.7    --         0      325.7 x 205.2
+R08   r08_netlist_checks       netlists     --       --      --      --         --     --
+R09   r09_mutants              bench        --       --      --      --         --     --
+===== ======================== ============ ======== ======= ======= ========== ====== =====================
+
+R04's first tree, before the repairs in every mode, missed setup by 99.3 ps
+in gen2 and hold by 163.1 ps; the figures in the table are after them.
