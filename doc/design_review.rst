@@ -23,7 +23,7 @@ that covers each.
 | ID   | Failing case                               | Severity | Fix in this design                       | Covered by                   |
 +======+============================================+==========+==========================================+==============================+
 | R1   | With Acks held back, one-beat writes at    | high     | Index entries and data beats are         | bench run replay_space,      |
-|      | one a cycle overwrote the index entry of   |          | resources of the credit gate and of      | model gate_pipeline           |
+|      | one a cycle overwrote the index entry of   |          | resources of the credit gate and of      | model gate_pipeline          |
 |      | an unacknowledged TLP, and 256-byte writes |          | eligibility (2.2, 2.3).                  |                              |
 |      | overran the 2,048 data beats. A replay     |          |                                          |                              |
 |      | then sent wrong data under a valid         |          |                                          |                              |
@@ -110,7 +110,7 @@ had counted it.
 | ID   | Failing case                               | Severity | Fix in this design                       | Covered by                   |
 +======+============================================+==========+==========================================+==============================+
 | S1   | Two grants of different classes in         | high     | A separate replay-space term that, after | bench run replay_space,      |
-|      | consecutive cycles each passed its own     |          | a grant of any class, takes off the      | model gate_pipeline           |
+|      | consecutive cycles each passed its own     |          | a grant of any class, takes off the      | model gate_pipeline          |
 |      | class term, and together they overfilled   |          | largest need of any class (2.3).         |                              |
 |      | the replay buffer.                         |          |                                          |                              |
 +------+--------------------------------------------+----------+------------------------------------------+------------------------------+
