@@ -109,16 +109,16 @@ had counted it.
 +------+--------------------------------------------+----------+------------------------------------------+------------------------------+
 | ID   | Failing case                               | Severity | Fix in this design                       | Covered by                   |
 +======+============================================+==========+==========================================+==============================+
-| S1   | Two grants of different classes in         | high     | A separate replay-space term that, after | bench run replay_space,      |
-|      | consecutive cycles each passed its own     |          | a grant of any class, takes off the      | model gate_pipeline          |
-|      | class term, and together they overfilled   |          | largest need of any class (2.3).         |                              |
-|      | the replay buffer.                         |          |                                          |                              |
+| S1   | Two grants of different classes in         | high     | Eligibility with a margin of two in      | bench run replay_space,      |
+|      | consecutive cycles each passed its own     |          | every resource whenever a grant was made | model gate_pipeline (class   |
+|      | class term, and together they overfilled   |          | in the last two cycles, which covers the | and margin forms)            |
+|      | the replay buffer.                         |          | replay space of every class (2.3).       |                              |
 +------+--------------------------------------------+----------+------------------------------------------+------------------------------+
-| S2   | With clk_g3 stopped at power-up and its    | high     | clk_g3 must run during core reset until  | bench run rate_switch, which |
-|      | branch enable at 1, the enable never       |          | the Gen3 branch has closed, as the       | powers up with both clocks   |
-|      | cleared, the Gen2 branch never opened and  |          | interface states (4.2, Interface 2).     | running, own clock-mux       |
-|      | core_clk never started.                    |          |                                          | simulation with the enable   |
-|      |                                            |          |                                          | at 1                         |
+| S2   | With clk_g3 stopped at power-up and its    | high     | clk_g3 must run for 16 of its cycles     | bench run rate_switch, own   |
+|      | branch enable at 1, the enable never       |          | after core reset is asserted (Interface  | reset-from-X and rate-switch |
+|      | cleared, the Gen2 branch never opened and  |          | 2), and a synchronized core reset in the | netlist simulations with the |
+|      | core_clk never started.                    |          | clk_g3 domain holds the enable low       | enable at 0 or 1             |
+|      |                                            |          | (4.2).                                   |                              |
 +------+--------------------------------------------+----------+------------------------------------------+------------------------------+
 | S3   | The link layer received neither core_clk   | high     | tx_clk and tx_beat ports, and a transfer | bench runs rate_switch and   |
 |      | nor the Gen1 beat phase, so it could not   |          | needs tx_valid, tx_ready and tx_beat     | tx_ready                     |
@@ -145,4 +145,29 @@ had counted it.
 |      | Posted traffic with digests stopped for    |          |                                          |                              |
 |      | good once the excess reached the partner's |          |                                          |                              |
 |      | buffer.                                    |          |                                          |                              |
++------+--------------------------------------------+----------+------------------------------------------+------------------------------+
+
+3 Later changes
+===============
+
+Each change to the architecture after the review was reviewed in the same way,
+by working its failing cases through the design. The table below gives them.
+
++------+--------------------------------------------+----------+------------------------------------------+------------------------------+
+| ID   | Failing case                               | Severity | Fix in this design                       | Covered by                   |
++======+============================================+==========+==========================================+==============================+
+| C1   | The planned eligibility, with two bits per | high     | Two bits per stream: the first exact for | model gate_pipeline (margin  |
+|      | class selected by the last grant's class   |          | every grant at least two cycles old, the | form, with margins of one    |
+|      | and a separate replay-space term, took     |          | second with a margin of two in every     | and two), bench runs         |
+|      | about 1.1 ns at SS in a trial synthesis,   |          | resource, used after any grant in the    | credits, tags and            |
+|      | so the grant loop missed the period.       |          | last two cycles. Back-to-back grants are | replay_space                 |
+|      |                                            |          | only possible for one-beat TLPs, so the  |                              |
+|      |                                            |          | margin is exact (2.3).                   |                              |
++------+--------------------------------------------+----------+------------------------------------------+------------------------------+
+| C2   | The clk_g3 enable of the core clock mux    | medium   | A synchronized core reset in the clk_g3  | own reset-from-X simulation  |
+|      | was cleared only through an unreset        |          | domain holds the enable low, and the     | of the netlist, own rate-    |
+|      | handshake, so a four-state netlist         |          | clk_g2 side drops its grant once it sees | switch simulation, bench     |
+|      | simulation never left X after reset and    |          | that (4.2).                              | runs core_reset and          |
+|      | the enable's state at power-up was not     |          |                                          | rate_switch                  |
+|      | bounded.                                   |          |                                          |                              |
 +------+--------------------------------------------+----------+------------------------------------------+------------------------------+
