@@ -55,6 +55,19 @@ reason = "scan flip-flops are swapped in and stitched after the floorplan"
 
 [[crossing]]
 scheme = "other"
+modes  = ["gen3", "gen2"]
+from   = ["*"]
+to     = ["scan_out"]
+reason = "scan chain outputs carry data only in shift, where every chain runs on scan_clk; in the functional modes they are bounded by set_max_delay"
+
+[[crossing]]
+scheme = "other"
+modes  = ["shift"]
+from   = ["core_rst_n", "ring_rst_n"]
+reason = "test mode bypasses the reset synchronizers, so that the reset ports drive every reset of the scanned logic directly"
+
+[[crossing]]
+scheme = "other"
 modes  = ["shift"]
 from   = ["u_clkrst.g2_enable", "u_clkrst.g3_enable_q"]
 reason = "in shift the test multiplexer takes core_clk from scan_clk, so the outputs of the two source clock gates that these enables drive are not used"
@@ -63,7 +76,8 @@ reason = "in shift the test multiplexer takes core_clk from scan_clk, so the out
 scheme = "reset"
 from   = ["core_rst_n"]
 to     = ["u_clkrst.u_core_rst_sync.stage1", "u_clkrst.u_core_rst_sync.stage2"]
-reason = "core reset synchronizer, asserted asynchronously and released on core_clk"
+gated_by = ["u_clkrst.u_release_sync.stage2"]
+reason = "core reset synchronizer, asserted asynchronously and released on core_clk once the clk_g2 side has seen the reset with its own branch selected"
 
 [[crossing]]
 scheme = "reset"
@@ -85,7 +99,7 @@ reason = "each unit registers the synchronized core reset once more; it is asser
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_clkrst.g3_grant", "u_clkrst.release_ok", "u_clkrst.g3_enable_q", "u_clkrst.u_g3_grant_sync.stage2", "u_clkrst.u_core_run_g3_sync.stage2", "u_ring.control", "u_ring.request", "u_ring.core_ack"]
+from   = ["u_clkrst.g3_grant", "u_clkrst.release_ok", "u_clkrst.g3_enable_q", "u_clkrst.u_core_run_g3_sync.stage2", "u_ring.control", "u_ring.request", "u_ring.core_ack"]
 reason = "two-stage synchronizers of the core clock multiplexer handshake, the core reset release, the rate request and the ring request and acknowledge"
 
 [[crossing]]
@@ -98,9 +112,3 @@ scheme = "qualified"
 from   = ["u_ring.resp_data", "u_ring.resp_error"]
 reason = "response held from the acknowledge until the next request, copied under the synchronized acknowledge"
 
-[[crossing]]
-scheme = "other"
-modes  = ["gen3", "gen2"]
-from   = ["*"]
-to     = ["scan_out"]
-reason = "scan chain outputs carry data only in shift, where every chain runs on scan_clk; in the functional modes they are bounded by set_max_delay"
