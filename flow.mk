@@ -170,13 +170,16 @@ $(FLOW_STAMPS)/gds.done: $(FLOW_STAMPS)/gds.hash
 # Whole sign-off
 # ----------------------------------------------------------------------------
 # Rebuilds what changed up to the GDS, runs the project's own clock and
-# flavour checks on the routed layout, then the sign-off command.
+# flavour checks on the routed layout, the sign-off command, then the
+# project's netlist checks.
 SIGNOFF_OUT      ?= build/signoff/full
 
 signoff: $(FLOW_STAMPS)/gds.done
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) clockcheck slvtcheck \
 	  CLOCK_DEF=$(FLOW_DEFS)/6_final.def CLOCK_SPEF=$(FLOW_RESULTS)/6_final.spef
-	signoff run signoff/tpg.toml --out $(SIGNOFF_OUT)
+	status=0; signoff run signoff/tpg.toml --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k checks-landing checks-signoff || status=1; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Checks and pictures of the placed design

@@ -377,7 +377,11 @@ as below.
 * Height 66,360 / 325.8 = 203.7 um, rounded to 204 um.
 
 The core is 326 x 204 um (66,504 um2), and the same rule is applied again
-to the synthesized area. Macros then cover 44% of the core, and the standard
+to the synthesized area. The synthesized netlist at 18 streams, with its
+scan flip-flops in place after the floorplan, gives a core of 325.3 x 205.2
+um (66,751 um2, 1.59:1) at 61.4% before placement. The routed die is 329.6
+x 209.5 um, and the utilization of cells, taps and macros over the core is
+63.6% after the clock trees and repairs. Macros then cover 44% of the core, and the standard
 cells fill 32% of the rest, which leaves room for the pin channels, the
 hold delay cells (up to 6,000 at 0.058 um2, or 350 um2) and the capture-bus
 repeaters.

@@ -20,10 +20,13 @@ R03   r03_clock_tree           clock tree   +1.6     0       +5.0    --         
 R04   r04_repairs_by_mode      clock tree   +1.6     0       +5.0    --         --     325.7 x 205.2
 R05   r05_global_route_m6      routing      +7.9     0       +5.5    337 to 91  0      325.7 x 205.2
 R06   r06_macro_abutment       routing      --       --      --      --         8 to 0 325.7 x 205.2
-R07   r07_first_signoff        sign-off     +17.9    0       +4.7    --         0      325.7 x 205.2
+R07   r07_signoff_runs         sign-off     +13.7    0       +0.7    --         0      325.3 x 205.2
 R08   r08_netlist_checks       netlists     --       --      --      --         --     --
 R09   r09_mutants              bench        --       --      --      --         --     --
 ===== ======================== ============ ======== ======= ======= ========== ====== =====================
 
 R04's first tree, before the repairs in every mode, missed setup by 99.3 ps
 in gen2 and hold by 163.1 ps; the figures in the table are after them.
+
+R07 lists the third of its whole sign-off runs. The first read +17.9 ps of
+setup and +4.7 ps of hold, before the scan and port fixes.
