@@ -100,6 +100,21 @@ the first shift edge. The routed stage had shown none. scan_clk is 16 clk_g3
 periods, so the enable always moves at the same point of the clk_g3 cycle,
 and the routed stage's delays put that point outside the setup window.
 
+After the clock mux change
+--------------------------
+
+The core clock mux was then given a known state in core reset (change C2
+of the design review), and the layout was rebuilt from the RTL and flow of
+commit 7426351. On that routed layout the reset simulation passes on the
+RTL and on the synthesized netlist, the capture path check passes on both
+netlists, the scan shift passes through all 16 chains at both corners, and
+the rate-switch simulation passes in all four runs::
+
+    RESET_X PASS (292 tx_clk and 73 ring_clk edges checked)
+    RATE_SWITCH mux output: 24902 pulses, shortest high 320 ps, shortest low 302 ps
+    RATE_SWITCH tx_clk: 24902 pulses, shortest high 335 ps, shortest low 287 ps
+    SCAN_SHIFT PASS (16 chains, longest 1077 flip-flops, 2162 shifts)
+
 Not checked
 -----------
 
