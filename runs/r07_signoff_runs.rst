@@ -88,6 +88,22 @@ wire length (um)                1.20e6    1.18e6
 power (mW, estimate)            290.5     289.6
 =============================== ========= =========
 
+The crossing list was then reordered so that the scan-output entry comes
+first, test mode's reset bypass got a shift entry, and the core reset
+synchronizer's entry names the release synchronizer that gates its first
+stage. The crossing check alone then passed 16 of 16 items on the same
+layout, and a fourth whole run, with --record, passed every group::
+
+    PASS  crossings    16 of 16 items passed
+    PASS  slack        66 of 66 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  ir           2 of 2 items passed
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS tpg: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures equal the third run's.
+
 Not run: none of the groups was left out. The timing, power and drop
 figures that touch the SRAMs are estimates, because their views are
 typical-only.

@@ -28,5 +28,6 @@ R09   r09_mutants              bench        --       --      --      --         
 R04's first tree, before the repairs in every mode, missed setup by 99.3 ps
 in gen2 and hold by 163.1 ps; the figures in the table are after them.
 
-R07 lists the third of its whole sign-off runs. The first read +17.9 ps of
-setup and +4.7 ps of hold, before the scan and port fixes.
+R07 lists the last of its whole sign-off runs, which gave SIGNOFF PASS. The
+first read +17.9 ps of setup and +4.7 ps of hold, before the scan and port
+fixes.
