@@ -6,7 +6,7 @@ include tools/equiv.mk
 include tools/sim.mk
 
 .PHONY: equiv equiv-case resetsim resetsim-case capcheck capcheck-case rateswitch rateswitch-case \
-        scanshift scanshift-case checks-landing checks-signoff checks-cases
+        rateswitch-beat-case scanshift scanshift-case srammodel checks-landing checks-signoff checks-cases
 
 CHECK_CPUS      ?= 0-3
 CHECK_BUILD     := $(or $(realpath build),$(abspath build))
@@ -14,10 +14,20 @@ SIM_WORK        := $(CHECK_BUILD)/sim
 SIM_LAYOUT      := $(SIM_WORK)/layout
 DESIGN_FILES    ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
+# PDK cell models, and SRAM models of the project. The PDK's SRAM models OR
+# every write into the old word, so sim/sram holds models with the same
+# names and ports whose writes replace it.
+SIM_KIT_DIR          := $(ASAP7_DIR)/verilog
+SIM_KIT_MODELS       := $(addprefix $(SIM_KIT_DIR)/stdcell/asap7sc7p5t_,AO_RVT_TT_201020.v INVBUF_RVT_TT_201020.v \
+                          OA_RVT_TT_201020.v SEQ_RVT_TT_220101.v SIMPLE_RVT_TT_201020.v)
+SIM_SRAMS            := fakeram_256x128 fakeram_256x64 fakeram7_256x32
+SIM_MACRO_MODELS     := $(SIM_SRAMS:%=sim/sram/%.v)
+SIM_KIT_MACRO_MODELS := $(SIM_SRAMS:%=$(SIM_KIT_DIR)/%.v)
+
 # Groups: on every landing, in sign-off, and the failure cases
-checks-landing: equiv resetsim capcheck
+checks-landing: srammodel equiv resetsim capcheck
 checks-signoff: rateswitch scanshift
-checks-cases: equiv-case resetsim-case capcheck-case rateswitch-case scanshift-case
+checks-cases: equiv-case resetsim-case capcheck-case rateswitch-case rateswitch-beat-case scanshift-case
 
 # ----------------------------------------------------------------------------
 # Layout netlist and delays
@@ -57,6 +67,32 @@ SIM_CELLS := $(foreach flavour,R L SL,$(SIM_WORK)/cells/asap7_$(flavour).v)
 $(SIM_WORK)/cells/asap7_%.v: $(SIM_KIT_MODELS)
 	@mkdir -p $(dir $@)
 	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' $(SIM_KIT_MODELS) > $@
+
+# ----------------------------------------------------------------------------
+# SRAM models
+# ----------------------------------------------------------------------------
+# The project's models must pass. The PDK's must fail on the full write, in
+# each of the three macros, because they keep the old word's ones.
+SRAM_WORK       := $(SIM_WORK)/sram_model
+
+# $(1) name, $(2) models
+define sram_model_run
+mkdir -p $(SRAM_WORK); printf '%s\n' $(2) sim/sram_model_tb.sv > $(SRAM_WORK)/$(1).f; \
+$(call sim_command,$(SRAM_WORK)/$(1).f,sram_model_tb,$(sim_rtl_options),$(SRAM_WORK)/$(1).log); \
+status=$$?; grep -h '^SRAM_MODEL' $(SRAM_WORK)/$(1).log | cut -c1-110 | sed 's/^/  /' | head -16
+endef
+
+srammodel:
+	@failed=0; \
+	$(call sram_model_run,project,$(SIM_MACRO_MODELS)); \
+	if [ $$status -eq 0 ] && grep -q '^SRAM_MODEL PASS' $(SRAM_WORK)/project.log; then echo "PASS  srammodel project"; \
+	else echo "FAIL  srammodel project  (exit $$status, see $(SRAM_WORK)/project.log)"; failed=1; fi; \
+	$(call sram_model_run,kit,$(SIM_KIT_MACRO_MODELS)); \
+	kept=$$(grep -c '^SRAM_MODEL [a-z0-9_]* full write:' $(SRAM_WORK)/kit.log); \
+	if [ $$status -ne 0 ] && [ $$kept -eq $(words $(SIM_SRAMS)) ]; then \
+	  echo "PASS  srammodel kit  (fails as expected, the full write is ORed into the old word)"; \
+	else echo "FAIL  srammodel kit  (exit $$status, $$kept of $(words $(SIM_SRAMS)) full writes wrong where all were due)"; failed=1; fi; \
+	exit $$failed
 
 # ----------------------------------------------------------------------------
 # Equivalence of the last netlist of the flow with the RTL
@@ -180,6 +216,20 @@ rateswitch-case: $(SIM_CELLS)
 	if [ $$failed -eq 1 ] && grep -Eq 'RATE_SWITCH .* (high|low) for' $(RATE_WORK)/case.log; then \
 	  echo "PASS  rateswitch-case  (the check found a short pulse)"; \
 	else echo "FAIL  rateswitch-case  (no short pulse found)"; exit 1; fi
+
+# tx_beat port held high, so beats repeat at Gen1, or held low for odd
+# sequence numbers, so TLPs are lost
+rateswitch-beat-case: $(SIM_CELLS)
+	@$(call layout_netlist,rateswitch-beat-case); $(call layout_sdf,rateswitch-beat-case,slow); \
+	mkdir -p $(RATE_WORK); result=0; \
+	for mode in high:repeated odd:lost; do \
+	  failed=0; name=beat_$${mode%%:*}; fault=$${mode#*:}; \
+	  python3 tests/cases/rate_switch_beat_port.py $$netlist $(RATE_WORK)/$$name.v $${mode%%:*} || exit 1; \
+	  $(call rate_run,$$name,$(RATE_WORK)/$$name.v,$$sdf,max,1); \
+	  if [ $$failed -eq 1 ] && grep -Eq "^RATE_SWITCH transfers: .* [1-9][0-9]* $$fault" $(RATE_WORK)/$$name.log; then \
+	    echo "PASS  rateswitch-beat-case $$name  (the check found $$fault beats)"; \
+	  else echo "FAIL  rateswitch-beat-case $$name  (no $$fault beats found)"; result=1; fi; \
+	done; exit $$result
 
 # ----------------------------------------------------------------------------
 # Scan shift through every chain

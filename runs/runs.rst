@@ -23,6 +23,7 @@ R06   r06_macro_abutment       routing      --       --      --      --         
 R07   r07_signoff_runs         sign-off     +13.7    0       +0.7    --         0      325.3 x 205.2
 R08   r08_netlist_checks       netlists     --       --      --      --         --     --
 R09   r09_mutants              bench        --       --      --      --         --     --
+R11   r11_rate_switch          netlists     --       --      --      --         --     --
 ===== ======================== ============ ======== ======= ======= ========== ====== =====================
 
 R04's first tree, before the repairs in every mode, missed setup by 99.3 ps
