@@ -3,10 +3,6 @@
 # ============================================================================
 
 SIM_EXE          ?= /usr/local/bin/poppy
-SIM_KIT_DIR      := $(ASAP7_DIR)/verilog
-SIM_KIT_MODELS   := $(addprefix $(SIM_KIT_DIR)/stdcell/asap7sc7p5t_,AO_RVT_TT_201020.v INVBUF_RVT_TT_201020.v \
-                      OA_RVT_TT_201020.v SEQ_RVT_TT_220101.v SIMPLE_RVT_TT_201020.v)
-SIM_MACRO_MODELS := $(addprefix $(SIM_KIT_DIR)/,fakeram_256x128.v fakeram_256x64.v fakeram7_256x32.v)
 
 # Four-state run. $(1) file list, $(2) top, $(3) options, $(4) log
 sim_command = TMPDIR=/tmp taskset -c $(CHECK_CPUS) $(SIM_EXE) sim --threads 4 -f $(1) --top $(2) $(3) > $(4) 2>&1
