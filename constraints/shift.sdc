@@ -34,6 +34,14 @@ set_clock_uncertainty -setup [expr {0.03 * $period_g2}] [get_clocks clk_g2]
 set_clock_uncertainty -hold  10.0 [get_clocks clk_g2]
 
 # ----------------------------------------------------------------------------
+# tx_clk
+# ----------------------------------------------------------------------------
+create_generated_clock -name tx_clk -source $core_root -master_clock core_clk \
+    -divide_by 1 -combinational [get_ports tx_clk]
+set_clock_uncertainty -setup [expr {0.03 * $period_scan}] [get_clocks tx_clk]
+set_clock_uncertainty -hold  10.0 [get_clocks tx_clk]
+
+# ----------------------------------------------------------------------------
 # Mode
 # ----------------------------------------------------------------------------
 # Scan mode: every test multiplexer passes scan_clk. scan_en stays free, so
@@ -56,7 +64,7 @@ set scan_edge [at_mean_arrival scan_clk]
 set core_edge [at_mean_arrival core_clk]
 
 set core_inputs  [concat $rx_inputs $scan_inputs]
-set core_outputs [concat $tx_outputs [get_ports tx_clk] $scan_outputs]
+set core_outputs [concat $tx_outputs $scan_outputs]
 set_input_delay  {*}$core_edge -max [expr {0.40 * $period_scan}] $core_inputs
 set_input_delay  {*}$core_edge -min 0.0 $core_inputs
 set_output_delay {*}$core_edge -max [expr {0.40 * $period_scan}] $core_outputs

@@ -49,17 +49,23 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 $idle_branch
 
 source [file join $constraints_dir tpg_environment.sdc]
-
-# ----------------------------------------------------------------------------
-# Link layer and receive side (core_clk)
-# ----------------------------------------------------------------------------
 source /opt/signoff/sdc.tcl
 
-set core_edge [at_mean_arrival core_clk]
-set_input_delay  {*}$core_edge -max [expr {0.50 * $core_period}] $rx_inputs
-set_input_delay  {*}$core_edge -min 0.0 $rx_inputs
-set_output_delay {*}$core_edge -max [expr {0.45 * $core_period}] $tx_outputs
-set_output_delay {*}$core_edge -min 0.0 $tx_outputs
+# ----------------------------------------------------------------------------
+# Link layer (tx_clk)
+# ----------------------------------------------------------------------------
+# tx_clk is core_clk forwarded to the link layer, which samples tx_* and
+# launches rx_* and tx_ready on it, so both buses are timed against tx_clk at
+# the block's pin.
+create_generated_clock -name tx_clk -source $core_root -master_clock core_clk \
+    -divide_by 1 -combinational [get_ports tx_clk]
+set_clock_uncertainty -setup [expr {0.03 * $core_period}] [get_clocks tx_clk]
+set_clock_uncertainty -hold  10.0 [get_clocks tx_clk]
+
+set_input_delay  -clock tx_clk -max [expr {0.50 * $core_period}] $rx_inputs
+set_input_delay  -clock tx_clk -min 0.0 $rx_inputs
+set_output_delay -clock tx_clk -max [expr {0.45 * $core_period}] $tx_outputs
+set_output_delay -clock tx_clk -min 0.0 $tx_outputs
 
 # ----------------------------------------------------------------------------
 # Register ring (ring_clk)
@@ -83,16 +89,20 @@ set_output_delay {*}$cap_edge -min 0.0 $cap_outputs
 # Scan ports (core_clk)
 # ----------------------------------------------------------------------------
 # Scan data has no function in this mode, so its ports get no budget.
+set core_edge [at_mean_arrival core_clk]
 set scan_data [get_ports {scan_in[*]}]
 set_input_delay  {*}$core_edge -max 0.0 $scan_data
 set_input_delay  {*}$core_edge -min 0.0 $scan_data
 set_output_delay {*}$core_edge -max 0.0 $scan_outputs
 set_output_delay {*}$core_edge -min 0.0 $scan_outputs
 
-# The chains cross every clock domain, so scan data is bounded rather than timed.
-set_max_delay 625.0 -ignore_clock_latency -from $scan_data
+# The chains cross every clock domain, so scan data is bounded rather than
+# timed. The bound is one shift cycle, the time that scan data has in shift,
+# so that hold buffers for shift on a chain's first flip-flop are not limited
+# by this mode.
+set_max_delay $period_scan -ignore_clock_latency -from $scan_data
 set_false_path -hold -from $scan_data
-set_max_delay 625.0 -ignore_clock_latency -to $scan_outputs
+set_max_delay $period_scan -ignore_clock_latency -to $scan_outputs
 set_false_path -hold -to $scan_outputs
 
 # ----------------------------------------------------------------------------

@@ -544,25 +544,36 @@ pulse width.
 ----------------
 
 The budgets are fractions of the named clock's period for the delay outside
-the block, counted from the mean clock arrival at the port registers, with
-minimum delays of 0. Every port is driven by BUFx4_ASAP7_75t_R and loaded
+the block, with minimum delays of 0. The link layer receives core_clk as
+tx_clk and times both of its buses against it at the block's pin, so tx_*,
+tx_ready and rx_* count from the tx_clk pin (a generated clock on the port in
+every mode). The ring and capture ports count from the mean clock arrival at
+their port registers. Every port is driven by BUFx4_ASAP7_75t_R and loaded
 with 5 fF. The table below gives the time left inside the block.
 
-================ ========================== ========= ======= ===============================
-Interface        Ports                      Clock     Outside Inside
-================ ========================== ========= ======= ===============================
-link layer out   tx_* outputs               core_clk  45%     344 ps at Gen3, 550 ps at Gen2
-link layer in    tx_ready                   core_clk  50%     312 ps at Gen3, 500 ps at Gen2
-receive side     rx_*                       core_clk  50%     312 ps at Gen3, 500 ps at Gen2
-register ring    ring_in_*, ring_out_*      ring_clk  40%     2,400 ps
-capture bus      cap_in_data, cap_out_data  cap_clk   40%     750 ps
-every port       all ports in shift         scan_clk  40%     6,000 ps
-================ ========================== ========= ======= ===============================
+================ ========================== ================= ======= ===============================
+Interface        Ports                      Clock             Outside Inside
+================ ========================== ================= ======= ===============================
+link layer out   tx_* outputs               tx_clk at the pin 45%     344 ps at Gen3, 550 ps at Gen2
+link layer in    tx_ready                   tx_clk at the pin 50%     312 ps at Gen3, 500 ps at Gen2
+receive side     rx_*                       tx_clk at the pin 50%     312 ps at Gen3, 500 ps at Gen2
+register ring    ring_in_*, ring_out_*      ring_clk, mean    40%     2,400 ps
+capture bus      cap_in_data, cap_out_data  cap_clk, mean     40%     750 ps
+every port       all ports in shift         scan_clk, mean    40%     6,000 ps
+================ ========================== ================= ======= ===============================
+
+The time inside the block for the link layer counts from tx_clk at the pin.
+An output meets setup when its register's clock arrival plus clock-to-output
+and the path to the pin stays within 55% of the period after tx_clk leaves
+the pin, and meets hold when it changes no earlier than tx_clk. An input
+meets hold only if its path is longer than tx_clk's lead over the register
+clock. Both hold because tx_clk is taken from a leaf of the tree among the
+port registers, so that it leaves the block a port buffer's delay after their
+clock, at every corner.
 
 tx_ready drives the enables of the output register and the skid buffer,
 several hundred flip-flops, within its 312 ps at Gen3, so its buffer tree is
-placed in the west strip next to them. tx_clk is a clock and carries no data
-budget.
+placed in the west strip next to them.
 
 6.5 Power
 ---------

@@ -12,23 +12,29 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 # tx_clk
 # ----------------------------------------------------------------------------
-# tx_clk carries core_clk out of the block and is timed as data in gen2 and
-# shift, where its hold counts from the mean clock arrival. Hold repair leaves
-# clock nets alone, so buffers go in by hand between the port buffer and the
-# port until it holds with the flow's margin in every mode.
-set tx_clk_margin [expr {$::env(HOLD_SLACK_MARGIN) + 10.0}]
-set tx_clk_delays {}
-while {[get_property [get_ports tx_clk] slack_min] < $tx_clk_margin && [llength $tx_clk_delays] < 12} {
-  set net [get_nets -of_objects [get_ports tx_clk]]
-  set driver [sta::sta_to_db_inst [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]]
-  lassign [$driver getLocation] x y
-  lappend tx_clk_delays [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net $net -buffer_name tx_clk_delay \
-    -net_name tx_clk_delayed -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]]
-  estimate_parasitics -placement
+# The tree builder hangs the tx_clk port buffer on a leaf net among the
+# transmit port registers. It moves up one level, beside the leaf buffers, so
+# that tx_clk leaves the block about as early as the registers are clocked
+# rather than a port buffer later. tx_ready then keeps its 50% budget to the
+# output register, and tx_* hold at the pin by their clock-to-output delay.
+set block [ord::get_db_block]
+set port_net [[$block findBTerm tx_clk] getNet]
+set port_driver [lindex [lmap iterm [$port_net getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0]
+if {$port_driver eq ""} { utl::error FLW 951 "clock_tree.tcl: tx_clk has no driver" }
+set port_buffer [$port_driver getInst]
+set port_input [lindex [lmap iterm [$port_buffer getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0]
+set leaf_net [$port_input getNet]
+set leaf_driver [lindex [lmap iterm [$leaf_net getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0]
+set leaf_buffer [$leaf_driver getInst]
+if {![string match BUF* [[$leaf_buffer getMaster] getName]]} {
+  utl::error FLW 952 "clock_tree.tcl: tx_clk port buffer is not below a clock buffer ([$leaf_buffer getName])"
 }
-if {[llength $tx_clk_delays]} { set_dont_touch $tx_clk_delays }
-puts [format "clock_tree.tcl: %d buffers ahead of tx_clk, hold slack %.1f ps" [llength $tx_clk_delays] \
-  [get_property [get_ports tx_clk] slack_min]]
+set upper_input [lindex [lmap iterm [$leaf_buffer getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0]
+set upper_net [$upper_input getNet]
+$port_input disconnect
+$port_input connect $upper_net
+puts "clock_tree.tcl: tx_clk port buffer [$port_buffer getName] moved from [$leaf_net getName] to [$upper_net getName]"
+estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
 # Repair
