@@ -47,8 +47,9 @@ FLOORPLAN_INPUTS := $(FLOW_CONSTRAINTS) flow/config.mk flow/outline.tcl flow/pla
 PLACE_INPUTS     := flow/placed.tcl flow/scan_stitch.tcl flow/clock_mux.tcl flow/clock_domains.tcl flow/reset_path.tcl \
                     flow/placed_repair.tcl flow/place_report.tcl
 CTS_INPUTS       := flow/clock_tree_setup.tcl flow/clock_tree.tcl flow/modes.tcl flow/clock_report.tcl
-GRT_INPUTS       := flow/global_route_setup.tcl flow/global_routed.tcl flow/port_buffers.tcl flow/modes.tcl flow/clock_report.tcl
-ROUTE_INPUTS     := flow/routed.tcl flow/modes.tcl flow/clock_report.tcl
+GRT_INPUTS       := flow/global_route_setup.tcl flow/global_route_layers.tcl flow/global_routed.tcl flow/port_buffers.tcl flow/modes.tcl flow/clock_report.tcl
+ROUTE_INPUTS     := flow/routed.tcl flow/modes.tcl flow/clock_report.tcl flow/hold_eco_find.tcl flow/hold_eco.tcl \
+                    flow/eco_report.tcl flow/global_route_layers.tcl
 GDS_INPUTS       := flow/gds_pins.py
 
 # A stage runs again only when the content of its inputs changes: its stamp
@@ -81,7 +82,7 @@ $(FLOW_STAMPS)/cts.hash: $(FLOW_STAMPS)/place.done FORCE
 $(FLOW_STAMPS)/grt.hash: $(FLOW_STAMPS)/cts.done FORCE
 	$(call flow_stamp,$@,$(FLOW_STAMPS)/cts.hash $(GRT_INPUTS),)
 $(FLOW_STAMPS)/route.hash: $(FLOW_STAMPS)/grt.done FORCE
-	$(call flow_stamp,$@,$(FLOW_STAMPS)/grt.hash $(ROUTE_INPUTS),)
+	$(call flow_stamp,$@,$(FLOW_STAMPS)/grt.hash $(ROUTE_INPUTS),$(ECO_SETTINGS))
 $(FLOW_STAMPS)/gds.hash: $(FLOW_STAMPS)/route.done FORCE
 	$(call flow_stamp,$@,$(FLOW_STAMPS)/route.hash $(GDS_INPUTS),)
 
@@ -145,16 +146,60 @@ $(FLOW_STAMPS)/grt.done: $(FLOW_STAMPS)/grt.hash
 	@touch $@
 
 route: $(FLOW_STAMPS)/route.done
-	tclsh scripts/check_route.tcl $(FLOW_REPORTS)/5_route_drc.rpt $(FLOW_REPORTS)/5_route_timing.rpt
+	tclsh scripts/check_route.tcl '$(FLOW_REPORTS)/5_route_drc.rpt $(FLOW_REPORTS)/eco_drc.rpt' $(FLOW_REPORTS)/5_route_timing.rpt
 $(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/route.hash
 	rm -f $(FLOW_STAMPS)/gds.done
-	$(FLOW_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(FLOW_MAKE) do-5_2_route do-5_3_fillcell do-5_route.sdc
+	$(call flow_def,5_3_fillcell.odb,5_3_fillcell.def)
+	$(eco_commands)
 	$(call flow_def,5_route.odb,5_route.def)
 	@touch $@
 
 # The route check must fail on a router fault and on a negative slack.
 routecheck-case: $(FLOW_STAMPS)/route.done
 	FLOW_REPORTS=$(FLOW_REPORTS) tests/cases/check_route_faults.sh
+
+# Hold ECO on the routed layout, the last step of the route stage. Each mode
+# is timed at each corner in a session of its own on the extracted
+# parasitics, and every endpoint under the margin gets buffers ahead of its
+# pin (flow/hold_eco.tcl). The ECO reads the filled database and writes
+# 5_route.odb, which the final report and the GDS start from.
+ECO_MARGIN       := 5.0
+ECO_STEP         := 10.0
+ECO_BUFFER       := BUFx2_ASAP7_75t_R
+ECO_CASES        := gen3.FF gen2.FF shift.FF gen3.SS gen2.SS shift.SS
+ECO_WORK         := $(FLOW_WORK)/eco
+ECO_FILL_CELLS   := $(foreach vt,R L SL,$(addsuffix $(vt),FILLERxp5_ASAP7_75t_ FILLER_ASAP7_75t_ \
+                      DECAPx1_ASAP7_75t_ DECAPx2_ASAP7_75t_ DECAPx4_ASAP7_75t_ DECAPx6_ASAP7_75t_ DECAPx10_ASAP7_75t_))
+# The layers of flow/config.mk, for the global route of the changed nets
+ECO_LAYERS       := MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M5
+ECO_SETTINGS      = $(ECO_LAYERS) $(ECO_MARGIN) $(ECO_STEP) $(ECO_BUFFER) $(ECO_CASES) $(FLOW_THREADS)
+
+# Run inside a loop over ECO_CASES, with mode, corner and libs set
+eco_find = ECO_LEFS='$(FLOW_LEFS)' ECO_LIBS="$$libs" ECO_DEF=$(FLOW_DEFS)/5_3_fillcell.def \
+           ECO_SPEF=$(FLOW_RESULTS)/5_3_fillcell.spef ECO_SDC=constraints/$$mode.sdc ECO_MODE=$$case \
+           ECO_MARGIN=$(ECO_MARGIN) ECO_LIST=$(ECO_WORK)/$$case.list \
+           $(call timer_command,flow/hold_eco_find.tcl) > $(ECO_WORK)/$$case.log 2>&1
+
+define eco_commands
+	rm -rf $(ECO_WORK) && mkdir -p $(ECO_WORK)
+	status=0; for case in $(ECO_CASES); do mode=$${case%.*}; corner=$${case#*.}; \
+	  libs="$(call flow_corner_libs,SS)"; [ $$corner = FF ] && libs="$(call flow_corner_libs,FF)"; \
+	  ( $(eco_find) ) & done; \
+	  for case in $(ECO_CASES); do wait -n || status=1; done; \
+	  grep -h "hold_eco_find.tcl:" $(ECO_WORK)/*.log; exit $$status
+	ECO_DB=$(FLOW_RESULTS)/5_3_fillcell.odb ECO_OUT=$(FLOW_RESULTS)/5_route.odb \
+	ECO_LIBS='$(call flow_corner_libs,FF)' ECO_LISTS='$(foreach case,$(ECO_CASES),$(ECO_WORK)/$(case).list)' \
+	ECO_BUFFER=$(ECO_BUFFER) ECO_STEP=$(ECO_STEP) ECO_MARGIN=$(ECO_MARGIN) ECO_THREADS=$(FLOW_THREADS) \
+	ECO_DRC=$(FLOW_REPORTS)/eco_drc.rpt FILL_CELLS='$(ECO_FILL_CELLS)' FLOW_SCRIPTS=$(abspath flow) \
+	FASTROUTE_TCL=$(FLOW_HOME)/platforms/asap7/fastroute.tcl $(ECO_LAYERS) \
+	  $(PNR_EXE) -exit flow/hold_eco.tcl > $(ECO_WORK)/hold_eco.log 2>&1 || { tail -20 $(ECO_WORK)/hold_eco.log; exit 1; }
+	grep "hold_eco.tcl:" $(ECO_WORK)/hold_eco.log
+	ECO_OUT=$(FLOW_RESULTS)/5_route.odb SLOW_LIB_FILES='$(call flow_corner_libs,SS)' FAST_LIB_FILES='$(call flow_corner_libs,FF)' \
+	SET_RC_TCL=$(FLOW_HOME)/platforms/asap7/setRC.tcl RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+	RESULTS_DIR=$(FLOW_RESULTS) REPORTS_DIR=$(FLOW_REPORTS) FLOW_SCRIPTS=$(abspath flow) PROJECT_ROOT=$(CURDIR) \
+	  $(PNR_EXE) -exit flow/eco_report.tcl > $(ECO_WORK)/eco_report.log 2>&1 || { tail -20 $(ECO_WORK)/eco_report.log; exit 1; }
+endef
 
 # Final report with extracted parasitics, then the GDS merge, whose port pins
 # are copied onto the drawn metal.

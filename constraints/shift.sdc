@@ -57,20 +57,21 @@ source [file join $constraints_dir tpg_environment.sdc]
 # the mean arrival at the port registers: the link layer ports and the scan
 # ports count from core_clk, which is scan_clk behind the mux in this mode
 # and ends or starts 12 of the 16 chains, the ring and capture ports from
-# scan_clk's own registers.
+# scan_clk's own registers. core_rst_n reaches only core_clk registers and
+# tx_valid, so it counts from core_clk, and ring_rst_n from scan_clk.
 source /opt/signoff/sdc.tcl
 
 set scan_edge [at_mean_arrival scan_clk]
 set core_edge [at_mean_arrival core_clk]
 
-set core_inputs  [concat $rx_inputs $scan_inputs]
+set core_inputs  [concat $rx_inputs $scan_inputs [get_ports core_rst_n]]
 set core_outputs [concat $tx_outputs $scan_outputs]
 set_input_delay  {*}$core_edge -max [expr {0.40 * $period_scan}] $core_inputs
 set_input_delay  {*}$core_edge -min 0.0 $core_inputs
 set_output_delay {*}$core_edge -max [expr {0.40 * $period_scan}] $core_outputs
 set_output_delay {*}$core_edge -min 0.0 $core_outputs
 
-set side_inputs  [concat $ring_inputs $cap_inputs $reset_inputs]
+set side_inputs  [concat $ring_inputs $cap_inputs [get_ports ring_rst_n]]
 set side_outputs [concat $ring_outputs $cap_outputs]
 set_input_delay  {*}$scan_edge -max [expr {0.40 * $period_scan}] $side_inputs
 set_input_delay  {*}$scan_edge -min 0.0 $side_inputs

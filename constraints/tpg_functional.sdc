@@ -97,12 +97,10 @@ set_output_delay {*}$core_edge -max 0.0 $scan_outputs
 set_output_delay {*}$core_edge -min 0.0 $scan_outputs
 
 # The chains cross every clock domain, so scan data is bounded rather than
-# timed. The bound is one shift cycle, the time that scan data has in shift,
-# so that hold buffers for shift on a chain's first flip-flop are not limited
-# by this mode.
-set_max_delay $period_scan -ignore_clock_latency -from $scan_data
+# timed.
+set_max_delay 625.0 -ignore_clock_latency -from $scan_data
 set_false_path -hold -from $scan_data
-set_max_delay $period_scan -ignore_clock_latency -to $scan_outputs
+set_max_delay 625.0 -ignore_clock_latency -to $scan_outputs
 set_false_path -hold -to $scan_outputs
 
 # ----------------------------------------------------------------------------

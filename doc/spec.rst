@@ -559,7 +559,8 @@ link layer in    tx_ready                   tx_clk at the pin 50%     312 ps at 
 receive side     rx_*                       tx_clk at the pin 50%     312 ps at Gen3, 500 ps at Gen2
 register ring    ring_in_*, ring_out_*      ring_clk, mean    40%     2,400 ps
 capture bus      cap_in_data, cap_out_data  cap_clk, mean     40%     750 ps
-every port       all ports in shift         scan_clk, mean    40%     6,000 ps
+shift, core      link, scan, core_rst_n     core_clk, mean    40%     6,000 ps
+shift, side      ring, capture, ring_rst_n  scan_clk, mean    40%     6,000 ps
 ================ ========================== ================= ======= ===============================
 
 The time inside the block for the link layer counts from tx_clk at the pin.
@@ -567,9 +568,14 @@ An output meets setup when its register's clock arrival plus clock-to-output
 and the path to the pin stays within 55% of the period after tx_clk leaves
 the pin, and meets hold when it changes no earlier than tx_clk. An input
 meets hold only if its path is longer than tx_clk's lead over the register
-clock. Both hold because tx_clk is taken from a leaf of the tree among the
-port registers, so that it leaves the block a port buffer's delay after their
-clock, at every corner.
+clock. Both hold because the port buffer of tx_clk hangs on the net that
+drives the leaf buffers of the port registers, so that tx_clk leaves the
+block about when their clock arrives, at every corner.
+
+In shift the tester drives and samples every port on scan_clk. Each port
+counts from the mean clock arrival at its own registers: the link layer, scan
+ports and core_rst_n from core_clk (scan_clk behind the core clock mux), the
+ring and capture ports and ring_rst_n from scan_clk's own trees.
 
 tx_ready drives the enables of the output register and the skid buffer,
 several hundred flip-flops, within its 312 ps at Gen3, so its buffer tree is

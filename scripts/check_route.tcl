@@ -1,28 +1,31 @@
 # ============================================================================
 # check_route.tcl   Router faults and slack of the routed layout
 # ============================================================================
-# Reads the router's fault report and the flow's slack report of every mode
-# and corner; exits with 1 on a fault, a negative slack or a report that is
-# missing or cannot be read.
-# Run as: tclsh check_route.tcl FAULT_REPORT SLACK_REPORT
+# Reads the router's fault reports (detailed routing and the hold ECO) and
+# the flow's slack report of every mode and corner; exits with 1 on a fault,
+# a negative slack or a report that is missing or cannot be read.
+# Run as: tclsh check_route.tcl 'FAULT_REPORT ...' SLACK_REPORT
 
 set failures 0
 proc result {ok name detail} {
   if {!$ok} { incr ::failures }
-  puts [format "%-4s  %-16s %s" [expr {$ok ? "PASS" : "FAIL"}] $name $detail]
+  puts [format "%-4s  %-28s %s" [expr {$ok ? "PASS" : "FAIL"}] $name $detail]
 }
 
-lassign $argv fault_report slack_report
+lassign $argv fault_reports slack_report
 
 # ----------------------------------------------------------------------------
 # Router faults
 # ----------------------------------------------------------------------------
-if {[catch {
-  set stream [open $fault_report]
-  set faults [regexp -all -line {^violation type:} [read $stream]]
-  close $stream
-  result [expr {$faults == 0}] router_faults "$faults left after detailed routing"
-} message]} { result 0 router_faults "cannot run: $message" }
+foreach fault_report $fault_reports {
+  set name "router_faults.[file rootname [file tail $fault_report]]"
+  if {[catch {
+    set stream [open $fault_report]
+    set faults [regexp -all -line {^violation type:} [read $stream]]
+    close $stream
+    result [expr {$faults == 0}] $name "$faults left after detailed routing"
+  } message]} { result 0 $name "cannot run: $message" }
+}
 
 # ----------------------------------------------------------------------------
 # Slack by scene
