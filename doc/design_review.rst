@@ -171,6 +171,16 @@ by working its failing cases through the design. The table below gives them.
 |      | the enable's state at power-up was not     |          |                                          | rate_switch                  |
 |      | bounded.                                   |          |                                          |                              |
 +------+--------------------------------------------+----------+------------------------------------------+------------------------------+
+| C3   | The requirements list clock gating among   | medium   | Register groups that share a load enable | all twelve bench runs,       |
+|      | the modes, but the only clock gates were   |          | are clocked through tpg_clock_gate. Each | equivalence of the           |
+|      | the two of the core clock mux. Every       |          | gate enable comes from registers through | synthesized netlist, own     |
+|      | register with a load enable held its value |          | at most three gate levels, as a coarser  | reset-from-X simulation,     |
+|      | through a multiplexer on the free-running  |          | registered condition where the load      | mutants and coverage         |
+|      | 1.6 GHz tree, and the sign-off power check |          | enable is deeper. A group whose gate     |                              |
+|      | read 289.6 mW.                             |          | opens exactly at its load has no hold    |                              |
+|      |                                            |          | multiplexer, and scan_en opens every     |                              |
+|      |                                            |          | gate in shift (4.5).                     |                              |
++------+--------------------------------------------+----------+------------------------------------------+------------------------------+
 | C4   | The link layer receives core_clk as tx_clk | medium   | tx_clk is a generated clock on its port  | sign-off slack in every      |
 |      | and samples tx_* and launches rx_* and     |          | in every mode, and tx_*, tx_ready and    | mode at SS and FF, own rate- |
 |      | tx_ready on it, but tx_clk was a clock in  |          | rx_* are timed against it at the pin     | switch simulation (tx_clk    |
@@ -181,3 +191,16 @@ by working its failing cases through the design. The table below gives them.
 |      | and the tx_ready input missed setup by     |          | delay buffers.                           |                              |
 |      | 56.8 ps at SS once timed at the pin.       |          |                                          |                              |
 +------+--------------------------------------------+----------+------------------------------------------+------------------------------+
+
+C3 is meant to change no function. Its reason is the requirement and the
+power reading of the sign-off check. The twelve bench runs pass unchanged,
+coverage stays at 99.3% of lines and 99.0% of branches, and 93.3% of all
+mutants and 95% of the control mutants are killed. The routed netlist is
+proved equal to the gated RTL, the RTL and the synthesized netlist pass the
+reset-from-X simulation, and the routed netlist passes the scan shift
+simulation through all 16 chains with the gates in. An equivalence check
+of the gated against the ungated RTL gave no answer within its budget, so
+the claim of no function change rests on the bench.
+Synthesis gives 70,705 cells against 78,418 for the same constraints before,
+because the groups whose gate opens exactly at their load lost their hold
+multiplexers. Run record R16 gives the clock trees and the power.

@@ -348,6 +348,70 @@ shift  constraints/shift.sdc test_mode 1, scan_en free, so that shift and  scan_
 The design has full scan with 16 chains, each within one functional clock
 domain, and clock gating through tpg_clock_gate.
 
+4.5 Clock gating
+----------------
+
+Registers that keep their value between uses are clocked through one clock
+gate for each group that shares a load enable. The gate is tpg_clock_gate,
+the kit's latch-based integrated clock gate ICGx2_ASAP7_75t_SL. Where the
+gate opens exactly when its registers load (descriptor fields and registers,
+time base and timeout count, SRAM read data, skid buffer), the registers have
+no hold multiplexer. In the other groups each register keeps its own load
+enable as a multiplexer at its D input, so the gate need only be open in
+every cycle in which one of its registers may load. The block behaves
+exactly as it does on a free-running clock.
+
+A gate may be placed high in the core_clk tree, where its clock arrives
+about 150 ps before the clock of its registers. Its enable therefore comes
+from registers through at most three simple gate levels, and never from SRAM
+read data, an adder or comparator, a wide reduction or a port. Where a load
+enable is deeper than that, the gate opens on a coarser registered condition
+that covers it, such as the stream's grant in grant_q or a new beat at
+stage 7. A group with a synchronous reset has the unit's registered reset in
+its enable, so its gate is open during reset.
+
+The table below gives the groups. Levels is the depth of the enable in gates
+from registers, and the flip-flops are counted in the synthesized netlist.
+
+================ ============================ ================================== ====== ========== =========
+Module           Registers                    Gate enable                        Levels Flip-flops Instances
+================ ============================ ================================== ====== ========== =========
+tpg_stream       descriptor fields            load                               0      87         18
+tpg_stream       TLP count, address, beats,   load, the stream's grant_q bit,    2      220        18
+                 payload seed                 seed steps left (skip not 0)
+tpg_script       descriptor registers         state LATCH                        1      213        1
+tpg_script       loop and delay counts        state EXEC or DELAY                1      32         1
+tpg_ring         register file, store         reset, store access running,       2      338        1
+                 request, response data       request not yet acknowledged
+tpg_tags         held-tag map                 reset, held_expired low            1      256        1
+tpg_tags         time base (now, since_reset) reset, tick_full                   1      33         1
+tpg_tags         completion timeout count     reset, count clear, expiry         1      16         1
+tpg_credit       consumed credits, sequence   reset, count clear, beat of a new  2      130        1
+                 number, replay addresses,    TLP at stage 7
+                 consume report, TLP count
+tpg_replay       replay index pair            first beat of a new TLP at stage 7 1      38         1
+tpg_replay       replay reader and replayed   reset, replay requested or         1      191        1
+                 beat                         running, replayed beat held
+tpg_replay       acknowledged sequence,       reset, count clear, Ack or Nak     1      60         1
+                 counters                     received, replay requested
+tpg_txport       skid buffer                  beat pushed while the skid buffer  2      178        1
+                                              is empty
+tpg_sram_256x128 read data register           read_done                          0      128        12
+tpg_sram_256x64  read data register           read_done                          0      64         17
+tpg_sram_256x32  read data register           read_done                          0      22         1
+================ ============================ ================================== ====== ========== =========
+
+In the synthesized netlist the 77 gates clock 9,657 of the 12,920 core_clk
+flip-flops, a gated share of 74.7%. Registers that load in most cycles
+(pipeline stages, eligibility, CRC state, the free-tag map and the port
+input registers) stay on the free-running clock, as do the capture path,
+the ring_clk side of the ring node and the core clock mux.
+
+The test enable of every gate is driven by scan_en, so each scan flip-flop
+is clocked while the chains shift. test_mode does not open the gates. The
+insertion and skew limits of section 6.3 hold for the registers behind the
+gates as for every other core_clk sink.
+
 5 Floorplan
 ===========
 

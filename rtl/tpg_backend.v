@@ -5,6 +5,7 @@
 module tpg_backend (
     input  wire         clk,
     input  wire         rst_in,
+    input  wire         test_enable,
     input  wire         core_rst_sync_n,
 
     input  wire [7:0]   rx_ph_limit,
@@ -138,6 +139,8 @@ module tpg_backend (
     wire fe_move   = fe_valid & ~be_hold;
     wire s7_gate   = s7_sop & s7_new;
     wire s7_move   = s7_valid & ~stall & (~s7_gate | pass);
+    wire s7_tlp    = s7_valid & s7_gate;
+    wire s7_beat   = s7_valid & s7_new;
     wire s7_free   = ~s7_valid | s7_move;
     wire side_go   = side_valid & (~s7_valid | (~stall & ~s7_gate));
     wire s7_load   = side_go | (fe_move & s7_free);
@@ -323,6 +326,7 @@ module tpg_backend (
     tpg_credit u_credit (
         .clk                     (clk),
         .rst_in                  (rst_in),
+        .test_enable             (test_enable),
         .rx_ph_limit             (rx_ph_limit),
         .rx_nph_limit            (rx_nph_limit),
         .rx_cplh_limit           (rx_cplh_limit),
@@ -331,7 +335,8 @@ module tpg_backend (
         .rx_cpld_limit           (rx_cpld_limit),
         .reg_inf_credit          (reg_inf_credit),
         .cmd_clear_counts        (cmd_clear_counts),
-        .gate_valid              (s7_valid & s7_gate & ~stall),
+        .new_beat                (s7_beat),
+        .gate_valid              (s7_tlp & ~stall),
         .gate_class              (s7_class),
         .gate_data_credits       (s7_data_credits),
         .gate_beats              (s7_beats),
@@ -360,11 +365,13 @@ module tpg_backend (
     tpg_replay u_replay (
         .clk                (clk),
         .rst_in             (rst_in),
+        .test_enable        (test_enable),
         .rx_ack_valid       (rx_ack_valid),
         .rx_ack_nak         (rx_ack_nak),
         .rx_ack_seq         (rx_ack_seq),
         .reg_replay_timeout (reg_replay_timeout),
         .cmd_clear_counts   (cmd_clear_counts),
+        .tlp_at_gate        (s7_tlp),
         .pass               (pass),
         .next_seq           (next_seq),
         .start_beat         (start_beat),
@@ -393,6 +400,7 @@ module tpg_backend (
     tpg_txport u_txport (
         .clk             (clk),
         .rst_in          (rst_in),
+        .test_enable     (test_enable),
         .core_rst_sync_n (core_rst_sync_n),
         .gen1_active     (gen1_active),
         .push            (push),

@@ -5,6 +5,7 @@
 module tpg_credit (
     input  wire         clk,
     input  wire         rst_in,
+    input  wire         test_enable,
 
     input  wire [7:0]   rx_ph_limit,
     input  wire [7:0]   rx_nph_limit,
@@ -15,6 +16,7 @@ module tpg_credit (
     input  wire [5:0]   reg_inf_credit,
     input  wire         cmd_clear_counts,
 
+    input  wire         new_beat,
     input  wire         gate_valid,
     input  wire [2:0]   gate_class,
     input  wire [8:0]   gate_data_credits,
@@ -108,6 +110,23 @@ module tpg_credit (
     assign pass = gate_valid & header_fit & data_fit & entry_fit & beat_fit;
 
     // ------------------------------------------------------------------------
+    // Clock gate of the per-TLP registers
+    // ------------------------------------------------------------------------
+
+    // pass ends in the fit compares, too late for a gate enable. The gate
+    // opens in reset, at a count clear and whenever stage 7 holds a beat of
+    // a new TLP, which covers every pass and every beat written. stall is
+    // left out because its wide fan-out makes it late.
+    wire tlp_clk;
+
+    tpg_clock_gate u_tlp_gate (
+        .clk         (clk),
+        .enable      (rst | cmd_clear_counts | new_beat),
+        .test_enable (test_enable),
+        .gated_clk   (tlp_clk)
+    );
+
+    // ------------------------------------------------------------------------
     // Credit consumption
     // ------------------------------------------------------------------------
 
@@ -115,14 +134,26 @@ module tpg_credit (
     wire take_nonposted  = pass & gate_class[1];
     wire take_completion = pass & gate_class[2];
 
+    always @(posedge tlp_clk) begin
+        if (rst) begin
+            ph_used   <= 8'd0;
+            nph_used  <= 8'd0;
+            cplh_used <= 8'd0;
+            pd_used   <= 12'd0;
+            npd_used  <= 12'd0;
+            cpld_used <= 12'd0;
+        end else begin
+            ph_used   <= take_posted     ? ph_used + 8'd1        : ph_used;
+            nph_used  <= take_nonposted  ? nph_used + 8'd1       : nph_used;
+            cplh_used <= take_completion ? cplh_used + 8'd1      : cplh_used;
+            pd_used   <= take_posted     ? pd_used + data_need   : pd_used;
+            npd_used  <= take_nonposted  ? npd_used + data_need  : npd_used;
+            cpld_used <= take_completion ? cpld_used + data_need : cpld_used;
+        end
+    end
+
     always @(posedge clk) begin
         if (rst) begin
-            ph_used       <= 8'd0;
-            nph_used      <= 8'd0;
-            cplh_used     <= 8'd0;
-            pd_used       <= 12'd0;
-            npd_used      <= 12'd0;
-            cpld_used     <= 12'd0;
             be_ph_avail   <= 8'd0;
             be_nph_avail  <= 8'd0;
             be_cplh_avail <= 8'd0;
@@ -130,12 +161,6 @@ module tpg_credit (
             be_npd_avail  <= 12'd0;
             be_cpld_avail <= 12'd0;
         end else begin
-            ph_used       <= take_posted     ? ph_used + 8'd1        : ph_used;
-            nph_used      <= take_nonposted  ? nph_used + 8'd1       : nph_used;
-            cplh_used     <= take_completion ? cplh_used + 8'd1      : cplh_used;
-            pd_used       <= take_posted     ? pd_used + data_need   : pd_used;
-            npd_used      <= take_nonposted  ? npd_used + data_need  : npd_used;
-            cpld_used     <= take_completion ? cpld_used + data_need : cpld_used;
             be_ph_avail   <= take_posted     ? ph_limit - ph_used - 8'd1          : ph_limit - ph_used;
             be_nph_avail  <= take_nonposted  ? nph_limit - nph_used - 8'd1        : nph_limit - nph_used;
             be_cplh_avail <= take_completion ? cplh_limit - cplh_used - 8'd1      : cplh_limit - cplh_used;
@@ -152,17 +177,23 @@ module tpg_credit (
     wire [8:0]  entries_returned = free_entries + freed_entries;
     wire [11:0] beats_returned   = be_free_beats + freed_beats;
 
+    always @(posedge tlp_clk) begin
+        if (rst) begin
+            next_seq   <= 12'd0;
+            start_beat <= 11'd0;
+            write_beat <= 11'd0;
+        end else begin
+            next_seq   <= pass ? next_seq + 12'd1 : next_seq;
+            start_beat <= pass ? start_beat + {2'b00, gate_beats} : start_beat;
+            write_beat <= beat_write ? write_beat + 11'd1 : write_beat;
+        end
+    end
+
     always @(posedge clk) begin
         if (rst) begin
-            next_seq      <= 12'd0;
-            start_beat    <= 11'd0;
-            write_beat    <= 11'd0;
             free_entries  <= ENTRIES;
             be_free_beats <= BEATS;
         end else begin
-            next_seq      <= pass ? next_seq + 12'd1 : next_seq;
-            start_beat    <= pass ? start_beat + {2'b00, gate_beats} : start_beat;
-            write_beat    <= beat_write ? write_beat + 11'd1 : write_beat;
             free_entries  <= pass ? entries_returned - 9'd1 : entries_returned;
             be_free_beats <= pass ? beats_returned - {3'b000, gate_beats} : beats_returned;
         end
@@ -181,7 +212,7 @@ module tpg_credit (
             be_consume <= pass;
     end
 
-    always @(posedge clk) begin
+    always @(posedge tlp_clk) begin
         if (pass) begin
             be_consume_class        <= {gate_class[2], gate_class[1]};
             be_consume_data_credits <= gate_data_credits;
@@ -189,7 +220,7 @@ module tpg_credit (
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge tlp_clk) begin
         if (rst | cmd_clear_counts)
             cnt_tlp <= 16'd0;
         else if (pass)

@@ -7,6 +7,7 @@ module tpg_frontend #(
 ) (
     input  wire         clk,
     input  wire         rst_in,
+    input  wire         test_enable,
 
     input  wire [3:0]   rx_trigger,
     input  wire [1:0]   rx_tag_valid,
@@ -155,6 +156,7 @@ module tpg_frontend #(
     ) u_script (
         .clk                (clk),
         .rst_in             (rst_in),
+        .test_enable        (test_enable),
         .rx_trigger         (rx_trigger),
         .trigger_q          (trigger_q),
         .reg_run            (reg_run),
@@ -198,6 +200,7 @@ module tpg_frontend #(
             tpg_stream u_engine (
                 .clk               (clk),
                 .rst_in            (rst_in),
+                .test_enable       (test_enable),
                 .load              (stream_load[k]),
                 .load_class        (load_class),
                 .load_td           (load_td),
@@ -216,6 +219,7 @@ module tpg_frontend #(
                 .load_short_beats  (load_short_beats),
                 .load_extra_beat   (load_extra_beat),
                 .trigger_q         (trigger_q),
+                .granted           (grant_q[k]),
                 .take              (take & grant_q[k]),
                 .stop              (cmd_stop),
                 .busy              (stream_active[k]),
@@ -291,6 +295,7 @@ module tpg_frontend #(
     ) u_xbar (
         .clk                 (clk),
         .rst_in              (rst_in),
+        .test_enable         (test_enable),
         .grant_q             (grant_q),
         .grant_pattern       (grant_pattern),
         .grant_valid         (grant_valid),
@@ -344,6 +349,7 @@ module tpg_frontend #(
     tpg_tags u_tags (
         .clk              (clk),
         .rst_in           (rst_in),
+        .test_enable      (test_enable),
         .rx_tag_valid     (rx_tag_valid),
         .rx_tag0          (rx_tag0),
         .rx_tag1          (rx_tag1),

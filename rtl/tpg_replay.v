@@ -5,6 +5,7 @@
 module tpg_replay (
     input  wire         clk,
     input  wire         rst_in,
+    input  wire         test_enable,
 
     input  wire         rx_ack_valid,
     input  wire         rx_ack_nak,
@@ -12,6 +13,7 @@ module tpg_replay (
     input  wire [15:0]  reg_replay_timeout,
     input  wire         cmd_clear_counts,
 
+    input  wire         tlp_at_gate,
     input  wire         pass,
     input  wire [11:0]  next_seq,
     input  wire [10:0]  start_beat,
@@ -69,13 +71,10 @@ module tpg_replay (
     wire        ack_frees    = ack_accept & (ack_distance != 12'd0);
 
     always @(posedge clk) begin
-        if (rst) begin
-            ackd_seq      <= 12'hFFF;
+        if (rst)
             freed_entries <= 9'd0;
-        end else begin
-            ackd_seq      <= ack_accept ? ack_seq : ackd_seq;
+        else
             freed_entries <= ack_frees ? ack_distance[8:0] : 9'd0;
-        end
     end
 
     // ------------------------------------------------------------------------
@@ -122,14 +121,25 @@ module tpg_replay (
     reg  [7:0]  purge_word;
     wire [31:0] index_out;
 
-    always @(posedge clk) begin
+    // pass is too late for a gate enable, so the pair registers are clocked
+    // whenever the first beat of a new TLP is at stage 7.
+    wire index_clk;
+
+    tpg_clock_gate u_index_gate (
+        .clk         (clk),
+        .enable      (tlp_at_gate),
+        .test_enable (test_enable),
+        .gated_clk   (index_clk)
+    );
+
+    always @(posedge index_clk) begin
         if (pass & ~next_seq[0]) begin
             even_start <= start_beat;
             even_word  <= next_seq[8:1];
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge index_clk) begin
         if (pass & next_seq[0]) begin
             write_word <= next_seq[8:1];
             odd_start  <= start_beat;
@@ -146,12 +156,13 @@ module tpg_replay (
     wire index_read = purge_read & ~index_write;
 
     tpg_sram_256x32 u_index (
-        .clk     (clk),
-        .ce_in   (index_write | index_read),
-        .we_in   (index_write),
-        .addr_in (index_write ? write_word : purge_word),
-        .wd_in   ({5'd0, odd_start, 5'd0, even_start}),
-        .rd_out  (index_out)
+        .clk         (clk),
+        .test_enable (test_enable),
+        .ce_in       (index_write | index_read),
+        .we_in       (index_write),
+        .addr_in     (index_write ? write_word : purge_word),
+        .wd_in       ({5'd0, odd_start, 5'd0, even_start}),
+        .rd_out      (index_out)
     );
 
     // ------------------------------------------------------------------------
@@ -240,22 +251,22 @@ module tpg_replay (
     wire [7:0]  bank_on    = (store_write | issue) ? (8'd1 << bank) : 8'd0;
     wire [63:0] bank_out [0:15];
 
-    tpg_sram_256x64 u_data0  (.clk(clk), .ce_in(bank_on[0]), .we_in(store_write), .addr_in(bank_row), .wd_in(store_data[63:0]),   .rd_out(bank_out[0]));
-    tpg_sram_256x64 u_data1  (.clk(clk), .ce_in(bank_on[0]), .we_in(store_write), .addr_in(bank_row), .wd_in(store_data[127:64]), .rd_out(bank_out[1]));
-    tpg_sram_256x64 u_data2  (.clk(clk), .ce_in(bank_on[1]), .we_in(store_write), .addr_in(bank_row), .wd_in(store_data[63:0]),   .rd_out(bank_out[2]));
-    tpg_sram_256x64 u_data3  (.clk(clk), .ce_in(bank_on[1]), .we_in(store_write), .addr_in(bank_row), .wd_in(store_data[127:64]), .rd_out(bank_out[3]));
-    tpg_sram_256x64 u_data4  (.clk(clk), .ce_in(bank_on[2]), .we_in(store_write), .addr_in(bank_row), .wd_in(store_data[63:0]),   .rd_out(bank_out[4]));
-    tpg_sram_256x64 u_data5  (.clk(clk), .ce_in(bank_on[2]), .we_in(store_write), .addr_in(bank_row), .wd_in(store_data[127:64]), .rd_out(bank_out[5]));
-    tpg_sram_256x64 u_data6  (.clk(clk), .ce_in(bank_on[3]), .we_in(store_write), .addr_in(bank_row), .wd_in(store_data[63:0]),   .rd_out(bank_out[6]));
-    tpg_sram_256x64 u_data7  (.clk(clk), .ce_in(bank_on[3]), .we_in(store_write), .addr_in(bank_row), .wd_in(store_data[127:64]), .rd_out(bank_out[7]));
-    tpg_sram_256x64 u_data8  (.clk(clk), .ce_in(bank_on[4]), .we_in(store_write), .addr_in(bank_row), .wd_in(store_data[63:0]),   .rd_out(bank_out[8]));
-    tpg_sram_256x64 u_data9  (.clk(clk), .ce_in(bank_on[4]), .we_in(store_write), .addr_in(bank_row), .wd_in(store_data[127:64]), .rd_out(bank_out[9]));
-    tpg_sram_256x64 u_data10 (.clk(clk), .ce_in(bank_on[5]), .we_in(store_write), .addr_in(bank_row), .wd_in(store_data[63:0]),   .rd_out(bank_out[10]));
-    tpg_sram_256x64 u_data11 (.clk(clk), .ce_in(bank_on[5]), .we_in(store_write), .addr_in(bank_row), .wd_in(store_data[127:64]), .rd_out(bank_out[11]));
-    tpg_sram_256x64 u_data12 (.clk(clk), .ce_in(bank_on[6]), .we_in(store_write), .addr_in(bank_row), .wd_in(store_data[63:0]),   .rd_out(bank_out[12]));
-    tpg_sram_256x64 u_data13 (.clk(clk), .ce_in(bank_on[6]), .we_in(store_write), .addr_in(bank_row), .wd_in(store_data[127:64]), .rd_out(bank_out[13]));
-    tpg_sram_256x64 u_data14 (.clk(clk), .ce_in(bank_on[7]), .we_in(store_write), .addr_in(bank_row), .wd_in(store_data[63:0]),   .rd_out(bank_out[14]));
-    tpg_sram_256x64 u_data15 (.clk(clk), .ce_in(bank_on[7]), .we_in(store_write), .addr_in(bank_row), .wd_in(store_data[127:64]), .rd_out(bank_out[15]));
+    tpg_sram_256x64 u_data0  (.clk(clk), .test_enable(test_enable), .ce_in(bank_on[0]), .we_in(store_write), .addr_in(bank_row), .wd_in(store_data[63:0]),   .rd_out(bank_out[0]));
+    tpg_sram_256x64 u_data1  (.clk(clk), .test_enable(test_enable), .ce_in(bank_on[0]), .we_in(store_write), .addr_in(bank_row), .wd_in(store_data[127:64]), .rd_out(bank_out[1]));
+    tpg_sram_256x64 u_data2  (.clk(clk), .test_enable(test_enable), .ce_in(bank_on[1]), .we_in(store_write), .addr_in(bank_row), .wd_in(store_data[63:0]),   .rd_out(bank_out[2]));
+    tpg_sram_256x64 u_data3  (.clk(clk), .test_enable(test_enable), .ce_in(bank_on[1]), .we_in(store_write), .addr_in(bank_row), .wd_in(store_data[127:64]), .rd_out(bank_out[3]));
+    tpg_sram_256x64 u_data4  (.clk(clk), .test_enable(test_enable), .ce_in(bank_on[2]), .we_in(store_write), .addr_in(bank_row), .wd_in(store_data[63:0]),   .rd_out(bank_out[4]));
+    tpg_sram_256x64 u_data5  (.clk(clk), .test_enable(test_enable), .ce_in(bank_on[2]), .we_in(store_write), .addr_in(bank_row), .wd_in(store_data[127:64]), .rd_out(bank_out[5]));
+    tpg_sram_256x64 u_data6  (.clk(clk), .test_enable(test_enable), .ce_in(bank_on[3]), .we_in(store_write), .addr_in(bank_row), .wd_in(store_data[63:0]),   .rd_out(bank_out[6]));
+    tpg_sram_256x64 u_data7  (.clk(clk), .test_enable(test_enable), .ce_in(bank_on[3]), .we_in(store_write), .addr_in(bank_row), .wd_in(store_data[127:64]), .rd_out(bank_out[7]));
+    tpg_sram_256x64 u_data8  (.clk(clk), .test_enable(test_enable), .ce_in(bank_on[4]), .we_in(store_write), .addr_in(bank_row), .wd_in(store_data[63:0]),   .rd_out(bank_out[8]));
+    tpg_sram_256x64 u_data9  (.clk(clk), .test_enable(test_enable), .ce_in(bank_on[4]), .we_in(store_write), .addr_in(bank_row), .wd_in(store_data[127:64]), .rd_out(bank_out[9]));
+    tpg_sram_256x64 u_data10 (.clk(clk), .test_enable(test_enable), .ce_in(bank_on[5]), .we_in(store_write), .addr_in(bank_row), .wd_in(store_data[63:0]),   .rd_out(bank_out[10]));
+    tpg_sram_256x64 u_data11 (.clk(clk), .test_enable(test_enable), .ce_in(bank_on[5]), .we_in(store_write), .addr_in(bank_row), .wd_in(store_data[127:64]), .rd_out(bank_out[11]));
+    tpg_sram_256x64 u_data12 (.clk(clk), .test_enable(test_enable), .ce_in(bank_on[6]), .we_in(store_write), .addr_in(bank_row), .wd_in(store_data[63:0]),   .rd_out(bank_out[12]));
+    tpg_sram_256x64 u_data13 (.clk(clk), .test_enable(test_enable), .ce_in(bank_on[6]), .we_in(store_write), .addr_in(bank_row), .wd_in(store_data[127:64]), .rd_out(bank_out[13]));
+    tpg_sram_256x64 u_data14 (.clk(clk), .test_enable(test_enable), .ce_in(bank_on[7]), .we_in(store_write), .addr_in(bank_row), .wd_in(store_data[63:0]),   .rd_out(bank_out[14]));
+    tpg_sram_256x64 u_data15 (.clk(clk), .test_enable(test_enable), .ce_in(bank_on[7]), .we_in(store_write), .addr_in(bank_row), .wd_in(store_data[127:64]), .rd_out(bank_out[15]));
 
     // ------------------------------------------------------------------------
     // Replay reader
@@ -310,7 +321,18 @@ module tpg_replay (
             stat_replay <= 1'b0;
     end
 
-    always @(posedge clk) begin
+    // The reader's registers move only while a replay is requested or runs,
+    // and while its last beat waits to be taken.
+    wire reader_clk;
+
+    tpg_clock_gate u_reader_gate (
+        .clk         (clk),
+        .enable      (rst | replay_request | stat_replay | replay_valid),
+        .test_enable (test_enable),
+        .gated_clk   (reader_clk)
+    );
+
+    always @(posedge reader_clk) begin
         if (begin_now) begin
             issue_beat <= read_beat;
             take_beat  <= read_beat;
@@ -347,7 +369,7 @@ module tpg_replay (
             replay_valid <= take | (replay_valid & ~replay_take);
     end
 
-    always @(posedge clk) begin
+    always @(posedge reader_clk) begin
         if (take)
             replay_data <= {bank_out[{take_beat[2:0], 1'b1}], bank_out[{take_beat[2:0], 1'b0}]};
     end
@@ -370,7 +392,7 @@ module tpg_replay (
     assign replay_dw_valid = replay_eop ? {last_code == 2'd3, last_code >= 2'd2, last_code != 2'd0, 1'b1} : 4'hF;
     assign replay_seq      = tlp_seq;
 
-    always @(posedge clk) begin
+    always @(posedge reader_clk) begin
         if (rst | begin_now) begin
             beats_left <= 9'd0;
             boundary   <= 1'b1;
@@ -380,14 +402,14 @@ module tpg_replay (
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge reader_clk) begin
         if (replay_take & boundary) begin
             last_dws <= dws_less_one[1:0];
             tlp_td   <= header_td;
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge reader_clk) begin
         if (begin_now)
             tlp_seq <= purge_target;
         else if (replay_take & replay_eop)
@@ -395,12 +417,29 @@ module tpg_replay (
     end
 
     // ------------------------------------------------------------------------
-    // Counters
+    // Acknowledged sequence and counters
     // ------------------------------------------------------------------------
+
+    // Only reset, an Ack, a replay request or a count clear moves these.
+    wire ack_clk;
+
+    tpg_clock_gate u_ack_gate (
+        .clk         (clk),
+        .enable      (rst | cmd_clear_counts | ack_valid | replay_request),
+        .test_enable (test_enable),
+        .gated_clk   (ack_clk)
+    );
+
+    always @(posedge ack_clk) begin
+        if (rst)
+            ackd_seq <= 12'hFFF;
+        else if (ack_accept)
+            ackd_seq <= ack_seq;
+    end
 
     wire replay_counted = begin_now & replay_request & has_unacked;
 
-    always @(posedge clk) begin
+    always @(posedge ack_clk) begin
         if (rst | cmd_clear_counts) begin
             cnt_replay  <= 16'd0;
             cnt_nak     <= 16'd0;

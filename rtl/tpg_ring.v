@@ -14,6 +14,7 @@ module tpg_ring (
     // core side
     input  wire         clk,
     input  wire         rst_in,
+    input  wire         test_enable,
     input  wire [4:0]   num_streams,
     input  wire         gen3_active,
 
@@ -450,6 +451,22 @@ wire register_write;
 assign register_write = request_new & ~issued_store & issued_write & write_allowed;
 
 // ----------------------------------------------------------------------------
+// Clock gate of the access registers
+// ----------------------------------------------------------------------------
+
+// The address decode is too deep for a gate enable, so the register file,
+// the store request and the response data are clocked while a request is
+// taken or a store access runs, and in reset.
+wire access_clk;
+
+tpg_clock_gate u_access_gate (
+    .clk         (clk),
+    .enable      (rst | store_busy | (request_core & ~core_ack)),
+    .test_enable (test_enable),
+    .gated_clk   (access_clk)
+);
+
+// ----------------------------------------------------------------------------
 // Register file
 // ----------------------------------------------------------------------------
 
@@ -459,7 +476,7 @@ assign reg_run        = control[0];
 assign reg_gen3       = control[1];
 assign reg_link_ready = control[3];
 
-always @(posedge clk) begin
+always @(posedge access_clk) begin
     if (rst) begin
         control            <= 4'b0100;
         reg_script_start   <= 10'd0;
@@ -579,28 +596,40 @@ always @(posedge clk) begin
             withdrawn  <= 1'b0;
             core_ack   <= request_core & ~withdrawn;
             resp_error <= 1'b0;
-            resp_data  <= store_rdata;
         end
     end else if (request_new) begin
         if (issued_store) begin
             if (store_allowed) begin
                 store_start <= 1'b1;
                 store_busy  <= 1'b1;
-                store_write <= issued_write;
-                store_sel   <= issued_addr[14:13];
-                store_index <= issued_addr[10:0];
-                store_wdata <= issued_data;
             end else begin
                 core_ack   <= 1'b1;
                 resp_error <= 1'b1;
             end
         end else begin
-            core_ack        <= 1'b1;
-            resp_error      <= issued_write ? ~write_allowed : ~read_allowed;
-            resp_data[15:0] <= read_data;
+            core_ack   <= 1'b1;
+            resp_error <= issued_write ? ~write_allowed : ~read_allowed;
         end
     end else if (~request_core) begin
         core_ack <= 1'b0;
+    end
+end
+
+always @(posedge access_clk) begin
+    if (~rst & store_busy) begin
+        if (store_done)
+            resp_data <= store_rdata;
+    end else if (~rst & request_new) begin
+        if (issued_store) begin
+            if (store_allowed) begin
+                store_write <= issued_write;
+                store_sel   <= issued_addr[14:13];
+                store_index <= issued_addr[10:0];
+                store_wdata <= issued_data;
+            end
+        end else begin
+            resp_data[15:0] <= read_data;
+        end
     end
 end
 

@@ -7,6 +7,7 @@ module tpg_script #(
 ) (
     input  wire                   clk,
     input  wire                   rst_in,
+    input  wire                   test_enable,
 
     input  wire [3:0]             rx_trigger,
     output reg  [3:0]             trigger_q,
@@ -110,39 +111,43 @@ module tpg_script #(
     endgenerate
 
     tpg_sram_256x128 u_store0 (
-        .clk     (clk),
-        .ce_in   (bank_ce[0]),
-        .we_in   (bank_we[0]),
-        .addr_in (bank_addr[7:0]),
-        .wd_in   (store_wdata),
-        .rd_out  (bank_data[127:0])
+        .clk         (clk),
+        .test_enable (test_enable),
+        .ce_in       (bank_ce[0]),
+        .we_in       (bank_we[0]),
+        .addr_in     (bank_addr[7:0]),
+        .wd_in       (store_wdata),
+        .rd_out      (bank_data[127:0])
     );
 
     tpg_sram_256x128 u_store1 (
-        .clk     (clk),
-        .ce_in   (bank_ce[1]),
-        .we_in   (bank_we[1]),
-        .addr_in (bank_addr[15:8]),
-        .wd_in   (store_wdata),
-        .rd_out  (bank_data[255:128])
+        .clk         (clk),
+        .test_enable (test_enable),
+        .ce_in       (bank_ce[1]),
+        .we_in       (bank_we[1]),
+        .addr_in     (bank_addr[15:8]),
+        .wd_in       (store_wdata),
+        .rd_out      (bank_data[255:128])
     );
 
     tpg_sram_256x128 u_store2 (
-        .clk     (clk),
-        .ce_in   (bank_ce[2]),
-        .we_in   (bank_we[2]),
-        .addr_in (bank_addr[23:16]),
-        .wd_in   (store_wdata),
-        .rd_out  (bank_data[383:256])
+        .clk         (clk),
+        .test_enable (test_enable),
+        .ce_in       (bank_ce[2]),
+        .we_in       (bank_we[2]),
+        .addr_in     (bank_addr[23:16]),
+        .wd_in       (store_wdata),
+        .rd_out      (bank_data[383:256])
     );
 
     tpg_sram_256x128 u_store3 (
-        .clk     (clk),
-        .ce_in   (bank_ce[3]),
-        .we_in   (bank_we[3]),
-        .addr_in (bank_addr[31:24]),
-        .wd_in   (store_wdata),
-        .rd_out  (bank_data[511:384])
+        .clk         (clk),
+        .test_enable (test_enable),
+        .ce_in       (bank_ce[3]),
+        .we_in       (bank_we[3]),
+        .addr_in     (bank_addr[31:24]),
+        .wd_in       (store_wdata),
+        .rd_out      (bank_data[511:384])
     );
 
     reg [1:0] ring_bank_q;
@@ -200,31 +205,40 @@ module tpg_script #(
 
     integer s;
 
-    always @(posedge clk) begin
-        if (state == STATE_LATCH) begin
-            op                <= word[3:0];
-            loop_target       <= word[13:4];
-            loop_count        <= word[29:14];
-            delay_count       <= word[19:4];
-            load_class        <= word_class;
-            load_td           <= word[11];
-            load_source       <= word_source;
-            load_armed        <= word[14];
-            load_trigger      <= word[16:15];
-            load_length       <= word[27:18];
-            load_dwords       <= word_dwords;
-            load_first_be     <= word[31:28];
-            load_last_be      <= word[35:32];
-            load_count        <= {word[51:36] == 16'd0, word[51:36]};
-            load_start        <= word[62:52];
-            load_addr         <= word[127:64];
-            load_four_dw      <= (word_class != CLASS_CPL) & (|word[127:96]);
-            load_data_credits <= word_credits;
-            load_short_beats  <= word_short_beats;
-            load_extra_beat   <= (word_class != CLASS_CPL) & (word_n3[1:0] == 2'd0);
-            for (s = 0; s < NUM_STREAMS; s = s + 1)
-                target_stream[s] <= (word[8:4] == s[4:0]);
-        end
+    // The gate opens exactly in STATE_LATCH, so the descriptor registers have
+    // no hold multiplexer.
+    wire descriptor_clk;
+
+    tpg_clock_gate u_descriptor_gate (
+        .clk         (clk),
+        .enable      (state == STATE_LATCH),
+        .test_enable (test_enable),
+        .gated_clk   (descriptor_clk)
+    );
+
+    always @(posedge descriptor_clk) begin
+        op                <= word[3:0];
+        loop_target       <= word[13:4];
+        loop_count        <= word[29:14];
+        delay_count       <= word[19:4];
+        load_class        <= word_class;
+        load_td           <= word[11];
+        load_source       <= word_source;
+        load_armed        <= word[14];
+        load_trigger      <= word[16:15];
+        load_length       <= word[27:18];
+        load_dwords       <= word_dwords;
+        load_first_be     <= word[31:28];
+        load_last_be      <= word[35:32];
+        load_count        <= {word[51:36] == 16'd0, word[51:36]};
+        load_start        <= word[62:52];
+        load_addr         <= word[127:64];
+        load_four_dw      <= (word_class != CLASS_CPL) & (|word[127:96]);
+        load_data_credits <= word_credits;
+        load_short_beats  <= word_short_beats;
+        load_extra_beat   <= (word_class != CLASS_CPL) & (word_n3[1:0] == 2'd0);
+        for (s = 0; s < NUM_STREAMS; s = s + 1)
+            target_stream[s] <= (word[8:4] == s[4:0]);
     end
 
     // ------------------------------------------------------------------------
@@ -324,10 +338,8 @@ module tpg_script #(
                     end
                     if (op == OP_DELAY)
                         state <= STATE_DELAY;
-                    if (op == OP_LOOP) begin
+                    if (op == OP_LOOP)
                         loop_idle <= (loop_value == 16'd0);
-                        loop_left <= loop_value - 16'd1;
-                    end
                 end
                 default: begin
                 end
@@ -351,7 +363,25 @@ module tpg_script #(
         end
     end
 
-    always @(posedge clk) begin
+    // ------------------------------------------------------------------------
+    // Loop and delay counts
+    // ------------------------------------------------------------------------
+
+    wire count_clk;
+
+    tpg_clock_gate u_count_gate (
+        .clk         (clk),
+        .enable      ((state == STATE_EXEC) | (state == STATE_DELAY)),
+        .test_enable (test_enable),
+        .gated_clk   (count_clk)
+    );
+
+    always @(posedge count_clk) begin
+        if (~rst & (state == STATE_EXEC) & (op == OP_LOOP))
+            loop_left <= loop_value - 16'd1;
+    end
+
+    always @(posedge count_clk) begin
         if ((state == STATE_EXEC) & (op == OP_DELAY))
             delay_left <= delay_count;
         else if (state == STATE_DELAY)

@@ -4,6 +4,7 @@
 
 module tpg_sram_256x64 (
     input  wire        clk,
+    input  wire        test_enable,
     input  wire        ce_in,
     input  wire        we_in,
     input  wire [7:0]  addr_in,
@@ -28,9 +29,18 @@ module tpg_sram_256x64 (
     always @(posedge clk)
         read_done <= ce_in & ~we_in;
 
-    always @(posedge clk) begin
-        if (read_done)
-            rd_out <= ram_out;
-    end
+    // The gate opens exactly when the register loads, so the register has
+    // no hold multiplexer of its own.
+    wire read_clk;
+
+    tpg_clock_gate u_read_gate (
+        .clk         (clk),
+        .enable      (read_done),
+        .test_enable (test_enable),
+        .gated_clk   (read_clk)
+    );
+
+    always @(posedge read_clk)
+        rd_out <= ram_out;
 
 endmodule

@@ -5,6 +5,7 @@
 module tpg_stream (
     input  wire         clk,
     input  wire         rst_in,
+    input  wire         test_enable,
 
     input  wire         load,
     input  wire [1:0]   load_class,
@@ -25,6 +26,7 @@ module tpg_stream (
     input  wire         load_extra_beat,
 
     input  wire [3:0]   trigger_q,
+    input  wire         granted,
     input  wire         take,
     input  wire         stop,
 
@@ -133,36 +135,68 @@ module tpg_stream (
     end
 
     // ------------------------------------------------------------------------
-    // Fields and payload seed
+    // Clock gates
+    // ------------------------------------------------------------------------
+
+    // The fields' gate opens exactly at a load, so the fields have no hold
+    // multiplexer. take is decided late in the crossbar, so the counters'
+    // gate opens for as long as this stream's grant waits in grant_q, and
+    // while the seed steps on after a take.
+    wire fields_clk;
+    wire counters_clk;
+
+    tpg_clock_gate u_fields_gate (
+        .clk         (clk),
+        .enable      (load),
+        .test_enable (test_enable),
+        .gated_clk   (fields_clk)
+    );
+
+    tpg_clock_gate u_counters_gate (
+        .clk         (clk),
+        .enable      (load | granted | (skip != 9'd0)),
+        .test_enable (test_enable),
+        .gated_clk   (counters_clk)
+    );
+
+    // ------------------------------------------------------------------------
+    // Fields
+    // ------------------------------------------------------------------------
+
+    always @(posedge fields_clk) begin
+        tlp_class    <= load_class;
+        class_bits   <= {load_class == CLASS_CPL, load_class == CLASS_NP, load_class != CLASS_CPL && load_class != CLASS_NP};
+        td           <= load_td;
+        source       <= load_source;
+        armed        <= load_armed;
+        trigger_sel  <= load_trigger;
+        length       <= load_length;
+        dwords       <= load_dwords;
+        first_be     <= load_first_be;
+        last_be      <= load_last_be;
+        start        <= load_start;
+        pattern_bank <= ((load_source == SOURCE_PATTERN) && (load_class != CLASS_NP)) ? (8'd1 << load_start[10:8]) : 8'd0;
+        data_credits <= load_data_credits;
+        short_beats  <= load_short_beats;
+        extra_beat   <= load_extra_beat;
+        beats_max    <= load_short_beats + {8'd0, load_extra_beat};
+    end
+
+    // ------------------------------------------------------------------------
+    // Counters and payload seed
     // ------------------------------------------------------------------------
 
     // After a grant the LFSR steps once per cycle until it reaches the first
     // block of the next TLP. A TLP takes at least as many beats as it has
     // blocks, so the seed is ready before the stream can be selected again.
-    always @(posedge clk) begin
+    always @(posedge counters_clk) begin
         if (load) begin
-            tlp_class    <= load_class;
-            class_bits   <= {load_class == CLASS_CPL, load_class == CLASS_NP, load_class != CLASS_CPL && load_class != CLASS_NP};
-            td           <= load_td;
-            source       <= load_source;
-            armed        <= load_armed;
-            trigger_sel  <= load_trigger;
-            length       <= load_length;
-            dwords       <= load_dwords;
-            first_be     <= load_first_be;
-            last_be      <= load_last_be;
-            count        <= load_count;
-            start        <= load_start;
-            pattern_bank <= ((load_source == SOURCE_PATTERN) && (load_class != CLASS_NP)) ? (8'd1 << load_start[10:8]) : 8'd0;
-            addr         <= load_addr;
-            four_dw      <= load_four_dw;
-            data_credits <= load_data_credits;
-            short_beats  <= load_short_beats;
-            extra_beat   <= load_extra_beat;
-            beats_max    <= load_short_beats + {8'd0, load_extra_beat};
-            beats        <= load_short_beats + {8'd0, load_four_dw & load_extra_beat};
-            one_beat     <= (load_short_beats + {8'd0, load_four_dw & load_extra_beat}) == 9'd1;
-            seed         <= {~load_addr, load_addr};
+            count    <= load_count;
+            addr     <= load_addr;
+            four_dw  <= load_four_dw;
+            beats    <= load_short_beats + {8'd0, load_four_dw & load_extra_beat};
+            one_beat <= (load_short_beats + {8'd0, load_four_dw & load_extra_beat}) == 9'd1;
+            seed     <= {~load_addr, load_addr};
         end else if (taken) begin
             count    <= count - 17'd1;
             four_dw  <= four_dw_next;

@@ -5,6 +5,7 @@
 module tpg_tags (
     input  wire         clk,
     input  wire         rst_in,
+    input  wire         test_enable,
 
     input  wire [1:0]   rx_tag_valid,
     input  wire [7:0]   rx_tag0,
@@ -68,18 +69,39 @@ module tpg_tags (
     reg [15:0] now;
     reg [16:0] since_reset;
 
+    // tick_full is high while tick is 255. It is a register of its own
+    // because synthesis folds the decode of tick into the incrementer, which
+    // is too deep for the gate enable. The gate opens exactly when now steps,
+    // so the time base has no hold multiplexer.
+    reg tick_full;
+
     always @(posedge clk) begin
         if (rst) begin
-            tick        <= 8'd0;
+            tick      <= 8'd0;
+            tick_full <= 1'b0;
+        end else begin
+            tick      <= tick + 8'd1;
+            tick_full <= (tick == 8'hfe);
+        end
+    end
+
+    wire time_clk;
+
+    tpg_clock_gate u_time_gate (
+        .clk         (clk),
+        .enable      (rst | tick_full),
+        .test_enable (test_enable),
+        .gated_clk   (time_clk)
+    );
+
+    always @(posedge time_clk) begin
+        if (rst) begin
             now         <= 16'd0;
             since_reset <= 17'd0;
         end else begin
-            tick <= tick + 8'd1;
-            if (tick == 8'hff) begin
-                now <= now + 16'd1;
-                if (~since_reset[16])
-                    since_reset <= since_reset + 17'd1;
-            end
+            now <= now + 16'd1;
+            if (~since_reset[16])
+                since_reset <= since_reset + 17'd1;
         end
     end
 
@@ -119,13 +141,29 @@ module tpg_tags (
     always @(posedge clk) begin
         if (rst) begin
             free_map     <= {256{1'b0}};
-            held_map     <= {256{1'b1}};
             held_expired <= 1'b0;
         end else begin
             free_map     <= (free_map & ~alloc_map) | freed_map;
-            held_map     <= release_all ? {256{1'b0}} : (held_map & ~return_map0 & ~return_map1);
             held_expired <= held_expired | held_timeout;
         end
+    end
+
+    // The held map is all zeros once held_expired is set, so its clock runs
+    // only in reset and during the held period.
+    wire held_clk;
+
+    tpg_clock_gate u_held_gate (
+        .clk         (clk),
+        .enable      (rst | ~held_expired),
+        .test_enable (test_enable),
+        .gated_clk   (held_clk)
+    );
+
+    always @(posedge held_clk) begin
+        if (rst)
+            held_map <= {256{1'b1}};
+        else
+            held_map <= release_all ? {256{1'b0}} : (held_map & ~return_map0 & ~return_map1);
     end
 
     // ------------------------------------------------------------------------
@@ -227,12 +265,13 @@ module tpg_tags (
     wire [63:0] table_entry = {now, 1'b0, alloc_stream, alloc_length, alloc_addr};
 
     tpg_sram_256x64 u_table (
-        .clk     (clk),
-        .ce_in   (table_ce),
-        .we_in   (tag_alloc),
-        .addr_in (table_addr),
-        .wd_in   (table_entry),
-        .rd_out  (table_data)
+        .clk         (clk),
+        .test_enable (test_enable),
+        .ce_in       (table_ce),
+        .we_in       (tag_alloc),
+        .addr_in     (table_addr),
+        .wd_in       (table_entry),
+        .rd_out      (table_data)
     );
 
     assign table_rdata = table_data;
@@ -290,10 +329,20 @@ module tpg_tags (
         scan_tag_3 <= scan_tag_2;
     end
 
-    always @(posedge clk) begin
+    // The gate opens exactly when the count changes.
+    wire timeouts_clk;
+
+    tpg_clock_gate u_timeouts_gate (
+        .clk         (clk),
+        .enable      (rst | clear_q | freed_expire),
+        .test_enable (test_enable),
+        .gated_clk   (timeouts_clk)
+    );
+
+    always @(posedge timeouts_clk) begin
         if (rst | clear_q)
             cnt_cpl_timeout <= 16'd0;
-        else if (freed_expire)
+        else
             cnt_cpl_timeout <= cnt_cpl_timeout + 16'd1;
     end
 

@@ -176,6 +176,7 @@ tpg_ring u_ring (
     .ring_rst            (ring_rst),
     .clk                 (core_clk),
     .rst_in              (core_rst),
+    .test_enable         (scan_en),
     .ring_in_data        (ring_in_data),
     .ring_in_frame       (ring_in_frame),
     .ring_out_data       (ring_out_data),
@@ -240,6 +241,7 @@ tpg_frontend #(
 ) u_front (
     .clk                     (core_clk),
     .rst_in                  (core_rst),
+    .test_enable             (scan_en),
     .rx_trigger              (rx_trigger),
     .rx_tag_valid            (rx_tag_valid),
     .rx_tag0                 (rx_tag0),
@@ -302,6 +304,7 @@ tpg_frontend #(
 tpg_backend u_back (
     .clk                     (core_clk),
     .rst_in                  (core_rst),
+    .test_enable             (scan_en),
     .core_rst_sync_n         (core_rst_sync_n),
     .rx_ph_limit             (rx_ph_limit),
     .rx_nph_limit            (rx_nph_limit),

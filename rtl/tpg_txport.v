@@ -5,6 +5,7 @@
 module tpg_txport (
     input  wire         clk,
     input  wire         rst_in,
+    input  wire         test_enable,
     input  wire         core_rst_sync_n,
     input  wire         gen1_active,
 
@@ -106,15 +107,24 @@ module tpg_txport (
         end
     end
 
-    always @(posedge clk) begin
-        if (push & ~skid_valid) begin
-            skid_data     <= push_data;
-            skid_dw_valid <= push_dw_valid;
-            skid_sop      <= push_sop;
-            skid_eop      <= push_eop;
-            skid_seq      <= push_seq;
-            skid_lcrc     <= push_lcrc;
-        end
+    // The gate opens exactly when the skid buffer loads, so it has no hold
+    // multiplexer.
+    wire skid_clk;
+
+    tpg_clock_gate u_skid_gate (
+        .clk         (clk),
+        .enable      (push & ~skid_valid),
+        .test_enable (test_enable),
+        .gated_clk   (skid_clk)
+    );
+
+    always @(posedge skid_clk) begin
+        skid_data     <= push_data;
+        skid_dw_valid <= push_dw_valid;
+        skid_sop      <= push_sop;
+        skid_eop      <= push_eop;
+        skid_seq      <= push_seq;
+        skid_lcrc     <= push_lcrc;
     end
 
     // The asynchronously asserted reset takes tx_valid down at once.

@@ -7,6 +7,7 @@ module tpg_xbar #(
 ) (
     input  wire                        clk,
     input  wire                        rst_in,
+    input  wire                        test_enable,
 
     input  wire [NUM_STREAMS-1:0]      grant_q,
     input  wire [NUM_STREAMS-1:0]      grant_pattern,
@@ -257,75 +258,83 @@ module tpg_xbar #(
     endgenerate
 
     tpg_sram_256x128 u_pattern0 (
-        .clk     (clk),
-        .ce_in   (bank_ce[0]),
-        .we_in   (bank_we[0]),
-        .addr_in (bank_addr[7:0]),
-        .wd_in   (store_wdata),
-        .rd_out  (bank_data[127:0])
+        .clk         (clk),
+        .test_enable (test_enable),
+        .ce_in       (bank_ce[0]),
+        .we_in       (bank_we[0]),
+        .addr_in     (bank_addr[7:0]),
+        .wd_in       (store_wdata),
+        .rd_out      (bank_data[127:0])
     );
 
     tpg_sram_256x128 u_pattern1 (
-        .clk     (clk),
-        .ce_in   (bank_ce[1]),
-        .we_in   (bank_we[1]),
-        .addr_in (bank_addr[15:8]),
-        .wd_in   (store_wdata),
-        .rd_out  (bank_data[255:128])
+        .clk         (clk),
+        .test_enable (test_enable),
+        .ce_in       (bank_ce[1]),
+        .we_in       (bank_we[1]),
+        .addr_in     (bank_addr[15:8]),
+        .wd_in       (store_wdata),
+        .rd_out      (bank_data[255:128])
     );
 
     tpg_sram_256x128 u_pattern2 (
-        .clk     (clk),
-        .ce_in   (bank_ce[2]),
-        .we_in   (bank_we[2]),
-        .addr_in (bank_addr[23:16]),
-        .wd_in   (store_wdata),
-        .rd_out  (bank_data[383:256])
+        .clk         (clk),
+        .test_enable (test_enable),
+        .ce_in       (bank_ce[2]),
+        .we_in       (bank_we[2]),
+        .addr_in     (bank_addr[23:16]),
+        .wd_in       (store_wdata),
+        .rd_out      (bank_data[383:256])
     );
 
     tpg_sram_256x128 u_pattern3 (
-        .clk     (clk),
-        .ce_in   (bank_ce[3]),
-        .we_in   (bank_we[3]),
-        .addr_in (bank_addr[31:24]),
-        .wd_in   (store_wdata),
-        .rd_out  (bank_data[511:384])
+        .clk         (clk),
+        .test_enable (test_enable),
+        .ce_in       (bank_ce[3]),
+        .we_in       (bank_we[3]),
+        .addr_in     (bank_addr[31:24]),
+        .wd_in       (store_wdata),
+        .rd_out      (bank_data[511:384])
     );
 
     tpg_sram_256x128 u_pattern4 (
-        .clk     (clk),
-        .ce_in   (bank_ce[4]),
-        .we_in   (bank_we[4]),
-        .addr_in (bank_addr[39:32]),
-        .wd_in   (store_wdata),
-        .rd_out  (bank_data[639:512])
+        .clk         (clk),
+        .test_enable (test_enable),
+        .ce_in       (bank_ce[4]),
+        .we_in       (bank_we[4]),
+        .addr_in     (bank_addr[39:32]),
+        .wd_in       (store_wdata),
+        .rd_out      (bank_data[639:512])
     );
 
     tpg_sram_256x128 u_pattern5 (
-        .clk     (clk),
-        .ce_in   (bank_ce[5]),
-        .we_in   (bank_we[5]),
-        .addr_in (bank_addr[47:40]),
-        .wd_in   (store_wdata),
-        .rd_out  (bank_data[767:640])
+        .clk         (clk),
+        .test_enable (test_enable),
+        .ce_in       (bank_ce[5]),
+        .we_in       (bank_we[5]),
+        .addr_in     (bank_addr[47:40]),
+        .wd_in       (store_wdata),
+        .rd_out      (bank_data[767:640])
     );
 
     tpg_sram_256x128 u_pattern6 (
-        .clk     (clk),
-        .ce_in   (bank_ce[6]),
-        .we_in   (bank_we[6]),
-        .addr_in (bank_addr[55:48]),
-        .wd_in   (store_wdata),
-        .rd_out  (bank_data[895:768])
+        .clk         (clk),
+        .test_enable (test_enable),
+        .ce_in       (bank_ce[6]),
+        .we_in       (bank_we[6]),
+        .addr_in     (bank_addr[55:48]),
+        .wd_in       (store_wdata),
+        .rd_out      (bank_data[895:768])
     );
 
     tpg_sram_256x128 u_pattern7 (
-        .clk     (clk),
-        .ce_in   (bank_ce[7]),
-        .we_in   (bank_we[7]),
-        .addr_in (bank_addr[63:56]),
-        .wd_in   (store_wdata),
-        .rd_out  (bank_data[1023:896])
+        .clk         (clk),
+        .test_enable (test_enable),
+        .ce_in       (bank_ce[7]),
+        .we_in       (bank_we[7]),
+        .addr_in     (bank_addr[63:56]),
+        .wd_in       (store_wdata),
+        .rd_out      (bank_data[1023:896])
     );
 
     assign pattern_store_rdata = bank_data[128*ring_bank_q +: 128];
