@@ -15,6 +15,7 @@ include tools/tools.mk
 include flow.mk
 -include sim.mk
 -include model/model.mk
+include views.mk
 
 # -----------------------------------------------------------------------------
 # Function checks of the sign-off command

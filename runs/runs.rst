@@ -24,6 +24,7 @@ R07   r07_signoff_runs         sign-off     +13.7    0       +0.7    --         
 R08   r08_netlist_checks       netlists     --       --      --      --         --     --
 R09   r09_mutants              bench        --       --      --      --         --     --
 R11   r11_rate_switch          netlists     --       --      --      --         --     --
+R15   r15_views                views        --       --      --      --         --     --
 ===== ======================== ============ ======== ======= ======= ========== ====== =====================
 
 R04's first tree, before the repairs in every mode, missed setup by 99.3 ps

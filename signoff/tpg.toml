@@ -112,3 +112,15 @@ scheme = "qualified"
 from   = ["u_ring.resp_data", "u_ring.resp_error"]
 reason = "response held from the acknowledge until the next request, copied under the synchronized acknowledge"
 
+# -----------------------------------------------------------------------------
+# Hand-off views
+# -----------------------------------------------------------------------------
+# Written by 'make views' and copied to views/ by 'make views-update'.
+
+[[rebuilt]]
+committed = "views/tpg_top.lef"
+built     = "build/views/tpg_top.lef"
+
+[[rebuilt]]
+committed = "views/tpg_top_*.lib"
+built     = "build/views/tpg_top_*.lib"

@@ -106,6 +106,9 @@ versions in [tools/README.rst](tools/README.rst).
 | `make floorcheck` | the placed design and flow settings against the floorplan and scan targets |
 | `make checks-landing` | equivalence of the last netlist, reset from X, capture path stages |
 | `make checks-signoff` | rate-switch simulation with layout delays, scan shift through every chain |
+| `make views` | the hand-off views of the routed layout in `build/views/`: GDS, abstract LEF, Liberty of each mode at SS, TT and FF, netlist, SPEF, a stand-alone SDC of each mode and the pin order |
+| `make views-update` | copies the abstract and the nine Liberty views into `views/`, which the sign-off compares with the built ones |
+| `make viewcheck` | each mode at SS and FF: port slacks through the Liberty view and the hand-off SDC against flat timing |
 | `make model` | the Murphi models of the replay rules (outside CI) |
 | `make ci` | what CI runs on every landing (`.ci/run` calls it) |
 | `make signoff` | rebuilds to GDS and runs the whole sign-off and the project's own checks |
