@@ -165,6 +165,8 @@ routecheck-case: $(FLOW_STAMPS)/route.done
 # pin (flow/hold_eco.tcl). The ECO reads the filled database and writes
 # 5_route.odb, which the final report and the GDS start from.
 ECO_MARGIN       := 5.0
+ECO_PORT_MARGIN  := 15.0
+ECO_PORT_CLOCKS  := scan_clk
 ECO_STEP         := 10.0
 ECO_BUFFER       := BUFx2_ASAP7_75t_R
 ECO_CASES        := gen3.FF gen2.FF shift.FF gen3.SS gen2.SS shift.SS
@@ -173,12 +175,13 @@ ECO_FILL_CELLS   := $(foreach vt,R L SL,$(addsuffix $(vt),FILLERxp5_ASAP7_75t_ F
                       DECAPx1_ASAP7_75t_ DECAPx2_ASAP7_75t_ DECAPx4_ASAP7_75t_ DECAPx6_ASAP7_75t_ DECAPx10_ASAP7_75t_))
 # The layers of flow/config.mk, for the global route of the changed nets
 ECO_LAYERS       := MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M5
-ECO_SETTINGS      = $(ECO_LAYERS) $(ECO_MARGIN) $(ECO_STEP) $(ECO_BUFFER) $(ECO_CASES) $(FLOW_THREADS)
+ECO_SETTINGS      = $(ECO_LAYERS) $(ECO_MARGIN) $(ECO_PORT_MARGIN) $(ECO_PORT_CLOCKS) $(ECO_STEP) $(ECO_BUFFER) $(ECO_CASES) $(FLOW_THREADS)
 
 # Run inside a loop over ECO_CASES, with mode, corner and libs set
 eco_find = ECO_LEFS='$(FLOW_LEFS)' ECO_LIBS="$$libs" ECO_DEF=$(FLOW_DEFS)/5_3_fillcell.def \
            ECO_SPEF=$(FLOW_RESULTS)/5_3_fillcell.spef ECO_SDC=constraints/$$mode.sdc ECO_MODE=$$case \
-           ECO_MARGIN=$(ECO_MARGIN) ECO_LIST=$(ECO_WORK)/$$case.list \
+           ECO_MARGIN=$(ECO_MARGIN) ECO_PORT_MARGIN=$(ECO_PORT_MARGIN) \
+           ECO_PORT_CLOCKS='$(ECO_PORT_CLOCKS)' ECO_LIST=$(ECO_WORK)/$$case.list \
            $(call timer_command,flow/hold_eco_find.tcl) > $(ECO_WORK)/$$case.log 2>&1
 
 define eco_commands
@@ -190,7 +193,7 @@ define eco_commands
 	  grep -h "hold_eco_find.tcl:" $(ECO_WORK)/*.log; exit $$status
 	ECO_DB=$(FLOW_RESULTS)/5_3_fillcell.odb ECO_OUT=$(FLOW_RESULTS)/5_route.odb \
 	ECO_LIBS='$(call flow_corner_libs,FF)' ECO_LISTS='$(foreach case,$(ECO_CASES),$(ECO_WORK)/$(case).list)' \
-	ECO_BUFFER=$(ECO_BUFFER) ECO_STEP=$(ECO_STEP) ECO_MARGIN=$(ECO_MARGIN) ECO_THREADS=$(FLOW_THREADS) \
+	ECO_BUFFER=$(ECO_BUFFER) ECO_STEP=$(ECO_STEP) ECO_THREADS=$(FLOW_THREADS) \
 	ECO_DRC=$(FLOW_REPORTS)/eco_drc.rpt FILL_CELLS='$(ECO_FILL_CELLS)' FLOW_SCRIPTS=$(abspath flow) \
 	FASTROUTE_TCL=$(FLOW_HOME)/platforms/asap7/fastroute.tcl $(ECO_LAYERS) \
 	  $(PNR_EXE) -exit flow/hold_eco.tcl > $(ECO_WORK)/hold_eco.log 2>&1 || { tail -20 $(ECO_WORK)/hold_eco.log; exit 1; }

@@ -14,24 +14,24 @@ foreach lib $::env(ECO_LIBS) { read_liberty $lib }
 set block [ord::get_db_block]
 set buffer_cell $::env(ECO_BUFFER)
 set step        $::env(ECO_STEP)
-set margin      $::env(ECO_MARGIN)
 
 # ----------------------------------------------------------------------------
 # Endpoints
 # ----------------------------------------------------------------------------
-# The worst slack of each pin over every mode
+# The largest shortfall of each pin against its margin over every mode
 set deficit [dict create]
 foreach list $::env(ECO_LISTS) {
   set in [open $list]
   while {[gets $in line] >= 0} {
-    if {[scan $line "%s %f" pin slack] != 2} { utl::error FLW 961 "hold_eco.tcl: unreadable line in $list: $line" }
-    if {![dict exists $deficit $pin] || $slack < [dict get $deficit $pin]} { dict set deficit $pin $slack }
+    if {[scan $line "%s %f %f" pin slack need] != 3} { utl::error FLW 961 "hold_eco.tcl: unreadable line in $list: $line" }
+    set short [expr {$need - $slack}]
+    if {![dict exists $deficit $pin] || $short > [dict get $deficit $pin]} { dict set deficit $pin $short }
   }
   close $in
 }
 
 if {![dict size $deficit]} {
-  puts "hold_eco.tcl: no endpoint under $margin ps, layout unchanged"
+  puts "hold_eco.tcl: no endpoint under its margin, layout unchanged"
   write_db $::env(ECO_OUT)
   exit 0
 }
@@ -48,7 +48,7 @@ remove_fillers
 global_route -start_incremental
 
 set added 0
-dict for {pin slack} $deficit {
+dict for {pin short} $deficit {
   set parts [split $pin /]
   if {[llength $parts] < 2} {
     utl::warn FLW 962 "hold_eco.tcl: $pin is a port and is left to the repairs before routing"
@@ -57,13 +57,13 @@ dict for {pin slack} $deficit {
   set inst [$block findInst [join [lrange $parts 0 end-1] /]]
   if {$inst eq "NULL"} { utl::error FLW 963 "hold_eco.tcl: no instance for $pin" }
   lassign [$inst getLocation] x y
-  set count [expr {max(1, int(ceil(($margin - $slack) / $step)))}]
+  set count [expr {max(1, int(ceil($short / $step)))}]
   for {set i 0} {$i < $count} {incr i} {
     insert_buffer -load_pins [get_pins $pin] -buffer_cell $buffer_cell -buffer_name eco_hold \
       -net_name eco_hold -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
   }
   incr added $count
-  puts [format "hold_eco.tcl: %-56s %7.2f ps, %d buffers" $pin $slack $count]
+  puts [format "hold_eco.tcl: %-56s %7.2f ps short, %d buffers" $pin $short $count]
 }
 
 # Only the new buffers and the cells that legalizing moved are routed again.

@@ -16,15 +16,29 @@ read_spef $::env(ECO_SPEF)
 # ----------------------------------------------------------------------------
 # Endpoints under the margin
 # ----------------------------------------------------------------------------
-set margin $::env(ECO_MARGIN)
+# Paths from an input port timed against scan_clk's own registers get a
+# wider margin. Their budget counts from a reference register near the mean
+# clock arrival, and in shift at FF this timer chose one 8.7 ps later than
+# sign-off's on the same layout. Other ports keep the margin of the
+# registers, because their buffers would also delay functional paths (an
+# Ack input missed setup in gen2 by 2.6 ps with one).
+set margin      $::env(ECO_MARGIN)
+set port_margin $::env(ECO_PORT_MARGIN)
 set out [open $::env(ECO_LIST) w]
 set count 0
-foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin] {
+foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+                -slack_max [expr {max($margin, $port_margin)}]] {
   set pin [get_property $path endpoint]
   set slack [get_property $path slack]
-  puts $out [format "%s %.2f" [get_full_name $pin] $slack]
+  set start [get_full_name [get_property $path startpoint]]
+  set start_clock [get_property $path startpoint_clock]
+  set from_port [expr {[string first / $start] < 0 && [llength [get_ports -quiet $start]] > 0
+                       && $start_clock ne "" && [get_name $start_clock] in $::env(ECO_PORT_CLOCKS)}]
+  set need [expr {$from_port ? $port_margin : $margin}]
+  if {$slack >= $need} continue
+  puts $out [format "%s %.2f %.1f" [get_full_name $pin] $slack $need]
   incr count
 }
 close $out
-puts [format "hold_eco_find.tcl: %s, %d endpoints under %.1f ps, worst hold %.2f ps" \
-  $::env(ECO_MODE) $count $margin [worst_slack -min]]
+puts [format "hold_eco_find.tcl: %s, %d endpoints under %.1f ps (%.1f ps from ports), worst hold %.2f ps" \
+  $::env(ECO_MODE) $count $margin $port_margin [worst_slack -min]]
