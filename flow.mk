@@ -221,11 +221,12 @@ $(FLOW_STAMPS)/gds.done: $(FLOW_STAMPS)/gds.hash
 # flavour checks on the routed layout, the sign-off command, then the
 # project's netlist checks.
 SIGNOFF_OUT      ?= build/signoff/full
+SIGNOFF_ARGS     ?= -j $(THREADS)
 
 signoff: $(FLOW_STAMPS)/gds.done
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) clockcheck slvtcheck \
 	  CLOCK_DEF=$(FLOW_DEFS)/6_final.def CLOCK_SPEF=$(FLOW_RESULTS)/6_final.spef
-	status=0; signoff run signoff/tpg.toml --out $(SIGNOFF_OUT) || status=1; \
+	status=0; signoff run signoff/tpg.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k checks-landing checks-signoff || status=1; \
 	exit $$status
 
