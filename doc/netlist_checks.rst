@@ -106,16 +106,12 @@ At least 100 tx_clk and 20 ring_clk edges must be seen. The RTL runs with
 ``sim/asap7_clock_cells.v``, behavioural models of the four SLVT kit cells
 that the RTL instantiates, for which the PDK has no Verilog model. The
 synthesized netlist runs with the PDK's cell models, copied under the LVT
-and SLVT names, with no delays. Both use the PDK's SRAM models.
+and SLVT names, with no delays. Both use the SRAM models of ``sim/sram``
+(section 7).
 
-The synthesized netlist fails this check today. The Gen3 grant, the clk_g3
-enable and its acknowledge form a loop through both source domains with no
-reset, and a four-state simulation cannot leave X on such a loop. core_clk,
-and with it every core output, then stays X. The RTL passes only because an
-``if`` on an X takes its else branch. Silicon powers up at 0 or 1 and
-leaves the loop within a few cycles, so the fault lies in what a
-four-state simulation can show, not in the function. Until the loop gets a
-known value in core reset, this check fails on every netlist.
+The clk_g3 enable of the core clock mux is held low by the synchronized
+core reset (design review C2), so the mux leaves X during reset and both
+the RTL and the synthesized netlist pass.
 
 4 Rate switches
 ===============
@@ -185,7 +181,18 @@ leaving X at start-up. Violations at the two clock gates of the core clock
 mux do not count either. In shift their enables move with scan_clk while
 clk_g3 and clk_g2 run on, and the test multiplexer blocks their output.
 
-7 Failure cases
+7 SRAM models
+=============
+
+The PDK's SRAM models OR each write into the old word, so the project's
+simulations read models written here (``sim/sram``), one for each macro,
+with the pins and the read latency of the PDK's views. ``srammodel`` runs
+``sim/sram_model_tb.sv`` on both: 21 checks of writes, reads and holds
+pass on the project's models and 12 of them fail on the PDK's, where a
+write leaves the bits of the old word set. The second run passes only when
+the PDK's models fail.
+
+8 Failure cases
 ===============
 
 Each check has been seen to fail on a bad input, and the cases below keep
@@ -208,7 +215,7 @@ Target              Bad input                                    Outcome
                     tied low (``scan_shift_open_enable.py``)
 =================== ============================================ ========================================
 
-8 Not covered
+9 Not covered
 =============
 
 The points below are outside these checks.

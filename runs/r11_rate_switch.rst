@@ -117,3 +117,12 @@ after core_rst_n at SS) are counted, not checked, and the 10 ns pause limit
 of a switch is reported, not checked. Metastability is not modelled, the
 wires are extracted at one corner for both cell corners, and the SRAM
 delays in the SDF rest on typical-only views.
+
+Final layout
+------------
+
+On the clean-checkout layout of commit 4b38402 (record R17), with the clock
+gates in and the hold ECO, the four runs of ``make rateswitch`` passed again
+with no beat lost or repeated (22,977 to 23,801 beats a run). The shortest
+phases were 302 ps at the mux output and 293 ps at tx_clk with SS delays,
+and 310 ps and 304 ps with FF delays.

@@ -6,13 +6,10 @@ R15 Hand-off views against flat timing
 ======================================
 
 The hand-off views of the block were built by ``make views`` from the
-routed database ``6_final.odb`` of 2026-12-22 11:37 UTC, and checked by
-``make viewcheck``. That layout was built in another working tree at
-commit c975593 with uncommitted changes to the RTL, to the shift and
-functional constraints and to the route stage (a hold ECO). The views, the
-hand-off SDC and the check read the constraints of commit c975593. The
-views in ``views/`` come from this layout, so they must be built again with
-``make views views-update`` once the final layout is routed.
+routed database of the clean-checkout run of commit 4b38402 (record R17),
+inside its ``make signoff``, and checked there by ``make viewcheck``. The
+sign-off's rebuilt group proved the LEF and the nine Liberty views in
+``views/`` equal to the rebuilt ones (10 of 10 items).
 
 Views
 -----
@@ -46,9 +43,9 @@ the period of the clock that times it. The six clock ports and the ports
 held by case analysis are left out.
 
 A first build put the ports of each tx_clk budget into classes of common
-path credit 1% of the period wide. Against the layout of 09:31 UTC the
-worst port was then rx_trigger[3] at 1.69% in gen3 at SS. Classes of 0.5%
-brought it to 1.34%, and they are used below.
+path credit 1% of the period wide. On an earlier layout the worst port was
+then rx_trigger[3] at 1.69% in gen3 at SS. Classes of 0.5% brought it to
+1.34%, and they are used below.
 
 The table gives, for each case, the ports compared and the port and check
 with the largest difference from flat timing. All six cases pass.
@@ -61,23 +58,13 @@ gen3   SS       889 rx_nph_limit[0]  hold       10.11   1.62     625
 gen3   FF       889 rx_nph_limit[0]  hold        6.60   1.06     625
 gen2   SS       889 cap_in_data[118] setup      15.49   1.24    1250
 gen2   FF       889 rx_ack_seq[10]   hold        7.05   0.70    1000
-shift  SS       890 core_rst_n       hold       22.50   0.23   10000
-shift  FF       890 core_rst_n       hold       10.48   0.10   10000
+shift  SS       890 scan_out[8]      setup      19.28   0.19   10000
+shift  FF       890 scan_out[11]     setup       9.42   0.09   10000
 ====== ====== ===== ================ ===== ========== ====== =======
 
-The worst setup and hold slacks of any port, flat and through the view, are
-given in the next table in ps.
-
-====== ====== ============ ============ =========== ===========
-Mode   Corner Setup, flat  Setup, view  Hold, flat  Hold, view
-====== ====== ============ ============ =========== ===========
-gen3   SS          12.76         5.98       40.58       41.33
-gen3   FF         132.35       129.76       17.10       17.64
-gen2   SS          13.47        13.21       40.58       41.33
-gen2   FF          92.38        92.13       17.10       17.64
-shift  SS        1337.52      1355.58       24.78       24.56
-shift  FF        1523.20      1532.12        6.70        7.19
-====== ====== ============ ============ =========== ===========
+The slack figures below this point were read on an earlier layout of the
+same RTL with the constraints before the hold ECO; the gen3 and gen2 rows of
+the table above are the same on both.
 
 The remaining difference is largest on the link-layer inputs, where the
 view gives 8.7 ps less setup slack and 10.1 ps more hold slack than flat
@@ -100,11 +87,6 @@ timing at FF, and the check fails it as it must::
 sign-off's ``rebuilt`` check passed on the committed copies (10 of 10
 items). Run folders are ``build/views/check/`` and
 ``build/signoff/rebuilt/``.
-
-The same scripts were run with the constraints of the other working tree
-(core_rst_n timed from core_clk in shift, scan bounds of 625 ps). All six
-cases passed there too, the worst again rx_nph_limit[0] at 1.62% in gen3 at
-SS.
 
 Not checked
 -----------

@@ -1,16 +1,16 @@
 name,figure,value
 tpg,bench_inject_cycles,9
 tpg,bench_write256_cycles,17
-tpg,cell_area_um2,12987.3
-tpg,core_area_um2,66750.7
-tpg,die_area_um2,69061.1
-tpg,excepted_endpoints,1771
-tpg,exceptions,22
-tpg,hold_slack_ns,0.000677
+tpg,cell_area_um2,12664.7
+tpg,core_area_um2,65609.5
+tpg,die_area_um2,67901.3
+tpg,excepted_endpoints,1770
+tpg,exceptions,21
+tpg,hold_slack_ns,0.006348
 tpg,max_delays_ns,0.625
 tpg,period_ns,0.625
-tpg,power_mw,289.61
-tpg,setup_slack_ns,0.013703
-tpg,synth_cells,78251
-tpg,timed_endpoints,107110
-tpg,wire_length_um,1.17643e+06
+tpg,power_mw,270.321
+tpg,setup_slack_ns,0.014612
+tpg,synth_cells,71362
+tpg,timed_endpoints,107423
+tpg,wire_length_um,1.15399e+06

@@ -18,48 +18,76 @@ edge. `make layout-picture` draws it from the routed DEF.
 
 ## Status
 
-**SIGNOFF PASS** at the `tpg` level. The whole sign-off run (all three modes,
-slow, typical and fast corners, extracted parasitics, `--record`) gave
-`SIGNOFF PASS tpg: 28 passed` on the routed layout built from the RTL,
-constraints and flow of commit 7426351 with the sign-off configuration of
-commit 6dc24ce; neither has changed since. The layout was built by `make` in
-a working build, not from a clean checkout, so `make signoff` from a clean
-checkout has not been run yet. The project's own checks (clock insertion
-and skew, SLVT share, floorplan, router faults and slack, equivalence, reset
-from X, capture path, rate switching and scan shift) pass on the same
-layout. Run record R07 has the runs and excerpts of their reports, and
-runs/signoff.csv the recorded figures.
+**SIGNOFF PASS** at the `tpg` level from a clean checkout. Commit 4b38402 was
+cloned into an empty folder with `build/` linked to an empty folder under
+/var/cache, and `make signoff SIGNOFF_ARGS="-j 8 --record"` rebuilt the
+layout from synthesis and gave `SIGNOFF PASS tpg: 29 passed` (all three
+modes, slow, typical and fast corners, extracted parasitics). Every
+project check passed on the same layout: clock insertion and skew, SLVT
+share, equivalence, reset from X, capture path, SRAM models, rate
+switches, scan shift through all 16 chains and the hand-off view check.
+The figures below come from that run unless a row names another; run
+record R17 has the run and excerpts of its reports, and runs/signoff.csv
+the recorded figures. The RTL, constraints and flow have not changed since
+that commit; later commits hold documents and records only.
 
-CI (`.ci/run`, about 20 minutes on this machine) passes on commit 35739ce
-from a clean checkout: bench, mutants, coverage, the flow through detailed
-routing with its slack and router-fault check, the early sign-off run on the
-placed DEF, the floorplan check, equivalence of the routed netlist, the
-reset-from-X simulation and the capture path check.
+Changes closed in this release of the layout:
 
-**RTL freeze.** The RTL is frozen at this landing. The routed die is
-329.6 x 209.5 um (69,061 um2), the core 325.3 x 205.2 um (66,751 um2), and
-the utilization of cells, taps and macros over the core is 63.6%. A later
-RTL change needs a reason from a report, a review or a failing test.
+- tx_clk is a generated clock on its port in every mode, and tx_*,
+  tx_ready and rx_* are timed against it at the pin (record R14, design
+  review C4).
+- Functional clock gating through tpg_clock_gate clocks 74.7% of the
+  core_clk flip-flops. Sign-off power fell from 289.6 to 270.3 mW, clock
+  power from 11.5 to 6.8 mW (record R16, design review C3).
+- The route stage ends with a scripted hold ECO on the routed database
+  (record R17).
+- The project's simulations read SRAM models written here, which replace
+  the word on a write where the kit's models OR it in (record R11,
+  `make srammodel`).
+- The hand-off views (abstract LEF, nine Liberty views, standalone SDC per
+  mode, netlist, SPEF, pin order) are built by `make views`, and the LEF
+  and Liberty views are committed under `views/` and proved equal to the
+  rebuilt ones by the sign-off (record R15).
 
-Open items, in [signoff/pending](signoff/pending) as the project's own rows:
+Open items:
 
-- The locked limits plan 160,000 cells where the requirements ask for about
-  80,000, so the size check is twice as loose as the requirement (the design
-  has 77,946 logic cells).
-- The locked catch-all clock entry refuses a forwarded tx_clk in gen2 and
-  shift, so tx_clk is a generated clock in gen3 only and is timed as data
-  against core_clk in the other modes.
+- The global route still ends with 45 gcell edges over the adjusted
+  capacity (48 tracks) over the replay wall, at M6's reserve of 0.15.
+  Detailed routing clears them with no fault, but the area has no room
+  for an ECO. One floorplan change (the wall's rows against the core's
+  north and south edges) was tried at global route and gave 36 edges on
+  an earlier layout, so the cause is not yet fixed.
+- The IR drop is judged with the sign-off command's default feed points
+  (every M7 supply pin). A run with feed points at a chip-grid pitch was
+  made on the layout of commit 7426351 only (21.6 um rows: 2.19% VDD,
+  2.41% VSS; 43.2 um rows fail at 3.5%), not on this layout, and the
+  integration notes are not yet written.
+- Release 1.0 (`signoff run --release`, tag v1.0) is not made.
 
 Weaknesses that pass but are noted:
 
-- Setup slack (+13.7 ps at SS) and hold slack (+0.7 ps at FF) are met but
-  thin, and every figure that involves the SRAMs rests on their typical-only
-  views, so it is an estimate.
-- The IR drop is read with the sign-off command's default feed points (the
-  block's supply pins on M7), not with modelled feed points of the chip's
-  upper grid.
-- The project's own simulations read the kit's SRAM models, which OR each
-  write into the old word; the sign-off command corrects them.
+- Setup slack (+14.6 ps at SS, tx_ready into the transmit output register)
+  and hold slack (+6.3 ps at FF, a capture input in shift) are met but
+  thin, and every figure that involves the SRAMs rests on their
+  typical-only views, so it is an estimate.
+- The flow's timer chooses the reference register of the scan_clk port
+  budgets in shift 8.7 ps later than the sign-off does, so the hold ECO
+  keeps 15 ps on those inputs. A budget with a reference register of its
+  own would remove the difference.
+- The claim that clock gating changes no function rests on the bench and
+  on each netlist's equivalence to the gated RTL; an equivalence check of
+  the gated against the ungated RTL gave no answer within its budget.
+  A review of the gating section raised findings (stream counters gated on
+  the grant, reset terms of some gate enables, the held-tag map at expiry,
+  the replay timer) that are not yet each covered by a test of their own.
+  One control mutant survives (u_back.u_credit.beat_fit stuck at 1), as do
+  two others (u_clkrst.u_g3_held_sync.d stuck at 0, one bit of
+  be_npd_avail inverted); they need better tests.
+- The synthesized size is 71,362 cells with the clock gates (sign-off
+  count), against the requirement of about 80,000; the gated groups lost
+  their hold multiplexers.
+- The Liberty views give up to 10.1 ps (1.62% of the period) more hold
+  slack than flat timing on the link-layer inputs (record R15).
 
 The placed layout with its cells is in
 [doc/images/tpg_placed.png](doc/images/tpg_placed.png).
@@ -67,28 +95,30 @@ The placed layout with its cells is in
 ## Targets and results
 
 The table gives each target of the specification against the figure
-measured, with the run that made it.
+measured on the layout of commit 4b38402, with the check that made it.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
-| Setup, every mode at SS with 5% OCV | >= 0 | +13.7 ps gen3, +22.1 ps gen2, +361 ps shift | sign-off, R07 |
-| Hold, every mode at SS and FF | >= 0 | +0.7 ps (shift, FF), +5.7 ps (gen3, FF) | sign-off, R07 |
-| Uncertainty setup / hold | 3% / 10 ps | as limited | sign-off `sdc` check |
-| core_clk insertion from clk_g3 / clk_g2 (SS) | < 380 ps | 304 / 320 ps | own clock check, R03 |
-| core_clk skew, every sink, both rate modes | < 60 ps | 25.0 ps | own clock check, R03 |
-| Macro clock lead | <= 25 ps | 4.2 ps | own clock check, R03 |
-| cap_clk insertion / skew (SS) | < 380 / < 60 ps | 246 / 13.2 ps | own clock check, R03 |
-| Starting utilization, outline | 62%, 1.6:1 | 61.4% at the floorplan, core 325.3 x 205.2 um (1.59:1) | flow outline step |
-| Routing layers | to M7 | signals M2 to M7, grid to M7 | floorplan check |
-| SLVT share | <= 28% | 13.6% of 91,728 cells | own SLVT check |
-| Static IR drop per rail | < 3% | 1.41% (9.9 mV), default feed points | sign-off, R07 |
+| Setup, every mode at SS with 5% OCV | >= 0 | +14.6 ps gen3, +19.0 ps gen2 | sign-off `slack`, R17 |
+| Hold, every mode at SS and FF | >= 0 | +6.3 ps (shift, FF), +6.4 ps (gen3, FF) | sign-off `slack`, R17 |
+| Uncertainty setup / hold | 3% / 10 ps | as limited | sign-off `sdc` |
+| core_clk insertion from clk_g3 / clk_g2 (SS) | < 380 ps | 315.3 / 325.8 ps | own clock check, R16 |
+| core_clk skew, every sink incl. gated and SRAMs, both rate modes | < 60 ps | 31.7 ps (SS), 28.0 ps (FF) | own clock check, R16 |
+| Macro clock lead | <= 25 ps | 2.6 ps | own clock check, R16 |
+| cap_clk insertion / skew (SS) | < 380 / < 60 ps | 241.4 / 16.4 ps | own clock check |
+| Die area (goal) | <= 69,100 um2 | 67,901 um2, core 323.1 x 203.0 um (1.59:1) | sign-off `goals`, flow outline step |
+| Routing layers | to M7 | signals M2 to M7, grid to M7 | sign-off `routing`, floorplan check |
+| SLVT share | <= 28% | 15.9% of 86,773 cells | own SLVT check |
+| Static IR drop per rail | < 3% | 1.31% (9.2 mV), default feed points | sign-off `ir` |
+| Power (workload, gen3, TT) | -- | 270.3 mW, clock 6.8 mW | sign-off `power`, R16 |
 | Inject trigger to first beat | <= 10 cycles | 9 | bench `inject` |
 | 256-byte write | 17 cycles | 17 | bench `workload` |
-| core_clk pulse | >= 280 ps | pulse-width checks pass; shortest tx_clk phase 287 ps (SS) and mux output phase 302 ps over 110 switches to Gen3, 100 to Gen2 and 16 core resets per run, four runs | sign-off `slack`, `make rateswitch` on the routed layout |
-| Size | about 80,000 cells, 30 SRAMs | 78,251 synthesized cells at 18 streams, 30 SRAMs | sign-off `size`, R01 |
-| DRC, LVS, router faults | 0, pass, 0 | 0, pass, 0 | sign-off, R07 |
-| Coverage, lines / branches | 90% | 99.3% / 99.0% | sign-off |
-| Mutants, all / control | 85% / 70% | 93% / 100% | sign-off |
+| core_clk and tx_clk pulse | >= 280 ps | shortest 302 ps at the mux output and 293 ps at tx_clk (SS), 310 and 304 ps (FF), 100 switches each way with core resets, no beat lost or repeated | `make rateswitch`, R11 |
+| Size | about 80,000 cells, 30 SRAMs | 71,362 synthesized cells (71,117 logic cells) at 18 streams, 30 SRAMs | sign-off `size` |
+| DRC, LVS, router faults | 0, pass, 0 | 0, pass, 0 (also after the ECO) | sign-off, `make route` |
+| Coverage, lines / branches | 90% | 99.3% / 99.0% | sign-off `coverage` |
+| Mutants, all / control | 85% / 70% | 93.3% / 95% | sign-off `mutants` |
+| Liberty views against flat timing | within 2% of the period | 1.62% worst (gen3 SS) | `make viewcheck`, R15 |
 
 ## Building and checking
 
