@@ -185,7 +185,7 @@ by working its failing cases through the design. The table below gives them.
 |      | and samples tx_* and launches rx_* and     |          | in every mode, and tx_*, tx_ready and    | mode at SS and FF, own rate- |
 |      | tx_ready on it, but tx_clk was a clock in  |          | rx_* are timed against it at the pin     | switch simulation (tx_clk    |
 |      | gen3 only. In gen2 and shift it was timed  |          | (6.4). The port buffer of tx_clk hangs   | pulses)                      |
-|      | as data against core_clk's mean register  |          | one level above the leaf clock nets, so  |                              |
+|      | as data against core_clk's mean register   |          | one level above the leaf clock nets, so  |                              |
 |      | arrival, with delay buffers ahead of the   |          | the clock leaves the block about when    |                              |
 |      | port, so tx_clk left the block 136 ps late |          | the port registers are clocked, without  |                              |
 |      | and the tx_ready input missed setup by     |          | delay buffers.                           |                              |
