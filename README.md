@@ -57,11 +57,12 @@ Open items:
   for an ECO. One floorplan change (the wall's rows against the core's
   north and south edges) was tried at global route and gave 36 edges on
   an earlier layout, so the cause is not yet fixed.
-- The IR drop is judged with the sign-off command's default feed points
-  (every M7 supply pin). A run with feed points at a chip-grid pitch was
-  made on the layout of commit 7426351 only (21.6 um rows: 2.19% VDD,
-  2.41% VSS; 43.2 um rows fail at 3.5%), not on this layout, and the
-  integration notes are not yet written.
+- The locked IR limit is judged with the sign-off command's default feed
+  points (every M7 supply pin, 1.31%). With feed points on every second
+  M7 strap in rows 21.6 um apart, as a chip grid would give, the final
+  layout drops 2.11% on VDD and 2.23% on VSS (record R13); rows 43.2 um
+  apart exceeded 3% on an earlier layout. The integration notes that
+  would state this pitch as the block's requirement are not yet written.
 - Release 1.0 (`signoff run --release`, tag v1.0) is not made.
 
 Weaknesses that pass but are noted:
