@@ -466,7 +466,7 @@ Group                       Macros                x              y        Orient
 =========================== ===================== ============== ======== ======================================
 replay wall                 replay data, 16       12.0 to 98.9   0 to 168 four columns of four, two pairs facing
                                                                           a 10 um channel each (MY, R0)
-north row                   pattern P0 to P5,     101.0 to 313.2 120 to   five pairs facing a 9 um channel each
+north row                   pattern P0 to P5,     101.0 to 315.2 120 to   five pairs facing a 9.4 um channel each
                             script S0 to S3                      204      (MY, R0), pattern pairs west
 south pattern pair          P6, P7                101.0 to 143.4 0 to 84  one pair facing a 9 um channel
 replay index                1                     146.0 to 154.4 0 to 42  MY, pins toward the replay control
@@ -477,9 +477,10 @@ A facing pair of 256x64 columns is 2 x 16.72 + 10 = 43.44 um wide, so the
 wall ends at 12 + 2 x 43.44 = 98.88 um. Its columns are four macros or
 168 um high. The north row runs from 101 um to the east strip at 314 um,
 213 um for five pairs of 33.44 um, which leaves 9.16 um for each channel.
-Its channels are therefore 9 um, and the last pair ends at
-101 + 5 x 42.44 = 313.2 um. The coordinates move with the core when it is
-recomputed.
+The core of the synthesized netlist leaves 9.4 um, so the last pair ends at
+101 + 5 x 42.84 = 315.2 um. The wider channels relieve the crossbar below
+the row, where the pattern-store read data leaves them (record R12). The
+coordinates move with the core when it is recomputed.
 
 The west strip (x below 12 um) holds the transmit output registers, the
 skid buffer, the tx_clk driver, the receive input registers and the first
@@ -661,9 +662,12 @@ all macros       30           142 mW
 ================ ===== ====== ==========
 
 The logic's power is taken from the activity of the sustained workload run.
-The grid runs from the M1 rails to straps on M7, over the macros too, and
-is fed at the points where the chip's upper grid meets the block. The block
-is one level, so the whole 3% belongs to this grid.
+The grid runs from the M1 and M2 rails over M5 straps (5.4 um pitch) and
+M6 straps to M7 straps (10.8 um pitch), over the macros too, and is fed at
+the points where the chip's upper grid meets the block. M6 is the only
+horizontal layer over the SRAMs, so its straps take the pitch of M7 and
+not that of M5 (record R12). The block is one level, so the whole 3%
+belongs to this grid.
 
 6.6 Threshold voltage mix
 -------------------------

@@ -10,7 +10,7 @@ set east_strip     8.64
 # Pin channels between facing macros of the replay wall and of the north
 # row; macro groups abut back to back
 set channel       10.0
-set north_channel  8.0
+set north_channel  9.4
 
 # Placement grid: sites in x, rows and M4 tracks together in y
 set grid_x       0.054

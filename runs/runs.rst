@@ -24,6 +24,7 @@ R07   r07_signoff_runs         sign-off     +13.7    0       +0.7    --         
 R08   r08_netlist_checks       netlists     --       --      --      --         --     --
 R09   r09_mutants              bench        --       --      --      --         --     --
 R11   r11_rate_switch          netlists     --       --      --      --         --     --
+R12   r12_global_route         routing      +17.7    0       +5.8    45 to 11   0      323.1 x 203.0
 R13   r13_ir_feed_points       sign-off     --       --      --      --         --     323.1 x 203.0
 R14   r14_forwarded_tx_clk     sign-off     +17.1    0       +6.2    --         --     --
 R15   r15_views                views        --       --      --      --         --     --
