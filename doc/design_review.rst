@@ -194,8 +194,10 @@ by working its failing cases through the design. The table below gives them.
 
 C3 is meant to change no function. Its reason is the requirement and the
 power reading of the sign-off check. The twelve bench runs pass unchanged,
-coverage stays at 99.3% of lines and 99.0% of branches, and 93.3% of all
-mutants and 95% of the control mutants are killed. The routed netlist is
+coverage stays at 99.3% of lines and 99.0% of branches, and 96.7% of all
+mutants and 95% of the control mutants are killed (record R18). Each
+finding of the review of the gating section has a testbench check that
+was seen to fail on a changed copy of the RTL (test plan section 2.1). The routed netlist is
 proved equal to the gated RTL, the RTL and the synthesized netlist pass the
 reset-from-X simulation, and the routed netlist passes the scan shift
 simulation through all 16 chains with the gates in. An equivalence check

@@ -36,7 +36,7 @@ Two changes addressed these causes:
 
 Every idea was run to global route with the same netlist (synthesis of
 commit 4b38402). The table below gives the edges over the adjusted
-capacity after the first route and at the end of the stage. Runs a to m
+capacity after the first route and at the end of the stage. Runs a to n
 were made at 4 threads, the base and d at 8; d gave the same
 figures at both.
 
@@ -59,6 +59,8 @@ k   h, soft blockage over the wall channel        102     86      25.1, 88.9
 l   d, no M2 rails (M1 tied to M5)                35      33      165.3, 119.7
 m   h with a 14 um logic strip east of the wall,  39      18      185.8, 114.0
     north channels 8.6 um
+n   d, M6 straps moved 3.6 um north, so that the  36      36      168.7, 115.1
+    top strap lies 4.1 um from the core edge
 === ============================================= ======= ======= ==============================
 
 Run b stopped in legalization, because the taps in the capped area are
@@ -93,6 +95,13 @@ sign-off hold, FF (ps)               +6.3         +5.8
 sign-off static IR drop              1.31%        2.38%
 sign-off power (mW)                  270.3        269.8
 ==================================== ============ ============
+
+Run n was made after the feed-point runs of record R18 showed that the
+halved M6 straps leave the north edge 7.7 um from the top strap, which
+takes the drop at the chip's feed points over 3% unless every M7 strap is
+fed every 10.8 um. Moving the straps would shorten that distance, but the
+global route then overflowed on 36 edges, so the straps stay where they
+are.
 
 The sign-off figures of d come from a run of the corners, parasitics,
 slack, electrical, power and ir groups on the layout of the flow's own

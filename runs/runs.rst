@@ -30,12 +30,14 @@ R14   r14_forwarded_tx_clk     sign-off     +17.1    0       +6.2    --         
 R15   r15_views                views        --       --      --      --         --     --
 R16   r16_clock_gating         sign-off     +14.6    0       +6.3    45         0      323.1 x 203.0
 R17   r17_hold_eco             sign-off     +14.6    0       +6.3    45         0      323.1 x 203.0
+R18   r18_release              sign-off     +17.7    0       +5.8    11         0      323.1 x 203.0
 ===== ======================== ============ ======== ======= ======= ========== ====== =====================
 
 R04's first tree, before the repairs in every mode, missed setup by 99.3 ps
 in gen2 and hold by 163.1 ps; the figures in the table are after them.
 
-R17 holds the clean-checkout run of commit 4b38402 that gave SIGNOFF PASS.
+R17 holds the clean-checkout run of commit 4b38402 that gave SIGNOFF PASS,
+and R18 that of commit dd9a626, the layout of release 1.0.
 R07 lists the last of its whole sign-off runs, which gave SIGNOFF PASS. The
 first read +17.9 ps of setup and +4.7 ps of hold, before the scan and port
 fixes.

@@ -1,0 +1,488 @@
+.. =========================================================================
+.. integration.rst   Lakeshore-TPG notes for chip integration
+.. =========================================================================
+
+==================================
+Lakeshore-TPG Integration Notes
+==================================
+
+Lakeshore-TPG is the transmit traffic generator and TLP builder of a PCIe
+Gen3 x16 exerciser. It is delivered as a hard block in ASAP7 with the top
+module tpg_top, built flat with 18 stream engines and 30 SRAM macros. The
+link layer meets it on the west edge and the register ring on the north
+edge, and the capture bus passes through it from west to east. Ports,
+formats and registers are given in the Lakeshore-TPG Interface, and the
+derivations of floorplan and budgets in the Lakeshore-TPG Specification.
+
+Unless a figure names another record, it was measured on the layout of the
+clean-checkout sign-off of commit dd9a626 (record R18), which has 71,362
+synthesized cells and 87,240 cells after routing.
+
+1 Outline and layers
+====================
+
+The outline follows from the synthesized area (62% utilization, 1.6:1),
+so it moves whenever the netlist changes. Coordinates are in um from the
+lower left corner of the die. The table below gives outline and layers.
+
+=================== =========================================================
+Item                Value
+=================== =========================================================
+die                 327.456 x 207.36 um, 67,901 um2 (goal 69,100 um2)
+core                inset 2.16 um on every side, 323.136 x 203.04 um
+signal routing      M2 to M7
+abstract blockage   M1 to M7 over the whole die
+signal pins         897, on M4 (west and east edges) and M5 (north and south)
+supply pins         VDD and VSS, 30 straps each on M7
+=================== =========================================================
+
+The top routes over the block on M8 and above. Each pin shape is 0.084 x
+0.024 um and lies inside the blockage, as in the kit's SRAM abstracts.
+
+2 Clocks
+========
+
+2.1 Sources
+-----------
+
+The block receives five clocks, asynchronous to each other, and forwards
+one. The table below gives them.
+
+========= ====== ============ ============= ================= ==================================
+Clock     Edge   Frequency    Period (ns)   Modes             Use
+========= ====== ============ ============= ================= ==================================
+clk_g3    south  1.6 GHz      0.625         gen3, gen2, shift Gen3 source of core_clk
+clk_g2    south  1.0 GHz      1.000         gen3, gen2, shift Gen2 and Gen1 source of core_clk
+cap_clk   west   800 MHz      1.250         gen3, gen2        capture bus
+ring_clk  north  250 MHz      4.000         gen3, gen2        register ring
+scan_clk  south  100 MHz      10.000        shift             scan shift, every tree in test mode
+tx_clk    west   as core_clk  0.625, 1.000, every mode        core_clk forwarded to the link
+(output)                      10.000                          layer
+========= ====== ============ ============= ================= ==================================
+
+Every clock is timed with 3% of its period as setup uncertainty and 10 ps
+as hold uncertainty. While test_mode is high, each tree takes scan_clk
+through its own test multiplexer.
+
+2.2 Core clock and rate switch
+------------------------------
+
+core_clk is clk_g3 or clk_g2, selected through a break-before-make clock
+mux by CONTROL.gen3, a core register written over the ring. The write is
+acknowledged before the switch, so software polls STATUS.gen3 for the new
+rate. A ring reset alone never changes the rate. The mux flip-flops have
+no asynchronous reset, so the source clocks must follow the rules below
+(Lakeshore-TPG Interface, section 2).
+
+* clk_g2 runs whenever core_rst_n is asserted and when it is released.
+* clk_g3 runs during core reset for at least 16 of its cycles after
+  core_rst_n is asserted, because the flip-flops that close the Gen3
+  branch are clocked by clk_g3. It may stop only while clk_g2 is selected
+  (STATUS.gen3 low).
+* Both resets are asserted at power-up.
+
+Core reset ends with clk_g2 selected, Gen1 on and CONTROL.link_ready low.
+A switch stops core_clk and tx_clk for a few cycles of each source, and
+the Lakeshore-TPG Interface allows a pause of less than 10 ns. The longest
+tx_clk period measured was 4.36 ns at SS and 4.21 ns at FF (record R18).
+
+The rate switch was simulated on the routed netlist with layout delays,
+in two runs at each corner, each with at least 100 switches each way at
+random phase, core resets at random phase and a stream of 256-byte writes.
+Every run checked 22,986 to 23,794 beats and none was lost or repeated
+(record R18). The table below gives the
+shortest high or low phase in ps, against the limit of 280 ps.
+
+====== ====================== ====================
+Corner Core clock mux output  tx_clk at the port
+====== ====================== ====================
+SS     302                    295
+FF     309                    302
+====== ====================== ====================
+
+2.3 Forwarded clock
+-------------------
+
+tx_clk is core_clk forwarded to the link layer, which samples tx_* on its
+rising edge and launches tx_ready and rx_* on it. It is a generated clock
+on its port in every mode, so the link ports are timed against it at the
+pin (section 4). Its port buffer is not a leaf. It hangs one level above
+the leaf clock nets, beside the leaf buffers of the transmit and receive
+registers, so tx_clk leaves the block about when those registers are
+clocked (record R14).
+
+tx_beat is a register output of the transmit port in the west strip. It
+is high in every cycle at Gen3 and Gen2 and in every second cycle at Gen1.
+A beat is transferred at a rising edge of tx_clk at which tx_valid,
+tx_ready and tx_beat are all high.
+
+2.4 Clock trees
+---------------
+
+The trees are built from SLVT buffers of the BUFx12 class with trunks on
+M5 to M7, and one tree below the mux serves both rates. The table below
+gives the project's clock check in ps (record R18). The core_clk
+skew covers all 12,950 sinks (gated and free flip-flops and the 30 SRAM
+clock pins) in both rate modes.
+
+=================================== ======== ==========
+Figure                              SS       Limit
+=================================== ======== ==========
+core_clk insertion from clk_g3      313.5    < 380
+core_clk insertion from clk_g2      327.6    < 380
+core_clk skew, every sink           35.4     < 60
+macro clock lead                    4.8      <= 25
+cap_clk insertion                   235.5    < 380
+cap_clk skew                        12.3     < 60
+=================================== ======== ==========
+
+At FF the core_clk skew over every sink is 29.2 ps.
+
+3 Resets
+========
+
+Both reset ports are active low. Each is asserted asynchronously and
+released through a synchronizer in its own domain, so neither needs a
+minimum width. The table below gives what each does when asserted alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 54 20
+
+   * - Reset
+     - Domain
+     - Effect
+     - Not affected
+   * - core_rst_n
+     - core_clk
+     - tx_valid falls at once, asynchronously, and core_clk moves to clk_g2
+       through the normal handshake. Every core register, stream and
+       credit count, the replay state and the sequence numbers are reset,
+       and all 256 tags are held in use. rx_* inputs are ignored, and ring
+       requests get an error response.
+     - ring node, capture path
+   * - ring_rst_n
+     - ring_clk
+     - ring_out_frame falls at the first ring_clk edge and a partly
+       received frame is discarded. A request already passed to the core
+       completes there, but its response is not sent.
+     - core, registers, traffic, rate
+   * - (none)
+     - cap_clk
+     - The capture path has no reset.
+     -
+
+With a reset rising at least 100 ps before a rising edge of its clock,
+inputs present at the fourth rising edge after it (rx_* for core_rst_n, a
+frame word for ring_rst_n) are taken. No TLP is sent after core reset
+until CONTROL.link_ready is set over the ring. core_rst_n reaches tx_valid
+through a gate, and that path is bounded at 625 ps together with the
+output budget of tx_valid, which leaves 175 ps inside the block in gen2
+(record R04). Its worst slack is +29.7 ps at SS in gen2 (record R18).
+
+test_mode and scan_en must be low in functional operation. While
+test_mode is high the reset synchronizers are bypassed, so the two reset
+ports drive the resets of the scanned logic directly.
+
+4 Port timing
+=============
+
+Each budget is the share of the clock period taken outside the block, with
+a minimum delay of 0. The link ports count from tx_clk at the block's pin.
+The ring and capture ports, and every port in shift, count from the mean
+clock arrival at their own port registers inside the block, which the
+hand-off SDC turns into offsets for each corner (section 9). The table
+below gives the budgets, in ps.
+
+============= ============================= ===== ====================== ======= ======
+Interface     Ports                         Mode  Clock                  Outside Inside
+============= ============================= ===== ====================== ======= ======
+link, out     tx_* outputs, tx_beat         gen3  tx_clk at the pin      45%     343.75
+              included, tx_clk not
+link, out     tx_* outputs                  gen2  tx_clk at the pin      45%     550
+link, in      tx_ready, rx_*                gen3  tx_clk at the pin      50%     312.5
+link, in      tx_ready, rx_*                gen2  tx_clk at the pin      50%     500
+ring          ring_in_*, ring_out_*         gen3, ring_clk, mean arrival 40%     2,400
+                                            gen2
+capture       cap_in_data, cap_out_data     gen3, cap_clk, mean arrival  40%     750
+                                            gen2
+shift, core   tx_*, tx_ready, rx_*,         shift core_clk, mean arrival 40%     6,000
+              scan_in, scan_en, scan_out,
+              core_rst_n
+shift, side   ring_*, cap_in_data,          shift scan_clk, mean arrival 40%     6,000
+              cap_out_data, ring_rst_n
+============= ============================= ===== ====================== ======= ======
+
+In gen3 and gen2, scan_in, scan_out, core_rst_n and ring_rst_n are bounded
+at 625 ps from or to the port, without clock latency and without a hold
+check, and test_mode and scan_en are held at 0 by case analysis. In shift,
+core_clk is scan_clk behind the core clock mux and tx_clk runs at 10 ns.
+Every input is driven by BUFx4_ASAP7_75t_R and every output is loaded with
+5 fF. Cells and nets carry derates of 5%, the SRAMs 10%.
+
+A link output meets hold when it changes no earlier than tx_clk at the pin,
+and an input when its path is longer than the lead of tx_clk over its
+register clock. The thinnest paths are the tx_ready input into the
+transmit output register (+17.7 ps setup, gen3 at SS) and the capture
+input cap_in_data[144] in shift (+7.8 ps hold at FF).
+
+5 Pins
+======
+
+Pins of one interface stay together on their edge, and each bus runs in
+ascending bit order from the lower or western end. The table below gives
+the groups in order along each edge, with the pin centres in um from the
+lower end (west and east) or the western end (north and south), read from
+the committed abstract.
+
+====== ===== ============================================= ===== ================== =====
+Edge   Layer Group, in order                               Pins  Span (um)          Pitch
+====== ===== ============================================= ===== ================== =====
+west   M4    tx_valid, tx_clk, tx_data, tx_dw_valid,       181   13.500 to 65.340   0.288
+             tx_sop, tx_eop, tx_beat, tx_seq, tx_lcrc
+west   M4    tx_ready, rx_ph_limit, rx_nph_limit,          97    72.588 to 114.060  0.432
+             rx_cplh_limit, rx_pd_limit, rx_npd_limit,
+             rx_cpld_limit, rx_ack_valid, rx_ack_nak,
+             rx_ack_seq, rx_tag_valid, rx_tag0, rx_tag1,
+             rx_trigger
+west   M4    cap_clk                                       1     121.308
+west   M4    cap_in_data                                   272   129.228 to 194.268 0.240
+east   M4    cap_out_data                                  272   129.228 to 194.268 0.240
+north  M5    ring_in_data, ring_in_frame, ring_clk,        36    198.156 to 260.316 1.776
+             ring_rst_n, ring_out_frame, ring_out_data
+south  M5    core_rst_n, scan_in, scan_en, test_mode       19    14.652 to 63.900   2.736
+south  M5    clk_g2, clk_g3, scan_clk                      3     192.780 to 194.700 0.960
+south  M5    scan_out                                      16    263.676 to 312.636 3.264
+====== ===== ============================================= ===== ================== =====
+
+The edges hold 551 pins (west), 272 (east), 36 (north) and 38 (south).
+Each group takes a fixed share of its edge, so its span scales with the
+die. The clock pins sit below the core clock mux, at the centroid of the
+free core area, so they move with the macro plan. core_rst_n and tx_valid
+stand at the south-west corner because the reset takes tx_valid down
+within the gen2 output budget, and tx_ready stands next to the transmit
+registers that it enables.
+
+6 Capture bus
+=============
+
+cap_in_data[271:0] enters on the west edge and leaves as
+cap_out_data[271:0] on the east edge, at the same height, exactly two
+cap_clk cycles later. The path has no reset, no logic and no other
+function. The first cap_clk stage lies in the west strip (the 12.96 um of
+core next to the west edge) and the second in the east strip (the 8.64 um
+next to the east edge). Between them the 272 wires cross the die on M6 and
+M7 over the replay wall, with repeaters only. Each end has 750 ps inside
+the block, counted from the mean cap_clk arrival at its own stage, and
+cap_clk passes only a test multiplexer before its tree. The project's
+capture path check (272 bits, two cap_clk stages each, buffers and
+inverters only) passed. In shift both stages run on scan_clk and lie on
+the chain of the cap_clk domain.
+
+7 Power
+=======
+
+7.1 Grid
+--------
+
+The grid runs from the M1 rails to straps on M7, over the SRAMs too, and
+is fed from above on the M7 straps. Each rail has one strap per pitch, and
+the VDD and VSS straps of a pitch stand the given spacing apart. The table
+below gives the layers of the grid, in um.
+
+=========== ================================== ======= ======= ======
+Layer       Use                                Width   Spacing Pitch
+=========== ================================== ======= ======= ======
+M1          rails along the cell rows          0.018           0.54
+M2          rails over the M1 rails            0.018           0.54
+M5          vertical straps                    0.120   0.072   5.4
+M6          horizontal straps                  0.288   0.096   10.8
+M7          vertical straps, the supply pins   0.544   0.128   10.8
+M5 (SRAMs)  straps over each SRAM to its M4    0.120   0.072   2.7
+            supply bars
+=========== ================================== ======= ======= ======
+
+Vias join M1 to M2, M2 to M5, M5 to M6 and M6 to M7. M6 is the only
+horizontal routing layer over the SRAMs, so its straps take the pitch of
+M7, not that of M5 (record R12). In the committed
+abstract the VDD straps stand at x = 4.56 + 10.8 k um (k from 0 to 29),
+each VSS strap 0.672 um west of its VDD strap, and both run from y = 2.151
+to 205.209 um.
+
+7.2 Current
+-----------
+
+The sign-off power of the sustained workload (gen3, TT) is 269.8 mW, of
+which the SRAMs take 250.2 mW (record R18). The kit's typical
+supply is 0.7 V, the nominal voltage of its TT libraries, and the IR
+figures use the same supply (16.7 mV is 2.38% of 0.7 V). Each rail
+therefore carries 269.8 mW / 0.7 V = 385.4 mA at the workload, into the
+block on VDD and back on VSS, of which 357.4 mA is the SRAMs' share.
+
+7.3 IR drop and feed points
+---------------------------
+
+Static IR drop must stay under 3% of the supply on each rail, and the
+block is one level, so the whole 3% belongs to its grid. The sign-off
+feeds each rail along the full length of every M7 strap. A chip grid on M8
+meets the straps only where its own straps cross them, so records R13 and
+R18 also fed each rail at points on the M7 straps, on every strap or on
+every second one (21.6 um apart in x), in rows at a pitch P along the
+strap, with the VSS rows half a pitch from the VDD rows. The table below
+gives the drop of each pattern on the release layout at the workload's
+power.
+
+====================================== =========== =========== ========
+Feed points                            VDD         VSS         Points
+                                                               a rail
+====================================== =========== =========== ========
+every strap, full length (sign-off)    2.34%       2.38%       30 pins
+every second strap, rows 21.6 um       3.36%       3.77%       135
+every second strap, rows 10.8 um       3.24%       3.07%       285
+every strap, rows 21.6 um              2.56%       3.02%       270
+every strap, rows 10.8 um              2.56%       2.47%       570
+                                       17.9 mV     17.3 mV
+====================================== =========== =========== ========
+
+The worst points lie at the north edge, in the channels between the
+script-store macros (VDD at 254.0, 204.4 um and VSS at 125.7, 204.7 um).
+The top M6 strap lies 7.7 um below the core's north edge, so the cells
+there reach M7 over long M5 straps. On the layout before the M6 straps
+took the pitch of M7 (commit 4b38402), every second strap in rows of
+21.6 um gave 2.11% and 2.23% (record R13).
+
+The block therefore requires of the chip grid a feed point on every M7
+strap of each rail, in rows at most 10.8 um apart along the strap. The
+drop in the chip's own M8, M9 and bumps is not in these figures and adds
+to them.
+
+8 Scan
+======
+
+The block has full scan with 16 chains. Chain k runs from scan_in[k]
+through a port buffer to its first flip-flop, and from its last flip-flop
+through a port buffer to scan_out[k]. The chains are stitched by location
+after the first global placement, and each stays within one functional
+clock domain, with the stages of a synchronizer kept together. Each domain
+has one chain and the rest go to core_clk, which holds 12 of the 16, so
+the other four hold the flip-flops of cap_clk, ring_clk and the core clock
+mux. Chains of one domain are cut to about equal length. The table below
+gives the chains of the release layout, as the project's floorplan check
+counts them from the stitched design. The scan shift simulation of record
+R18 shifts through all of them.
+
+==================== ====== ==========================
+Domain               Chains Flip-flops in each chain
+==================== ====== ==========================
+core_clk             12     1,077
+cap_clk              1      544
+ring_clk             1      351
+clk_g2 (mux)         1      11
+clk_g3 (mux)         1      5
+==================== ====== ==========================
+
+A chain may invert, so test patterns must take the polarity of each chain
+from the routed netlist, whose chain walk the scan shift simulation
+prints.
+
+In shift, test_mode and scan_en are high. Every tree, the core clock mux
+flip-flops included, runs on scan_clk at 10 ns, and scan_en opens the test
+enable of every clock gate. The port budgets of shift are given in section
+4. The scan shift simulation of the routed netlist shifted through all 16
+chains with SS and FF delays and no timing violation after the first shift
+edge. Capture in scan mode is outside the project's checks.
+
+9 Hand-off views
+================
+
+``make views`` builds the views in ``build/views/`` from the routed
+database of the final stage. Each Liberty view is written in a session with
+one corner's libraries loaded, from the mode's constraints without
+``set_driving_cell``, which the model would otherwise count into every arc
+from the clock ports. The kit has one set of extraction rules, so the SPEF
+of SS, TT and FF is the same file three times. The table below gives the
+files.
+
+=========================== ================================================= =========
+File                        Contents                                          Committed
+=========================== ================================================= =========
+tpg_top.lef                 abstract                                          yes
+tpg_top_<mode>_<corner>.lib Liberty view, modes gen3, gen2 and shift, corners yes
+                            SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF
+                            (0.77 V, 0 C)
+tpg_top_<mode>.sdc          stand-alone SDC of one mode                       no
+tpg_top.v                   netlist without tap, fill and decap cells         no
+tpg_top_<corner>.spef       parasitics of the routed layout                   no
+tpg_top_pins.csv            pin order (edge, position, pin, layer, direction, no
+                            x and y)
+tpg_top.gds                 layout                                            no
+=========================== ================================================= =========
+
+``make views-update`` copies the abstract and the nine Liberty views to
+``views/``, and the sign-off's rebuilt group proves each committed copy
+equal to the rebuilt one (10 of 10 items).
+
+A top holds tpg_top by its abstract and the Liberty view of the mode and
+corner under analysis. Before it reads the mode's SDC, it sets the Tcl
+variable tpg_corner to SS, TT or FF, and the file stops with an error
+otherwise. The SDC sources nothing and names ports and port clocks only.
+core_clk becomes clk_g3, clk_g2 or scan_clk, and tx_clk is generated on
+its port from that clock. Budgets that count from clock arrivals inside
+the block carry an offset table for each corner, which also gives back the
+common clock path credit of flat timing and the tree latency behind the
+bounded ports. The drivers, loads and derates of the block are included.
+Times are in ps and capacitances in fF. The SDC drops the doubled derate
+of the SRAMs, so a port path through an SRAM would be timed with 5% only.
+
+``make viewcheck`` compares, for each mode at SS and FF, every data port's
+setup and hold slack through the Liberty view and the hand-off SDC, timed
+in OpenSTA, with flat timing of the routed netlist and its SPEF. Each
+difference must stay within 2% of the period of the clock that times the
+port. Clock ports and ports held by case analysis are left out. The table
+below gives the worst port of each case on the release layout (record
+R18), and all six pass.
+
+====== ====== ===== ================ ===== ========== ====== =======
+Mode   Corner Ports Worst port       Check Difference Share  Period
+                                           (ps)       (%)    (ps)
+====== ====== ===== ================ ===== ========== ====== =======
+gen3   SS       889 rx_tag_valid[1]  hold        8.19   1.31     625
+gen3   FF       889 rx_tag_valid[1]  hold        6.31   1.01     625
+gen2   SS       889 rx_tag_valid[1]  hold        9.41   0.94    1000
+gen2   FF       889 rx_tag_valid[1]  hold        6.57   0.66    1000
+shift  SS       890 scan_out[6]      setup      24.27   0.24   10000
+shift  FF       890 tx_data[22]      setup      14.14   0.14   10000
+====== ====== ===== ================ ===== ========== ====== =======
+
+The difference is largest on the link-layer inputs. In flat timing the
+port's driver sees the wire to the input buffer, and in the view only the
+pin's capacitance, so the view gives up to 9.4 ps more hold slack. A top
+should keep a hold margin of 1.5% of the period on tx_ready and rx_*.
+
+10 Estimates and open items
+===========================
+
+The SRAM macros have typical-only views, so every figure that involves
+them is an estimate. That covers the slack of paths into and out of the
+SRAMs (derated by 10% for this reason), the clock figures of section 2.4,
+the SRAM power of 250.2 mW with 357.4 mA of the current and every IR drop
+of section 7.3, and the SRAM delays in the netlist simulations.
+
+The items below are open.
+
+* The chip-grid feed of section 7.3 is not a locked check. It asks for a
+  feed point on every M7 strap every 10.8 um, because the halved M6 straps
+  leave the cells at the north edge far from M6. Only static drop was
+  analysed.
+* Setup (+17.7 ps) and hold (+5.8 ps) are met but thin (section 4).
+* The global route ends with 11 gcell edges over the adjusted capacity,
+  each by one track, below the middle pairs of the north row where the
+  pattern-store read data meets the crossbar (record R12). Detailed
+  routing clears them with no fault, but the area has little room for an
+  ECO.
+* The TT Liberty views and TT offsets are not compared with flat timing,
+  the abstract has not been routed to in a top, and the pin order is not
+  compared with the floorplan script.
+* The 10 ns pause of a rate switch is reported, not checked. Stalls of
+  tx_ready during a switch are not exercised, and metastability is not
+  modelled.

@@ -16,110 +16,118 @@ The picture shows the routed layout with its clock nets: the replay wall of
 pattern pair, the replay index and the outstanding-request table on the south
 edge. `make layout-picture` draws it from the routed DEF.
 
-## Status
-
-**SIGNOFF PASS** at the `tpg` level from a clean checkout. Commit 4b38402 was
-cloned into an empty folder with `build/` linked to an empty folder under
-/var/cache, and `make signoff SIGNOFF_ARGS="-j 8 --record"` rebuilt the
-layout from synthesis and gave `SIGNOFF PASS tpg: 29 passed` (all three
-modes, slow, typical and fast corners, extracted parasitics). Every
-project check passed on the same layout: clock insertion and skew, SLVT
-share, equivalence, reset from X, capture path, SRAM models, rate
-switches, scan shift through all 16 chains and the hand-off view check.
-The figures below come from that run unless a row names another; run
-record R17 has the run and excerpts of its reports, and runs/signoff.csv
-the recorded figures. The RTL, constraints and flow have not changed since
-that commit; later commits hold documents and records only.
-
-Changes closed in this release of the layout:
-
-- tx_clk is a generated clock on its port in every mode, and tx_*,
-  tx_ready and rx_* are timed against it at the pin (record R14, design
-  review C4).
-- Functional clock gating through tpg_clock_gate clocks 74.7% of the
-  core_clk flip-flops. Sign-off power fell from 289.6 to 270.3 mW, clock
-  power from 11.5 to 6.8 mW (record R16, design review C3).
-- The route stage ends with a scripted hold ECO on the routed database
-  (record R17).
-- The project's simulations read SRAM models written here, which replace
-  the word on a write where the kit's models OR it in (record R11,
-  `make srammodel`).
-- The hand-off views (abstract LEF, nine Liberty views, standalone SDC per
-  mode, netlist, SPEF, pin order) are built by `make views`, and the LEF
-  and Liberty views are committed under `views/` and proved equal to the
-  rebuilt ones by the sign-off (record R15).
-
-Open items:
-
-- The global route still ends with 45 gcell edges over the adjusted
-  capacity (48 tracks) over the replay wall, at M6's reserve of 0.15.
-  Detailed routing clears them with no fault, but the area has no room
-  for an ECO. One floorplan change (the wall's rows against the core's
-  north and south edges) was tried at global route and gave 36 edges on
-  an earlier layout, so the cause is not yet fixed.
-- The locked IR limit is judged with the sign-off command's default feed
-  points (every M7 supply pin, 1.31%). With feed points on every second
-  M7 strap in rows 21.6 um apart, as a chip grid would give, the final
-  layout drops 2.11% on VDD and 2.23% on VSS (record R13); rows 43.2 um
-  apart exceeded 3% on an earlier layout. The integration notes that
-  would state this pitch as the block's requirement are not yet written.
-- Release 1.0 (`signoff run --release`, tag v1.0) is not made.
-
-Weaknesses that pass but are noted:
-
-- Setup slack (+14.6 ps at SS, tx_ready into the transmit output register)
-  and hold slack (+6.3 ps at FF, a capture input in shift) are met but
-  thin, and every figure that involves the SRAMs rests on their
-  typical-only views, so it is an estimate.
-- The flow's timer chooses the reference register of the scan_clk port
-  budgets in shift 8.7 ps later than the sign-off does, so the hold ECO
-  keeps 15 ps on those inputs. A budget with a reference register of its
-  own would remove the difference.
-- The claim that clock gating changes no function rests on the bench and
-  on each netlist's equivalence to the gated RTL; an equivalence check of
-  the gated against the ungated RTL gave no answer within its budget.
-  A review of the gating section raised findings (stream counters gated on
-  the grant, reset terms of some gate enables, the held-tag map at expiry,
-  the replay timer) that are not yet each covered by a test of their own.
-  One control mutant survives (u_back.u_credit.beat_fit stuck at 1), as do
-  two others (u_clkrst.u_g3_held_sync.d stuck at 0, one bit of
-  be_npd_avail inverted); they need better tests.
-- The synthesized size is 71,362 cells with the clock gates (sign-off
-  count), against the requirement of about 80,000; the gated groups lost
-  their hold multiplexers.
-- The Liberty views give up to 10.1 ps (1.62% of the period) more hold
-  slack than flat timing on the link-layer inputs (record R15).
-
-The placed layout with its cells is in
-[doc/images/tpg_placed.png](doc/images/tpg_placed.png).
-
 ## Targets and results
 
-The table gives each target of the specification against the figure
-measured on the layout of commit 4b38402, with the check that made it.
+The table gives each target of the specification against the figure of
+release 1.0, measured on the layout of commit dd9a626 in the
+clean-checkout run of record R18 unless a row names another source.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
-| Setup, every mode at SS with 5% OCV | >= 0 | +14.6 ps gen3, +19.0 ps gen2 | sign-off `slack`, R17 |
-| Hold, every mode at SS and FF | >= 0 | +6.3 ps (shift, FF), +6.4 ps (gen3, FF) | sign-off `slack`, R17 |
+| Setup, every mode at SS with 5% OCV | >= 0 | +17.7 ps gen3, +29.7 ps gen2 | sign-off `slack` |
+| Hold, every mode at SS and FF | >= 0 | +5.8 ps (FF, a scan path into the ECRC state) | sign-off `slack` |
 | Uncertainty setup / hold | 3% / 10 ps | as limited | sign-off `sdc` |
-| core_clk insertion from clk_g3 / clk_g2 (SS) | < 380 ps | 315.3 / 325.8 ps | own clock check, R16 |
-| core_clk skew, every sink incl. gated and SRAMs, both rate modes | < 60 ps | 31.7 ps (SS), 28.0 ps (FF) | own clock check, R16 |
-| Macro clock lead | <= 25 ps | 2.6 ps | own clock check, R16 |
-| cap_clk insertion / skew (SS) | < 380 / < 60 ps | 241.4 / 16.4 ps | own clock check |
+| core_clk insertion from clk_g3 / clk_g2 (SS) | < 380 ps | 313.5 / 327.6 ps | own clock check |
+| core_clk skew, every sink incl. gated and SRAMs, both rate modes | < 60 ps | 35.4 ps (SS), 29.2 ps (FF) | own clock check |
+| Macro clock lead | <= 25 ps | 4.8 ps | own clock check |
+| cap_clk insertion / skew (SS) | < 380 / < 60 ps | 235.5 / 12.3 ps | own clock check |
 | Die area (goal) | <= 69,100 um2 | 67,901 um2, core 323.1 x 203.0 um (1.59:1) | sign-off `goals`, flow outline step |
 | Routing layers | to M7 | signals M2 to M7, grid to M7 | sign-off `routing`, floorplan check |
-| SLVT share | <= 28% | 15.9% of 86,773 cells | own SLVT check |
-| Static IR drop per rail | < 3% | 1.31% (9.2 mV), default feed points | sign-off `ir` |
-| Power (workload, gen3, TT) | -- | 270.3 mW, clock 6.8 mW | sign-off `power`, R16 |
+| SLVT share | <= 28% | 16.7% of 87,240 cells | own SLVT check |
+| Static IR drop per rail | < 3% | 2.38% VSS, 2.34% VDD (default feed); 2.56% with a feed point on every M7 strap every 10.8 um | sign-off `ir`, R18 |
+| Power (workload, gen3, TT) | -- | 269.8 mW, clock 6.6 mW | sign-off `power` |
 | Inject trigger to first beat | <= 10 cycles | 9 | bench `inject` |
 | 256-byte write | 17 cycles | 17 | bench `workload` |
-| core_clk and tx_clk pulse | >= 280 ps | shortest 302 ps at the mux output and 293 ps at tx_clk (SS), 310 and 304 ps (FF), 100 switches each way with core resets, no beat lost or repeated | `make rateswitch`, R11 |
+| core_clk and tx_clk pulse | >= 280 ps | shortest 302 ps at the mux output and 295 ps at tx_clk (SS), 309 and 302 ps (FF), 100 switches each way with core resets, no beat lost or repeated | `make rateswitch` |
 | Size | about 80,000 cells, 30 SRAMs | 71,362 synthesized cells (71,117 logic cells) at 18 streams, 30 SRAMs | sign-off `size` |
 | DRC, LVS, router faults | 0, pass, 0 | 0, pass, 0 (also after the ECO) | sign-off, `make route` |
 | Coverage, lines / branches | 90% | 99.3% / 99.0% | sign-off `coverage` |
-| Mutants, all / control | 85% / 70% | 93.3% / 95% | sign-off `mutants` |
-| Liberty views against flat timing | within 2% of the period | 1.62% worst (gen3 SS) | `make viewcheck`, R15 |
+| Mutants, all / control | 85% / 70% | 96.7% / 95% | sign-off `mutants` |
+| Liberty views against flat timing | within 2% of the period | 1.31% worst (gen3 SS) | `make viewcheck` |
+| Scan shift, 16 chains | every chain flushes | longest 1,077 flip-flops, at SS and FF | `make scanshift` |
+
+## Release 1.0
+
+Release 1.0 is the layout of commit dd9a626, tagged `v1.0`. From a clean
+checkout of that commit, `make signoff SIGNOFF_ARGS="-j 8 --record"` gave
+`SIGNOFF PASS tpg: 29 passed`, and every project check passed on the same
+layout (record R18). From the same checkout, moved to the tagged commit
+(documents and records only), `signoff run signoff/tpg.toml --release`
+then passed. Nothing is open in `tb/pending` or `signoff/pending`.
+
+The release holds the RTL, testbench, constraints and flow that rebuild the
+block, and these hand-off views:
+
+| View | Built by | Committed |
+|---|---|---|
+| GDS | `make gds` (as signed off), `make views` copies it | no |
+| Abstract LEF (outline, pins, supply pins, obstructions to M7) | `make views` | `views/tpg_top.lef` |
+| Liberty, gen3, gen2 and shift at SS, TT and FF | `make views`, one corner a session | `views/tpg_top_*.lib` |
+| Netlist and SPEF of each corner | `make views` | no |
+| Stand-alone SDC of each mode | `make views` | no |
+| Pin order by side and position | `make views` | no |
+
+`make views-update` copies the abstract and the Liberty views into
+`views/`, and the sign-off proves them equal to the rebuilt ones. The
+[integration notes](doc/integration.rst) give clocks, resets, port timing,
+pins, the capture bus, power and the chip-grid feed, scan and the views.
+
+What stays open in this release:
+
+- The global route ends with 11 gcell edges over the adjusted capacity,
+  each by one track, in the crossbar below the north row (45 before the
+  floorplan change of record R12). Detailed routing clears them with no
+  fault. Fourteen floorplan and grid ideas were judged at global route; the
+  figure moves between 6 and 100 edges with small changes, so the crossbar
+  and the replay wall both lie within a few percent of their horizontal
+  capacity, and a fix with margin needs more core than the outline rule
+  gives.
+- Halving the M6 straps for routing raised the static drop from 1.31% to
+  2.38%, and the chip grid must feed every M7 strap every 10.8 um to keep
+  the drop under 3% (every second strap in rows of 21.6 um gives 3.77%).
+- Setup (+17.7 ps) and hold (+5.8 ps) are met but thin, and every figure
+  that involves the SRAMs rests on their typical-only views.
+
+## Status
+
+The figures above come from commit dd9a626. Later commits hold documents
+and records only; the RTL, constraints and flow are those of that commit.
+
+Changes closed in this release, beyond those of the previous layout
+(forwarded tx_clk, functional clock gating, the scripted hold ECO, the
+project's own SRAM models and the hand-off views, records R11 and R14 to
+R17):
+
+- The M6 straps have the pitch of M7 and the north row's channels are
+  9.4 um wide, which took the global route from 45 to 11 edges over the
+  adjusted capacity (record R12).
+- Each finding of the clock-gating review has a check in the testbench
+  that was seen to fail on a changed copy of the RTL (test plan section
+  2.1). The u_g3_held_sync mutant is now caught.
+- The integration notes state the block's requirements on the chip.
+
+Weaknesses that pass but are noted:
+
+- The flow's timer chooses the reference register of the scan_clk port
+  budgets in shift 8.7 ps later than the sign-off does, so the hold ECO
+  keeps 15 ps on those inputs.
+- The claim that clock gating changes no function rests on the bench and
+  on each netlist's equivalence to the gated RTL; an equivalence check of
+  the gated against the ungated RTL gave no answer within its budget.
+  Two mutants survive: u_back.u_credit.beat_fit stuck at 1 (control) and
+  one bit of be_npd_avail inverted. The test plan gives the reason for
+  each: no port can show them.
+- The held-tag check of core_reset reads the map 221 cycles after the
+  release, 35 cycles inside the 256-cycle hold, and that margin depends on
+  ring timing.
+- The synthesized size is 71,362 cells with the clock gates (sign-off
+  count), against the requirement of about 80,000; the gated groups lost
+  their hold multiplexers.
+- The Liberty views give up to 9.4 ps (1.31% of the period) more hold
+  slack than flat timing on the link-layer inputs.
+
+The placed layout with its cells is in
+[doc/images/tpg_placed.png](doc/images/tpg_placed.png).
 
 ## Building and checking
 
@@ -152,6 +160,8 @@ The test command of this project is `make ci`.
   floorplan and budgets, with their derivations.
 - [Interface](doc/interface.rst): ports, TLP and descriptor formats, ring
   protocol, registers and the outcome where requests meet.
+- [Integration notes](doc/integration.rst): what chip integration needs
+  to place, time, feed and test the block.
 - [Design review](doc/design_review.rst): the review table.
 - [Replay model](doc/replay_model.rst): the Murphi models and their results.
 - [Netlist checks](doc/netlist_checks.rst): the project's own checks.
