@@ -119,7 +119,17 @@ integration notes.
 Release run
 -----------
 
-The same checkout was moved to the release commit, which changes
-documents and records only (runs/signoff.csv holds the figures of the run
-above), and ``signoff run signoff/tpg.toml --release -j 6`` was run on the
-same build.
+The same checkout was moved to commit 31d9031, which changes documents
+and records only (runs/signoff.csv holds the figures of the run above),
+and ``signoff run signoff/tpg.toml --release -j 8`` ran on the same build
+in 40 minutes. The record group compared every recorded figure::
+
+    PASS  record       17 of 17 items passed, 0 s
+    PASS  sdc          36 of 36 items passed, 2409 s
+    SIGNOFF PASS tpg: 30 passed; not applicable: frozen, antenna, levels, faults
+
+A run with the release bars on the tree of dd9a626 and the new
+runs/signoff.csv had given the same verdict. Nothing was open in
+tb/pending or signoff/pending. The tag v1.0 stands on the commit that adds
+this excerpt, whose tree differs from 31d9031 in this record and the
+README only.

@@ -48,12 +48,14 @@ clean-checkout run of record R18 unless a row names another source.
 
 ## Release 1.0
 
-Release 1.0 is the layout of commit dd9a626, tagged `v1.0`. From a clean
-checkout of that commit, `make signoff SIGNOFF_ARGS="-j 8 --record"` gave
+Release 1.0 is tagged `v1.0`. Its layout is that of commit dd9a626; the
+commits after it change documents and records only. From a clean checkout
+of dd9a626, `make signoff SIGNOFF_ARGS="-j 8 --record"` gave
 `SIGNOFF PASS tpg: 29 passed`, and every project check passed on the same
-layout (record R18). From the same checkout, moved to the tagged commit
-(documents and records only), `signoff run signoff/tpg.toml --release`
-then passed. Nothing is open in `tb/pending` or `signoff/pending`.
+layout. The same checkout, moved to commit 31d9031 with the recorded
+figures, then gave `SIGNOFF PASS tpg: 30 passed` with
+`signoff run signoff/tpg.toml --release` (record R18). Nothing is open in
+`tb/pending` or `signoff/pending`.
 
 The release holds the RTL, testbench, constraints and flow that rebuild the
 block, and these hand-off views:
