@@ -47,8 +47,9 @@ FLOORPLAN_INPUTS := $(FLOW_CONSTRAINTS) flow/config.mk flow/outline.tcl flow/pla
 PLACE_INPUTS     := flow/placed.tcl flow/scan_stitch.tcl flow/clock_mux.tcl flow/clock_domains.tcl flow/reset_path.tcl \
                     flow/placed_repair.tcl flow/place_report.tcl
 CTS_INPUTS       := flow/clock_tree_setup.tcl flow/clock_tree.tcl flow/modes.tcl flow/clock_report.tcl
-GRT_INPUTS       := flow/global_route_setup.tcl flow/global_route_layers.tcl flow/global_routed.tcl flow/port_buffers.tcl flow/modes.tcl flow/clock_report.tcl
-ROUTE_INPUTS     := flow/routed.tcl flow/modes.tcl flow/clock_report.tcl flow/hold_eco_find.tcl flow/hold_eco.tcl \
+GRT_INPUTS       := flow/global_route_setup.tcl flow/global_route_layers.tcl flow/global_routed.tcl flow/port_buffers.tcl flow/modes.tcl flow/clock_report.tcl \
+                    flow/global_route_open.tcl
+ROUTE_INPUTS     := flow/detail_route_setup.tcl flow/routed.tcl flow/modes.tcl flow/clock_report.tcl flow/hold_eco_find.tcl flow/hold_eco.tcl \
                     flow/eco_report.tcl flow/global_route_layers.tcl
 GDS_INPUTS       := flow/gds_pins.py
 
@@ -68,7 +69,7 @@ define flow_def
 	STAGE_ODB=$(FLOW_RESULTS)/$(1) STAGE_DEF=$(FLOW_DEFS)/$(2) $(PNR_EXE) -exit flow/write_def.tcl > $(FLOW_DEFS)/$(2).log 2>&1
 endef
 
-.PHONY: synth floorplan place cts grt route gds floorcheck floorcheck-case clockcheck slvtcheck clockcheck-case slvtcheck-case routecheck-case signoff pictures FORCE
+.PHONY: synth floorplan place cts grt route gds floorcheck floorcheck-case clockcheck slvtcheck clockcheck-case slvtcheck-case routecheck-case guidecheck-case signoff pictures FORCE
 FORCE:
 
 $(FLOW_STAMPS)/synth.hash: FORCE
@@ -80,7 +81,7 @@ $(FLOW_STAMPS)/place.hash: $(FLOW_STAMPS)/floorplan.done FORCE
 $(FLOW_STAMPS)/cts.hash: $(FLOW_STAMPS)/place.done FORCE
 	$(call flow_stamp,$@,$(FLOW_STAMPS)/place.hash $(CTS_INPUTS),)
 $(FLOW_STAMPS)/grt.hash: $(FLOW_STAMPS)/cts.done FORCE
-	$(call flow_stamp,$@,$(FLOW_STAMPS)/cts.hash $(GRT_INPUTS),)
+	$(call flow_stamp,$@,$(FLOW_STAMPS)/cts.hash $(GRT_INPUTS),$(GUIDE_SETTINGS))
 $(FLOW_STAMPS)/route.hash: $(FLOW_STAMPS)/grt.done FORCE
 	$(call flow_stamp,$@,$(FLOW_STAMPS)/grt.hash $(ROUTE_INPUTS),$(ECO_SETTINGS))
 $(FLOW_STAMPS)/gds.hash: $(FLOW_STAMPS)/route.done FORCE
@@ -137,12 +138,25 @@ $(FLOW_STAMPS)/cts.done: $(FLOW_STAMPS)/cts.hash
 	@touch $@
 
 # Global routing with the repairs on its parasitics, then detailed routing
-# and filler cells. The global route must end without overflow.
+# and filler cells. The guides of the detailed route come from OpenROAD's
+# global router on the same placement, layers and reserves, which must end
+# with no gcell edge over the adjusted capacity (record R19).
+GUIDE_EXE        ?= openroad
+GUIDE_SETTINGS    = $(GUIDE_EXE) $(shell $(GUIDE_EXE) -version 2>/dev/null | head -1) $(FLOW_THREADS)
+
 grt: $(FLOW_STAMPS)/grt.done
 $(FLOW_STAMPS)/grt.done: $(FLOW_STAMPS)/grt.hash
 	rm -f $(FLOW_STAMPS)/route.done
 	$(FLOW_MAKE) do-5_1_grt
 	$(call flow_def,5_1_grt.odb,5_1_grt.def)
+	GUIDE_LEFS='$(FLOW_LEFS)' GUIDE_LIBS='$(call flow_corner_libs,SS)' GUIDE_SDC=$(abspath constraints/gen3.sdc) \
+	GUIDE_DEF=$(FLOW_DEFS)/5_1_grt.def GUIDE_FILE=$(FLOW_RESULTS)/5_1_grt_open.guide \
+	GUIDE_CONGESTION=$(FLOW_REPORTS)/congestion_open.rpt FLOW_SCRIPTS=$(abspath flow) \
+	SET_RC_TCL=$(FLOW_HOME)/platforms/asap7/setRC.tcl \
+	FASTROUTE_TCL=$(FLOW_HOME)/platforms/asap7/fastroute.tcl $(ECO_LAYERS) \
+	  $(GUIDE_EXE) -exit -threads $(FLOW_THREADS) flow/global_route_open.tcl > $(FLOW_WORK)/global_route_open.log 2>&1 \
+	  || { tail -20 $(FLOW_WORK)/global_route_open.log; exit 1; }
+	grep -E "^Total |global_route_open.tcl:" $(FLOW_WORK)/global_route_open.log
 	@touch $@
 
 route: $(FLOW_STAMPS)/route.done
@@ -154,6 +168,12 @@ $(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/route.hash
 	$(eco_commands)
 	$(call flow_def,5_route.odb,5_route.def)
 	@touch $@
+
+# The guide step must fail where the reserves leave too few tracks.
+guidecheck-case: $(FLOW_STAMPS)/grt.done
+	GUIDE_EXE=$(GUIDE_EXE) GUIDE_THREADS=$(FLOW_THREADS) GUIDE_LEFS='$(FLOW_LEFS)' GUIDE_LIBS='$(call flow_corner_libs,SS)' \
+	GUIDE_SDC=$(abspath constraints/gen3.sdc) GUIDE_DEF=$(FLOW_DEFS)/5_1_grt.def SET_RC_TCL=$(FLOW_HOME)/platforms/asap7/setRC.tcl \
+	FASTROUTE_TCL=$(FLOW_HOME)/platforms/asap7/fastroute.tcl $(ECO_LAYERS) tests/cases/guide_overflow.sh
 
 # The route check must fail on a router fault and on a negative slack.
 routecheck-case: $(FLOW_STAMPS)/route.done

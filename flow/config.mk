@@ -79,6 +79,7 @@ export MIN_ROUTING_LAYER    = M2
 export MAX_ROUTING_LAYER    = M7
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_setup.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_routed.tcl
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/detail_route_setup.tcl
 export POST_FILLCELL_TCL    = $(FLOW_DIR)/routed.tcl
 
 # ----------------------------------------------------------------------------

@@ -31,10 +31,14 @@ R15   r15_views                views        --       --      --      --         
 R16   r16_clock_gating         sign-off     +14.6    0       +6.3    45         0      323.1 x 203.0
 R17   r17_hold_eco             sign-off     +14.6    0       +6.3    45         0      323.1 x 203.0
 R18   r18_release              sign-off     +17.7    0       +5.8    11         0      323.1 x 203.0
+R19   r19_global_route_guides  sign-off     +17.8    0       +5.7    11 to 0    0      323.1 x 203.0
 ===== ======================== ============ ======== ======= ======= ========== ====== =====================
 
 R04's first tree, before the repairs in every mode, missed setup by 99.3 ps
 in gen2 and hold by 163.1 ps; the figures in the table are after them.
+
+R19's overflow runs from the layout tool's global route (11) to that of
+the guides that the detailed route follows (0).
 
 R17 holds the clean-checkout run of commit 4b38402 that gave SIGNOFF PASS,
 and R18 that of commit dd9a626, the layout of release 1.0.
