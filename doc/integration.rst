@@ -15,8 +15,9 @@ formats and registers are given in the Lakeshore-TPG Interface, and the
 derivations of floorplan and budgets in the Lakeshore-TPG Specification.
 
 Unless a figure names another record, it was measured on the layout of the
-clean-checkout sign-off of commit dd9a626 (record R18), which has 71,362
-synthesized cells and 87,240 cells after routing.
+clean-checkout sign-off of commit cd8c889 (layout of commit 2753045,
+record R19), which has 71,362 synthesized cells and 87,234 cells after
+routing.
 
 1 Outline and layers
 ====================
@@ -84,19 +85,19 @@ no asynchronous reset, so the source clocks must follow the rules below
 Core reset ends with clk_g2 selected, Gen1 on and CONTROL.link_ready low.
 A switch stops core_clk and tx_clk for a few cycles of each source, and
 the Lakeshore-TPG Interface allows a pause of less than 10 ns. The longest
-tx_clk period measured was 4.36 ns at SS and 4.21 ns at FF (record R18).
+tx_clk period measured was 4.37 ns at SS and 4.21 ns at FF (record R19).
 
 The rate switch was simulated on the routed netlist with layout delays,
 in two runs at each corner, each with at least 100 switches each way at
 random phase, core resets at random phase and a stream of 256-byte writes.
-Every run checked 22,986 to 23,794 beats and none was lost or repeated
-(record R18). The table below gives the
+Every run checked 22,987 to 23,796 beats and none was lost or repeated
+(record R19). The table below gives the
 shortest high or low phase in ps, against the limit of 280 ps.
 
 ====== ====================== ====================
 Corner Core clock mux output  tx_clk at the port
 ====== ====================== ====================
-SS     302                    295
+SS     302                    294
 FF     309                    302
 ====== ====================== ====================
 
@@ -121,22 +122,22 @@ tx_ready and tx_beat are all high.
 
 The trees are built from SLVT buffers of the BUFx12 class with trunks on
 M5 to M7, and one tree below the mux serves both rates. The table below
-gives the project's clock check in ps (record R18). The core_clk
+gives the project's clock check in ps (record R19). The core_clk
 skew covers all 12,950 sinks (gated and free flip-flops and the 30 SRAM
 clock pins) in both rate modes.
 
 =================================== ======== ==========
 Figure                              SS       Limit
 =================================== ======== ==========
-core_clk insertion from clk_g3      313.5    < 380
-core_clk insertion from clk_g2      327.6    < 380
-core_clk skew, every sink           35.4     < 60
-macro clock lead                    4.8      <= 25
-cap_clk insertion                   235.5    < 380
-cap_clk skew                        12.3     < 60
+core_clk insertion from clk_g3      312.1    < 380
+core_clk insertion from clk_g2      324.7    < 380
+core_clk skew, every sink           29.6     < 60
+macro clock lead                    7.4      <= 25
+cap_clk insertion                   236.7    < 380
+cap_clk skew                        12.1     < 60
 =================================== ======== ==========
 
-At FF the core_clk skew over every sink is 29.2 ps.
+At FF the core_clk skew over every sink is 26.7 ps.
 
 3 Resets
 ========
@@ -178,7 +179,7 @@ frame word for ring_rst_n) are taken. No TLP is sent after core reset
 until CONTROL.link_ready is set over the ring. core_rst_n reaches tx_valid
 through a gate, and that path is bounded at 625 ps together with the
 output budget of tx_valid, which leaves 175 ps inside the block in gen2
-(record R04). Its worst slack is +29.7 ps at SS in gen2 (record R18).
+(record R04). Its worst slack is +23.3 ps at SS in gen2 (record R19).
 
 test_mode and scan_en must be low in functional operation. While
 test_mode is high the reset synchronizers are bypassed, so the two reset
@@ -223,8 +224,8 @@ Every input is driven by BUFx4_ASAP7_75t_R and every output is loaded with
 A link output meets hold when it changes no earlier than tx_clk at the pin,
 and an input when its path is longer than the lead of tx_clk over its
 register clock. The thinnest paths are the tx_ready input into the
-transmit output register (+17.7 ps setup, gen3 at SS) and the capture
-input cap_in_data[144] in shift (+7.8 ps hold at FF).
+transmit output register (+17.8 ps setup, gen3 at SS) and the capture
+input cap_in_data[24] in shift (+6.9 ps hold at FF).
 
 5 Pins
 ======
@@ -312,11 +313,11 @@ to 205.209 um.
 7.2 Current
 -----------
 
-The sign-off power of the sustained workload (gen3, TT) is 269.8 mW, of
-which the SRAMs take 250.2 mW (record R18). The kit's typical
+The sign-off power of the sustained workload (gen3, TT) is 269.9 mW, of
+which the SRAMs take 250.2 mW (record R19). The kit's typical
 supply is 0.7 V, the nominal voltage of its TT libraries, and the IR
-figures use the same supply (16.7 mV is 2.38% of 0.7 V). Each rail
-therefore carries 269.8 mW / 0.7 V = 385.4 mA at the workload, into the
+figures use the same supply (16.7 mV is 2.39% of 0.7 V). Each rail
+therefore carries 269.9 mW / 0.7 V = 385.6 mA at the workload, into the
 block on VDD and back on VSS, of which 357.4 mA is the SRAMs' share.
 
 7.3 IR drop and feed points
@@ -325,22 +326,24 @@ block on VDD and back on VSS, of which 357.4 mA is the SRAMs' share.
 Static IR drop must stay under 3% of the supply on each rail, and the
 block is one level, so the whole 3% belongs to its grid. The sign-off
 feeds each rail along the full length of every M7 strap. A chip grid on M8
-meets the straps only where its own straps cross them, so records R13 and
-R18 also fed each rail at points on the M7 straps, on every strap or on
+meets the straps only where its own straps cross them, so records R13,
+R18 and R19 also fed each rail at points on the M7 straps, on every strap or on
 every second one (21.6 um apart in x), in rows at a pitch P along the
 strap, with the VSS rows half a pitch from the VDD rows. The table below
-gives the drop of each pattern on the release layout at the workload's
-power.
+gives the drop of each pattern at the workload's power. The first and
+last rows were measured on the layout of release 1.1 (record R19), the
+other three on that of release 1.0 (commit dd9a626, record R18), which has
+the same grid and placement and differs only in its signal wires.
 
 ====================================== =========== =========== ========
 Feed points                            VDD         VSS         Points
                                                                a rail
 ====================================== =========== =========== ========
-every strap, full length (sign-off)    2.34%       2.38%       30 pins
+every strap, full length (sign-off)    2.34%       2.39%       30 pins
 every second strap, rows 21.6 um       3.36%       3.77%       135
 every second strap, rows 10.8 um       3.24%       3.07%       285
 every strap, rows 21.6 um              2.56%       3.02%       270
-every strap, rows 10.8 um              2.56%       2.47%       570
+every strap, rows 10.8 um              2.56%       2.48%       570
                                        17.9 mV     17.3 mV
 ====================================== =========== =========== ========
 
@@ -369,7 +372,7 @@ the other four hold the flip-flops of cap_clk, ring_clk and the core clock
 mux. Chains of one domain are cut to about equal length. The table below
 gives the chains of the release layout, as the project's floorplan check
 counts them from the stitched design. The scan shift simulation of record
-R18 shifts through all of them.
+R19 shifts through all of them.
 
 ==================== ====== ==========================
 Domain               Chains Flip-flops in each chain
@@ -440,24 +443,25 @@ in OpenSTA, with flat timing of the routed netlist and its SPEF. Each
 difference must stay within 2% of the period of the clock that times the
 port. Clock ports and ports held by case analysis are left out. The table
 below gives the worst port of each case on the release layout (record
-R18), and all six pass.
+R19), and all six pass.
 
 ====== ====== ===== ================ ===== ========== ====== =======
 Mode   Corner Ports Worst port       Check Difference Share  Period
                                            (ps)       (%)    (ps)
 ====== ====== ===== ================ ===== ========== ====== =======
-gen3   SS       889 rx_tag_valid[1]  hold        8.19   1.31     625
-gen3   FF       889 rx_tag_valid[1]  hold        6.31   1.01     625
-gen2   SS       889 rx_tag_valid[1]  hold        9.41   0.94    1000
-gen2   FF       889 rx_tag_valid[1]  hold        6.57   0.66    1000
-shift  SS       890 scan_out[6]      setup      24.27   0.24   10000
-shift  FF       890 tx_data[22]      setup      14.14   0.14   10000
+gen3   SS       889 rx_nph_limit[3]  hold       10.68   1.71     625
+gen3   FF       889 rx_nph_limit[3]  hold        6.92   1.11     625
+gen2   SS       889 rx_nph_limit[3]  hold       11.84   1.18    1000
+gen2   FF       889 rx_nph_limit[3]  hold        7.13   0.71    1000
+shift  SS       890 scan_out[6]      setup      24.91   0.25   10000
+shift  FF       890 tx_seq[8]        setup      14.47   0.14   10000
 ====== ====== ===== ================ ===== ========== ====== =======
 
 The difference is largest on the link-layer inputs. In flat timing the
 port's driver sees the wire to the input buffer, and in the view only the
-pin's capacitance, so the view gives up to 9.4 ps more hold slack. A top
-should keep a hold margin of 1.5% of the period on tx_ready and rx_*.
+pin's capacitance, so the view gives up to 11.8 ps more hold slack (10.7 ps,
+1.71% of the period, in gen3). A top should keep a hold margin of 2% of the
+period on tx_ready and rx_*.
 
 10 Estimates and open items
 ===========================
@@ -474,12 +478,11 @@ The items below are open.
   feed point on every M7 strap every 10.8 um, because the halved M6 straps
   leave the cells at the north edge far from M6. Only static drop was
   analysed.
-* Setup (+17.7 ps) and hold (+5.8 ps) are met but thin (section 4).
-* The global route ends with 11 gcell edges over the adjusted capacity,
-  each by one track, below the middle pairs of the north row where the
-  pattern-store read data meets the crossbar (record R12). Detailed
-  routing clears them with no fault, but the area has little room for an
-  ECO.
+* Setup (+17.8 ps) and hold (+5.7 ps) are met but thin (section 4).
+* The detailed route follows guides of a global route with no gcell edge
+  over the adjusted capacity (record R19). The layout tool's own global
+  route, which times the repairs of that stage, reports 11 such edges, so
+  an ECO that relies on that router's global route sees them again.
 * The TT Liberty views and TT offsets are not compared with flat timing,
   the abstract has not been routed to in a top, and the pin order is not
   compared with the floorplan script.

@@ -143,3 +143,69 @@ The layout tool's own global route still reports its 11 edges, since the
 stage's repairs time its routes; only the detailed route follows the new
 guides. The reserve stays that of record R05, which this record does not
 change.
+
+The guide step was seen to fail on a bad input: with every reserve at 0.85
+and three rounds it ended in error GRT-0116 after about 25 minutes (total
+overflow 1,162,117 tracks), and with every reserve at 0.6 and one round,
+as ``make guidecheck-case`` now runs it, in 78 s (overflow 177,815); both
+wrote no guides.
+
+6 Clean-checkout sign-off
+=========================
+
+A clean checkout of commit cd8c889 (the flow change and its Liberty
+views), with build/ linked to an empty folder and an empty HOME, ran
+``make signoff SIGNOFF_ARGS="-j 8 --record"`` at 8 threads:
+``SIGNOFF PASS tpg: 29 passed``, and every project check passed on the
+same layout. An excerpt of its report::
+
+    PASS  lvs          7 of 7 items passed, 286 s
+    PASS  slack        66 of 66 items passed, 633 s
+    PASS  power        7 of 7 items passed, 686 s
+    PASS  routing      5 of 5 items passed, 826 s
+    PASS  ir           2 of 2 items passed, 928 s
+    PASS  drc          3 of 3 items passed, 1286 s
+    PASS  goals        3 of 3 items passed, 0 s
+    SIGNOFF PASS tpg: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+Its figures, against record R18:
+
+=================================== ============ ============
+Figure                              R18          R19
+=================================== ============ ============
+setup, gen3 SS (ps)                 +17.7        +17.8
+setup, gen2 SS (ps)                 +29.7        +23.3
+hold, FF (ps)                       +5.8         +5.7
+shift hold at a port, FF (ps)       +7.8         +6.9
+core_clk insertion g3 / g2, SS (ps) 313.5/327.6  312.1/324.7
+core_clk skew SS / FF (ps)          35.4/29.2    29.6/26.7
+macro clock lead (ps)               4.8          7.4
+cap_clk insertion / skew (ps)       235.5/12.3   236.7/12.1
+SLVT share                          16.7%        16.7%
+cells after routing                 87,240       87,234
+routed wire (um)                    1,126,205    1,145,507
+power (mW) / clock (mW)             269.8/6.6    269.9/6.6
+static drop, default feed           2.38%        2.39%
+drop, every strap, rows 10.8 um     2.56/2.47%   2.56/2.48%
+rate switch, shortest pulse SS (ps) 302/295      302/294
+rate switch, shortest pulse FF (ps) 309/302      309/302
+=================================== ============ ============
+
+The worst paths by class (``scripts/path_classes.py``): gen3 SS setup
+tx_ready to tx_data[112] (+17.8 ps, in-reg), a stream's data credits to the
+arbiter (+27.1 ps, reg-reg), tlp_reads to the pattern store's address
+(+41.4 ps, reg-sram); gen2 SS core_rst_n to tx_valid (+23.3 ps, in-out);
+hold at FF the ECRC state's scan path (+5.7 ps, reg-reg) and
+cap_in_data[24] in shift (+6.9 ps, in-reg). The drop at feed points on
+every strap in rows of 10.8 um is a run of the power and ir groups on the
+working build's layout, which is byte-identical in its routed DEF.
+
+The project checks on the same layout: clock and SLVT checks as above,
+SRAM models, equivalence, reset from X at RTL and synthesis, capture path
+(272 bits, two stages each), rate switch (four runs, 22,987 to 23,796
+beats, none lost or repeated; longest tx_clk period 4.37 ns at SS and
+4.21 ns at FF), scan shift (16 chains, longest 1,077 flip-flops, at SS and
+FF) and the view check. The view check's worst case moved from 1.31% of
+the period (rx_tag_valid[1], 8.19 ps) to 1.71% (rx_nph_limit[3] hold,
+10.68 ps, gen3 SS), inside the limit of 2%; the integration notes now ask
+a top for a hold margin of 2% on the link-layer inputs.

@@ -1,16 +1,16 @@
 name,figure,value
 tpg,bench_inject_cycles,9
 tpg,bench_write256_cycles,17
-tpg,cell_area_um2,12702.5
+tpg,cell_area_um2,12702
 tpg,core_area_um2,65609.5
 tpg,die_area_um2,67901.3
 tpg,excepted_endpoints,1770
 tpg,exceptions,21
-tpg,hold_slack_ns,0.005794
+tpg,hold_slack_ns,0.005723
 tpg,max_delays_ns,0.625
 tpg,period_ns,0.625
-tpg,power_mw,269.807
-tpg,setup_slack_ns,0.017669
+tpg,power_mw,269.872
+tpg,setup_slack_ns,0.017802
 tpg,synth_cells,71362
 tpg,timed_endpoints,107423
-tpg,wire_length_um,1.12621e+06
+tpg,wire_length_um,1.14551e+06

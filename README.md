@@ -19,43 +19,45 @@ edge. `make layout-picture` draws it from the routed DEF.
 ## Targets and results
 
 The table gives each target of the specification against the figure of
-release 1.0, measured on the layout of commit dd9a626 in the
-clean-checkout run of record R18 unless a row names another source.
+release 1.1, measured on the layout of commit 2753045 in the
+clean-checkout run of record R19 unless a row names another source.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
-| Setup, every mode at SS with 5% OCV | >= 0 | +17.7 ps gen3, +29.7 ps gen2 | sign-off `slack` |
-| Hold, every mode at SS and FF | >= 0 | +5.8 ps (FF, a scan path into the ECRC state) | sign-off `slack` |
+| Setup, every mode at SS with 5% OCV | >= 0 | +17.8 ps gen3, +23.3 ps gen2 | sign-off `slack` |
+| Hold, every mode at SS and FF | >= 0 | +5.7 ps (FF, a scan path into the ECRC state) | sign-off `slack` |
 | Uncertainty setup / hold | 3% / 10 ps | as limited | sign-off `sdc` |
-| core_clk insertion from clk_g3 / clk_g2 (SS) | < 380 ps | 313.5 / 327.6 ps | own clock check |
-| core_clk skew, every sink incl. gated and SRAMs, both rate modes | < 60 ps | 35.4 ps (SS), 29.2 ps (FF) | own clock check |
-| Macro clock lead | <= 25 ps | 4.8 ps | own clock check |
-| cap_clk insertion / skew (SS) | < 380 / < 60 ps | 235.5 / 12.3 ps | own clock check |
+| core_clk insertion from clk_g3 / clk_g2 (SS) | < 380 ps | 312.1 / 324.7 ps | own clock check |
+| core_clk skew, every sink incl. gated and SRAMs, both rate modes | < 60 ps | 29.6 ps (SS), 26.7 ps (FF) | own clock check |
+| Macro clock lead | <= 25 ps | 7.4 ps | own clock check |
+| cap_clk insertion / skew (SS) | < 380 / < 60 ps | 236.7 / 12.1 ps | own clock check |
 | Die area (goal) | <= 69,100 um2 | 67,901 um2, core 323.1 x 203.0 um (1.59:1) | sign-off `goals`, flow outline step |
 | Routing layers | to M7 | signals M2 to M7, grid to M7 | sign-off `routing`, floorplan check |
-| SLVT share | <= 28% | 16.7% of 87,240 cells | own SLVT check |
-| Static IR drop per rail | < 3% | 2.38% VSS, 2.34% VDD (default feed); 2.56% with a feed point on every M7 strap every 10.8 um | sign-off `ir`, R18 |
-| Power (workload, gen3, TT) | -- | 269.8 mW, clock 6.6 mW | sign-off `power` |
+| SLVT share | <= 28% | 16.7% of 87,234 cells | own SLVT check |
+| Static IR drop per rail | < 3% | 2.39% VSS, 2.34% VDD (default feed); 2.56% with a feed point on every M7 strap every 10.8 um | sign-off `ir`, R19 |
+| Power (workload, gen3, TT) | -- | 269.9 mW, clock 6.6 mW | sign-off `power` |
 | Inject trigger to first beat | <= 10 cycles | 9 | bench `inject` |
 | 256-byte write | 17 cycles | 17 | bench `workload` |
-| core_clk and tx_clk pulse | >= 280 ps | shortest 302 ps at the mux output and 295 ps at tx_clk (SS), 309 and 302 ps (FF), 100 switches each way with core resets, no beat lost or repeated | `make rateswitch` |
+| core_clk and tx_clk pulse | >= 280 ps | shortest 302 ps at the mux output and 294 ps at tx_clk (SS), 309 and 302 ps (FF), 100 switches each way with core resets, no beat lost or repeated | `make rateswitch` |
 | Size | about 80,000 cells, 30 SRAMs | 71,362 synthesized cells (71,117 logic cells) at 18 streams, 30 SRAMs | sign-off `size` |
 | DRC, LVS, router faults | 0, pass, 0 | 0, pass, 0 (also after the ECO) | sign-off, `make route` |
 | Coverage, lines / branches | 90% | 99.3% / 99.0% | sign-off `coverage` |
 | Mutants, all / control | 85% / 70% | 96.7% / 95% | sign-off `mutants` |
-| Liberty views against flat timing | within 2% of the period | 1.31% worst (gen3 SS) | `make viewcheck` |
+| Liberty views against flat timing | within 2% of the period | 1.71% worst (gen3 SS) | `make viewcheck` |
 | Scan shift, 16 chains | every chain flushes | longest 1,077 flip-flops, at SS and FF | `make scanshift` |
+| Global route, edges over the adjusted capacity (reserves of R05) | 0 | 0 in the guides that the detailed route follows; the layout tool's own global route, which the stage's repairs time, reports 11 | `make route`, R19 |
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is tagged `v1.0`. Its layout is that of commit dd9a626; the
-commits after it change documents and records only. From a clean checkout
-of dd9a626, `make signoff SIGNOFF_ARGS="-j 8 --record"` gave
-`SIGNOFF PASS tpg: 29 passed`, and every project check passed on the same
-layout. The same checkout, moved to commit 31d9031 with the recorded
-figures, then gave `SIGNOFF PASS tpg: 30 passed` with
-`signoff run signoff/tpg.toml --release` (record R18). Nothing is open in
-`tb/pending` or `signoff/pending`.
+Release 1.1 changes only how the detailed route is guided (record R19):
+its guides now come from a global route with no edge over the adjusted
+capacity. Its layout is that of commit 2753045, with the Liberty views of
+cd8c889; the commits after it change documents and records only. From a
+clean checkout of cd8c889, `make signoff SIGNOFF_ARGS="-j 8 --record"`
+gave `SIGNOFF PASS tpg: 29 passed`, and every project check passed on the
+same layout. Nothing is open in `tb/pending` or
+`signoff/pending`. Release 1.0 (tag `v1.0`, layout of dd9a626, record R18)
+is the layout before this change.
 
 The release holds the RTL, testbench, constraints and flow that rebuild the
 block, and these hand-off views:
@@ -76,26 +78,34 @@ pins, the capture bus, power and the chip-grid feed, scan and the views.
 
 What stays open in this release:
 
-- The global route ends with 11 gcell edges over the adjusted capacity,
-  each by one track, in the crossbar below the north row (45 before the
-  floorplan change of record R12). Detailed routing clears them with no
-  fault. Fourteen floorplan and grid ideas were judged at global route; the
-  figure moves between 6 and 100 edges with small changes, so the crossbar
-  and the replay wall both lie within a few percent of their horizontal
-  capacity, and a fix with margin needs more core than the outline rule
-  gives.
+- The layout tool's own global route, which the repairs of the global
+  route stage time, still ends with 11 gcell edges over the adjusted
+  capacity, each by one track. Its router stops once no edge lacks tracks;
+  a 9% larger die and a seventh routing layer left 29 and 17 (record R19).
+  The detailed route follows OpenROAD's guides instead, which have none on
+  the same placement, layers and reserves.
 - Halving the M6 straps for routing raised the static drop from 1.31% to
-  2.38%, and the chip grid must feed every M7 strap every 10.8 um to keep
+  2.39%, and the chip grid must feed every M7 strap every 10.8 um to keep
   the drop under 3% (every second strap in rows of 21.6 um gives 3.77%).
-- Setup (+17.7 ps) and hold (+5.8 ps) are met but thin, and every figure
+- Setup (+17.8 ps) and hold (+5.7 ps) are met but thin, and every figure
   that involves the SRAMs rests on their typical-only views.
 
 ## Status
 
-The figures above come from commit dd9a626. Later commits hold documents
-and records only; the RTL, constraints and flow are those of that commit.
+The figures above come from commit 2753045 (layout) and cd8c889 (its
+Liberty views). Later commits hold documents and records only; the RTL,
+constraints and flow are those of 2753045.
 
-Changes closed in this release, beyond those of the previous layout
+Changes closed in release 1.1:
+
+- The detailed route follows the guides of OpenROAD's global router, which
+  ends with no gcell edge over the adjusted capacity on the placement where
+  the layout tool's router left 11 (record R19). Setup and hold at
+  sign-off stay within 0.1 ps of release 1.0; the routed wire grew 1.7%.
+  `make guidecheck-case` sees the guide step fail where the reserves leave
+  too few tracks.
+
+Changes closed in release 1.0, beyond those of the previous layout
 (forwarded tx_clk, functional clock gating, the scripted hold ECO, the
 project's own SRAM models and the hand-off views, records R11 and R14 to
 R17):
@@ -125,8 +135,9 @@ Weaknesses that pass but are noted:
 - The synthesized size is 71,362 cells with the clock gates (sign-off
   count), against the requirement of about 80,000; the gated groups lost
   their hold multiplexers.
-- The Liberty views give up to 9.4 ps (1.31% of the period) more hold
-  slack than flat timing on the link-layer inputs.
+- The Liberty views give up to 11.8 ps more hold slack than flat timing on
+  the link-layer inputs, 1.71% of the period in gen3 (1.31% in release
+  1.0), against the limit of 2%.
 
 The placed layout with its cells is in
 [doc/images/tpg_placed.png](doc/images/tpg_placed.png).
