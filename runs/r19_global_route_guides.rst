@@ -209,3 +209,15 @@ FF) and the view check. The view check's worst case moved from 1.31% of
 the period (rx_tag_valid[1], 8.19 ps) to 1.71% (rx_nph_limit[3] hold,
 10.68 ps, gen3 SS), inside the limit of 2%; the integration notes now ask
 a top for a hold margin of 2% on the link-layer inputs.
+
+7 Release run
+=============
+
+The same checkout, moved to commit f3b89b1 (these documents and the
+recorded figures), ran ``signoff run signoff/tpg.toml --release -j 8``::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS tpg: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Its figures equal those of section 6.

@@ -49,14 +49,16 @@ clean-checkout run of record R19 unless a row names another source.
 
 ## Release 1.1
 
-Release 1.1 changes only how the detailed route is guided (record R19):
-its guides now come from a global route with no edge over the adjusted
-capacity. Its layout is that of commit 2753045, with the Liberty views of
-cd8c889; the commits after it change documents and records only. From a
+Release 1.1 is tagged `v1.1`. It changes only how the detailed route is
+guided (record R19): its guides now come from a global route with no edge
+over the adjusted capacity. Its layout is that of commit 2753045, with the
+Liberty views of cd8c889; the commits after it change documents and records only. From a
 clean checkout of cd8c889, `make signoff SIGNOFF_ARGS="-j 8 --record"`
 gave `SIGNOFF PASS tpg: 29 passed`, and every project check passed on the
-same layout. Nothing is open in `tb/pending` or
-`signoff/pending`. Release 1.0 (tag `v1.0`, layout of dd9a626, record R18)
+same layout. The same checkout, moved to commit f3b89b1 with the
+recorded figures, then gave `SIGNOFF PASS tpg: 30 passed` with
+`signoff run signoff/tpg.toml --release` (record R19). Nothing is open in
+`tb/pending` or `signoff/pending`. Release 1.0 (tag `v1.0`, layout of dd9a626, record R18)
 is the layout before this change.
 
 The release holds the RTL, testbench, constraints and flow that rebuild the
