@@ -22,6 +22,11 @@ read_lef {*}$lef_files
 # ----------------------------------------------------------------------------
 # Design
 # ----------------------------------------------------------------------------
+# The flow's netlist is flat. A measurement of each unit's size keeps the
+# modules that SYNTH_KEEP names apart, with nothing optimized across them.
+if {[info exists ::env(SYNTH_KEEP)] && $::env(SYNTH_KEEP) ne ""} {
+  set_keep_hierarchy -ports $::env(SYNTH_KEEP)
+}
 read_rtl -top $top -language 1364-2005 {*}$sources
 
 # Registers keep their names and polarity for the equivalence and RTL checks.
