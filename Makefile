@@ -41,21 +41,23 @@ early: $(FLOW_STAMPS)/place.done
 # Continuous integration
 # -----------------------------------------------------------------------------
 
-ci: bench mutants coverage route early floorcheck checks-landing
+ci: bench mutants coverage route early floorcheck sparecheck sparecheck-case checks-landing
 
 check: ci
 
 # -----------------------------------------------------------------------------
 # Layout pictures of the README
 # -----------------------------------------------------------------------------
-# The placed picture is drawn fine enough to show the cells, then reduced in
-# colours (Debian package pngquant) to keep it small.
+# The routed picture shows the clock nets, with a white square on each
+# spare-cell cluster. The placed picture is drawn fine enough to show the
+# cells, then reduced in colours (Debian package pngquant) to keep it small.
 
 PICTURE_ARGS = PICTURE_LEFS='$(FLOW_LEFS)'
 
 layout-picture: $(FLOW_STAMPS)/gds.done
 	$(PICTURE_ARGS) PICTURE_DEF=$(FLOW_DEFS)/6_final.def PICTURE_FILE=$(abspath doc/images/tpg_layout.png) \
 	PICTURE_RESOLUTION=0.5 PICTURE_CLOCK_ONLY=1 $(call picture_command,flow/picture.tcl) > build/layout-picture.log 2>&1
+	python3 scripts/mark_spares.py doc/images/tpg_layout.png $(FLOW_DEFS)/6_final.def 0.5
 	$(PICTURE_ARGS) PICTURE_DEF=$(FLOW_DEFS)/3_place.def PICTURE_FILE=$(abspath build/tpg_placed.png) \
 	PICTURE_RESOLUTION=0.25 $(call picture_command,flow/picture.tcl) >> build/layout-picture.log 2>&1
 	pngquant --quality 10-40 --speed 1 --force --posterize 2 --output doc/images/tpg_placed.png build/tpg_placed.png

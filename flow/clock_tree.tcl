@@ -4,6 +4,8 @@
 # Port budgets count from the mean clock arrival, which exists only once the
 # tree is built, so the constraints are read again before the repair.
 
+set spare_clock_keep 1
+source $::env(FLOW_SCRIPTS)/spare_clock_pins.tcl
 source $::env(FLOW_SCRIPTS)/dont_use.tcl
 estimate_parasitics -placement
 source $::env(FLOW_SCRIPTS)/modes.tcl

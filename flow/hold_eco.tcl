@@ -58,10 +58,14 @@ dict for {pin short} $deficit {
   if {$inst eq "NULL"} { utl::error FLW 963 "hold_eco.tcl: no instance for $pin" }
   lassign [$inst getLocation] x y
   set count [expr {max(1, int(ceil($short / $step)))}]
+  # A kept spare flip-flop is freed while its scan input gets the buffer.
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
   for {set i 0} {$i < $count} {incr i} {
     insert_buffer -load_pins [get_pins $pin] -buffer_cell $buffer_cell -buffer_name eco_hold \
       -net_name eco_hold -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
   }
+  $inst setDoNotTouch $kept
   incr added $count
   puts [format "hold_eco.tcl: %-56s %7.2f ps short, %d buffers" $pin $short $count]
 }

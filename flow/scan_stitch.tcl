@@ -210,9 +210,14 @@ foreach item $chain_list {
   place_near $buffer $in_port
   set previous $net
 
+  # A spare flip-flop's output has no net of its own.
   foreach flop $chain {
     [$flop findITerm SI] connect $previous
     set previous [[$flop findITerm QN] getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "[$flop getName]_qn"]
+      [$flop findITerm QN] connect $previous
+    }
   }
 
   # last QN through a port buffer to scan_out, away from its tie-off

@@ -1,0 +1,39 @@
+# =============================================================================
+# tpg_eco_trial.toml   Trial of a metal-only change, never released
+# =============================================================================
+# 'make eco-trial' takes two spares of the routed layout into use and runs
+# the frozen check of this file against the routed layout. The trial
+# changes function, so logic is not kept.
+
+include = "signoff/tpg.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/flow/synth/tpg_top.v"
+def   = "build/eco_trial/6_final.def"
+
+[frozen]
+start  = "build/flow/def/6_final.def"
+keep   = ["base_layers", "pins", "pin_order", "outline"]
+reason = "a metal-only change keeps every cell in its place and the block's pins and outline"
+
+[[mode]]
+name = "gen3"
+sdc  = ["constraints/gen3.sdc"]
+
+[[mode]]
+name = "gen2"
+sdc  = ["constraints/gen2.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram7_256x32"

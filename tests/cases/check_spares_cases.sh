@@ -1,0 +1,96 @@
+#!/bin/bash
+# ============================================================================
+# check_spares_cases.sh   Spare check on a lost cluster and an open input
+# ============================================================================
+# The DEF must pass as it is, and fail twice when edited: once with a whole
+# cluster removed, and once with one spare input taken off its tie net.
+# OPTIONS, if set, is passed on to the check (for example --unit-clock).
+
+set -u
+def=${DEF:?}
+mix=${MIX:?}
+lefs=${LEFS:?}
+plan=${PLAN:?}
+options=${OPTIONS:-}
+work=$(mktemp -d)
+trap 'rm -rf "$work"' EXIT
+
+for file in "$def" "$mix" "$plan"; do
+  [ -f "$file" ] || { echo "FAIL  sparecheck-case  no file $file"; exit 1; }
+done
+
+check() {
+  # shellcheck disable=SC2086
+  python3 scripts/check_spares.py --def "$1" --mix "$mix" --lef $lefs --plan "$plan" $options > "$2" 2>&1
+}
+
+# Victims: the middle cluster of the plan, and the first tied pin of the
+# first kind of the first cluster
+lost=$(awk '!/^#/ && NF { name[n++] = $1 } END { if (n) print name[int(n / 2)] }' "$plan")
+first=$(awk '!/^#/ && NF { print $1; exit }' "$plan")
+read -r kind pin < <(awk '!/^#/ && NF && $4 != "-" { split($4, pins, ","); print $1, pins[1]; exit }' "$mix")
+opened=${first}_${kind:-none}_0
+[ -n "$lost" ] && [ -n "${pin:-}" ] || { echo "FAIL  sparecheck-case  no cluster or tied pin to edit"; exit 1; }
+
+# Good DEF
+check "$def" "$work/good.log"
+status=$?
+grep -E '^(PASS|FAIL)  sparecheck ' "$work/good.log"
+if [ $status -ne 0 ]; then
+  echo "FAIL  sparecheck-case  the check fails on the unedited DEF (exit $status)"
+  exit 1
+fi
+
+# Edited copies
+python3 - "$def" "$work" "$lost" "$opened" "$pin" <<'EOF' || { echo "FAIL  sparecheck-case  DEF not edited"; exit 1; }
+import re
+import sys
+
+source, work, lost, opened, pin = sys.argv[1:]
+lost_pin = re.compile(r"\(\s*" + re.escape(lost) + r"_\S+\s+\S+\s*\)\s*")
+opened_pin = re.compile(r"\(\s*" + re.escape(opened) + r"\s+" + re.escape(pin) + r"\s*\)\s*")
+dropped = opened_count = 0
+with open(source) as handle:
+    lines = handle.readlines()
+section = None
+cluster, single = [], []
+for line in lines:
+    if line.startswith(("COMPONENTS ", "NETS ")):
+        section = line.split()[0]
+    elif line.startswith("END "):
+        section = None
+    if section == "COMPONENTS" and line.lstrip().startswith(f"- {lost}_"):
+        dropped += 1
+        single.append(line)
+        continue
+    if section == "NETS":
+        single.append(opened_pin.sub("", line))
+        opened_count += single[-1] != line
+        cluster.append(lost_pin.sub("", line))
+    else:
+        cluster.append(line)
+        single.append(line)
+cluster = [f"COMPONENTS {int(line.split()[1]) - dropped} ;\n" if line.startswith("COMPONENTS ") else line
+           for line in cluster]
+if not dropped or opened_count != 1:
+    sys.exit(f"{dropped} instances of {lost}, {opened_count} connections of {opened}/{pin}")
+with open(f"{work}/no_cluster.def", "w") as handle:
+    handle.writelines(cluster)
+with open(f"{work}/open_input.def", "w") as handle:
+    handle.writelines(single)
+EOF
+
+# Bad DEFs
+check "$work/no_cluster.def" "$work/no_cluster.log"
+lost_status=$?
+check "$work/open_input.def" "$work/open_input.log"
+open_status=$?
+grep -hE "^FAIL  (cluster\.$lost |input\.$opened/$pin |sparecheck )" "$work/no_cluster.log" "$work/open_input.log"
+
+if [ $lost_status -ne 0 ] && grep -q "^FAIL  cluster\.$lost .*in the plan, not in the DEF" "$work/no_cluster.log" \
+   && [ $open_status -ne 0 ] && grep -q "^FAIL  input\.$opened/$pin .*open" "$work/open_input.log"; then
+  echo "PASS  sparecheck-case  the check passes the DEF, and fails on the loss of $lost and on the open $opened/$pin"
+  exit 0
+fi
+echo "FAIL  sparecheck-case  the check missed the loss of $lost (exit $lost_status) or the open $opened/$pin (exit $open_status)"
+exit 1
