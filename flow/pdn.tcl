@@ -21,6 +21,11 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
+# One more M6 pair at the north edge, whose rows lie up to 8 um above the
+# last strap of the pitch, so that their M5 straps reach M7 there too.
+set core_height [ord::dbu_to_microns [expr {[[[ord::get_db_block] getCoreArea] dy]}]]
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -number_of_straps 1 \
+    -offset [expr {$core_height - 1.2}]
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
 
 add_pdn_connect -grid core -layers {M1 M2}
