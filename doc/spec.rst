@@ -14,52 +14,92 @@ credits, sent to the link layer one 128-bit beat per core_clk cycle and
 kept in a replay buffer until it is acknowledged.
 
 The block is built flat in ASAP7 at 1.6 GHz and signed off as the single
-level tpg, with the top module tpg_top. It contains about 80,000 cells and
-30 SRAM macros. Ports, formats, registers and the outcome of requests that
+level tpg, with the top module tpg_top. Its synthesized netlist has 71,362
+cells and 30 SRAM macros (section 1.1). Ports, formats, registers and the outcome of requests that
 meet are given in the Lakeshore-TPG Interface.
 
 1 Function and units
 ====================
 
 The RTL is divided into the units below. The stream count is the parameter
-NUM_STREAMS of tpg_top and tpg_frontend (16 planned, 4 to 20 accepted). Cell
-counts are estimates at 16 streams and will be replaced by the first
-synthesis.
+NUM_STREAMS of tpg_top and tpg_frontend (4 to 20 accepted, 18 built, record
+R01).
 
-================== ==================== ============ ========== ================================================
-Unit               Instance             Module       Cells      Function
-================== ==================== ============ ========== ================================================
-clocks and resets  u_clkrst             tpg_clkrst   100        core clock mux, test clock multiplexers, reset
-                                                                synchronizers
-ring node          u_ring               tpg_ring     3,000      framed 16-bit ring, register file, store load
-                                                                and read-back, ring-to-core crossing
-capture path       u_capture            tpg_capture  600        two cap_clk stages of the 272-bit capture bus
-front end          u_front              tpg_frontend              stages 1 to 6
-script engine      u_front/u_script     tpg_script   3,000      descriptor fetch and decode, dispatch to
-                                                                streams, loops and waits, script store
-stream engine      u_front/u_stream<k>  tpg_stream   2,700 each address, length and loop counters, header
-                                                                fields, LFSR and counting payload
-arbiter            u_front/u_arb        tpg_arb      2,000      eligibility and round-robin grant, triggered
-                                                                streams first
-crossbar           u_front/u_xbar       tpg_xbar     9,000      header build, tag insertion, payload merge and
-                                                                DW alignment, pattern store
-tag manager        u_front/u_tags       tpg_tags     2,500      free-list bitmap, two returns a cycle,
-                                                                outstanding-request table, completion timeout
-back end           u_back               tpg_backend               stages 7 to 9 and replay
-ECRC               u_back/u_ecrc        tpg_ecrc     4,500      parallel CRC-32 with DW-granular ends, digest
-LCRC               u_back/u_lcrc        tpg_lcrc     4,500      parallel CRC-32 over sequence number and TLP
-credit gate        u_back/u_credit      tpg_credit   1,500      credit check and consumption, sequence number,
-                                                                replay address
-replay buffer      u_back/u_replay      tpg_replay   3,500      data store and index, Ack purge, replay on Nak
-                                                                or timeout, replay timer
-transmit port      u_back/u_txport      tpg_txport   3,000      output register, skid buffer, Gen1 beat enable
-================== ==================== ============ ========== ================================================
+================== ==================== ============ ================================================
+Unit               Instance             Module       Function
+================== ==================== ============ ================================================
+clocks and resets  u_clkrst             tpg_clkrst   core clock mux, test clock multiplexers, reset
+                                                     synchronizers
+ring node          u_ring               tpg_ring     framed 16-bit ring, register file, store load
+                                                     and read-back, ring-to-core crossing
+capture path       u_capture            tpg_capture  two cap_clk stages of the 272-bit capture bus
+front end          u_front              tpg_frontend stages 1 to 6
+script engine      u_front/u_script     tpg_script   descriptor fetch and decode, dispatch to
+                                                     streams, loops and waits, script store
+stream engine      u_front/u_stream<k>  tpg_stream   address, length and loop counters, header
+                                                     fields, LFSR and counting payload
+arbiter            u_front/u_arb        tpg_arb      eligibility and round-robin grant, triggered
+                                                     streams first
+crossbar           u_front/u_xbar       tpg_xbar     header build, tag insertion, payload merge and
+                                                     DW alignment, pattern store
+tag manager        u_front/u_tags       tpg_tags     free-list bitmap, two returns a cycle,
+                                                     outstanding-request table, completion timeout
+back end           u_back               tpg_backend  stages 7 to 9 and replay
+ECRC               u_back/u_ecrc        tpg_ecrc     parallel CRC-32 with DW-granular ends, digest
+LCRC               u_back/u_lcrc        tpg_lcrc     parallel CRC-32 over sequence number and TLP
+credit gate        u_back/u_credit      tpg_credit   credit check and consumption, sequence number,
+                                                     replay address
+replay buffer      u_back/u_replay      tpg_replay   data store and index, Ack purge, replay on Nak
+                                                     or timeout, replay timer
+transmit port      u_back/u_txport      tpg_txport   output register, skid buffer, Gen1 beat enable
+================== ==================== ============ ================================================
 
-The total is about 80,000 cells. Between 3,000 and 6,000 delay cells for
-SRAM input hold are added after layout (section 6.2). Every SRAM, clock
-gate, clock multiplexer, clock OR and synchronizer sits behind its own
-wrapper (tpg_sram_256x128, tpg_sram_256x64, tpg_sram_256x32, tpg_clock_gate,
-tpg_clock_mux2, tpg_clock_or, tpg_sync, tpg_reset_sync).
+Every SRAM, clock gate, clock multiplexer, clock OR and synchronizer sits
+behind its own wrapper (tpg_sram_256x128, tpg_sram_256x64, tpg_sram_256x32,
+tpg_clock_gate, tpg_clock_mux2, tpg_clock_or, tpg_sync, tpg_reset_sync).
+
+1.1 Size
+--------
+
+The plan estimated about 80,000 cells at 16 streams. The table below gives
+the synthesized size at 18 streams with clock gating, the RTL of release
+1.2 (record R22). The flow's netlist is flat, and its cells lose their unit
+once synthesis optimizes across the borders, so each unit is measured in a
+synthesis of the same RTL, script and constraints that keeps the units
+apart (``make unit-cells``). Cells count without the SRAM macros, and a
+unit's wrappers count in it.
+
+========================= ============ ====== ========== ======= =========
+Unit                      Module       Places Cells each SRAMs   Cells all
+========================= ============ ====== ========== ======= =========
+clocks and resets         tpg_clkrst        1         67                67
+ring node                 tpg_ring          1      2,752             2,752
+capture path              tpg_capture       1      1,088             1,088
+front end, between units  tpg_frontend      1         86                86
+script engine             tpg_script        1      2,331       4     2,331
+stream engine             tpg_stream       18      1,853            33,354
+arbiter                   tpg_arb           1      4,540             4,540
+crossbar                  tpg_xbar          1      9,104       8     9,104
+tag manager               tpg_tags          1      6,571       1     6,571
+back end, between units   tpg_backend       1      2,125             2,125
+ECRC                      tpg_ecrc          1      2,847             2,847
+LCRC                      tpg_lcrc          1      3,413             3,413
+credit gate               tpg_credit        1      1,495             1,495
+replay buffer             tpg_replay        1      3,671      17     3,671
+transmit port             tpg_txport        1      1,114             1,114
+top, between units        tpg_top           1         18                18
+all units                                                     30    74,576
+flat netlist              tpg_top                                   71,362
+========================= ============ ====== ========== ======= =========
+
+The flat netlist that the flow lays out has 71,362 cells and 30 SRAMs,
+4.3% fewer than the units apart. This is the planned size from release
+1.2 on. It lies 10.8% below the estimate of about 80,000: record R01 chose
+18 streams to come nearest it (78,529 cells), and the clock gating of
+section 4.5 then took the hold multiplexers out of the gated groups
+(78,251 to 70,705 cells, record R16). The
+layout adds the repair and hold buffers, the clock trees, the taps and the
+spare cells of section 5.4 (89,158 cells and 11,354 taps; record R22).
 
 2 Transmit pipeline
 ===================
@@ -441,14 +481,27 @@ as below.
 * Height 66,360 / 325.8 = 203.7 um, rounded to 204 um.
 
 The core is 326 x 204 um (66,504 um2), and the same rule is applied again
-to the synthesized area. The synthesized netlist at 18 streams, with its
-scan flip-flops in place after the floorplan, gives a core of 325.3 x 205.2
-um (66,751 um2, 1.59:1) at 61.4% before placement. The routed die is 329.6
-x 209.5 um, and the utilization of cells, taps and macros over the core is
-63.6% after the clock trees and repairs. Macros then cover 44% of the core, and the standard
-cells fill 32% of the rest, which leaves room for the pin channels, the
-hold delay cells (up to 6,000 at 0.058 um2, or 350 um2) and the capture-bus
-repeaters.
+to the synthesized area by the flow's outline step. The table below gives
+the outline as built in release 1.2 (record R22), measured by
+``scripts/utilization.py`` on the DEF of each stage. Utilization counts
+cells, taps and macros over the core; fill and decap cells are left out.
+
+============================ ===================================================
+Item                         Release 1.2
+============================ ===================================================
+synthesized cell area        11,234.7 um2 with the scan flip-flops, 71,362 cells
+core                         323.136 x 203.04 um, 65,609 um2, 1.59:1
+die                          327.456 x 207.36 um, 67,901 um2 (goal 69,100 um2)
+utilization, floorplan       62.1% (macros 44.4%, cells 17.1%, taps 0.5%)
+utilization, placed          63.5%, with 1,843 spare and tie cells (0.35%)
+utilization, routed          64.6% (cells 19.3%, spares 0.35%, taps 0.5%)
+standard cells outside the   31.7% at the floorplan, 36.3% routed
+macros
+============================ ===================================================
+
+Macros cover 44% of the core. The standard cells fill 36% of the rest
+after the clock trees, repairs and hold buffers, which leaves room for
+the pin channels and the capture-bus repeaters.
 
 5.2 Macro placement
 -------------------
@@ -510,6 +563,124 @@ Routing goes up to M7. The macros block M1 to M4 only, so power straps and
 long wires pass over them. The capture bus crosses the die on M6 and M7
 over the replay wall and the logic, where its repeaters are placed. Its 272
 wires take 17.4 um of M6 tracks.
+
+5.4 ECO readiness
+-----------------
+
+The base layers (wells, implants, active, gate, the local interconnect
+LISD and LIG, V0 and M1, which make the cells) are released once. A
+functional fix after that is made in metal only, by taking spare cells into
+use, so the routed layout carries clusters of spare cells from its first
+placement on. The kit has no gate-array or ECO filler cells, so these
+spares are the only logic that such a change can use.
+
+Mix. Each cluster holds the cells below, chosen from the gates that
+synthesis uses most in the control logic (the synthesized netlist of
+release 1.1 has 13,950 inverters, 3,876 OR2, 2,077 XOR2 and 1,425 XNOR2,
+991 NAND2, 955 NOR2, 640 OAI22, and 9,334 AO32 and 772 AO22, in which it
+builds its multiplexers). NAND2 and NOR2 with the inverters make any
+function, OR2 among them. All are RVT, the flavour of 82% of the
+synthesized cells, except the clock gate, which is SLVT as every
+tpg_clock_gate is.
+
+======= ==================== ===== =====================================================
+Kind    Cell                 Count Reason
+======= ==================== ===== =====================================================
+nand2   NAND2x1_ASAP7_75t_R  2     any function, with the inverters; x1 drives a local
+                                   fan-out of four
+nor2    NOR2x1_ASAP7_75t_R   2     as nand2, for OR terms and synchronous resets
+inv     INVx2_ASAP7_75t_R    2     polarity fixes and the select of the mux; x2 drives
+                                   up to 30 um of new wire
+buf     BUFx4_ASAP7_75t_R    1     a repeater on a rerouted net
+dly     HB1xp67_ASAP7_75t_R  1     a hold fix on a new short path at the fast corner
+aoi22   AOI22x1_ASAP7_75t_R  1     and-or terms of enables and next-state logic
+oai22   OAI22x1_ASAP7_75t_R  1     the or-and dual
+xor2    XOR2x2_ASAP7_75t_R   1     parity, CRC and compare fixes; the drive that the
+                                   CRC logic uses
+mux     AO22x1_ASAP7_75t_R   1     a 2-to-1 multiplexer with one inverter: the kit has no
+                                   multiplexer cell
+tiehi   TIEHIx1_ASAP7_75t_R  1     a constant 1, to force an enable or a select
+dff     SDFHx1_ASAP7_75t_R   2     the scan flip-flop that the scan swap gives 12,580 of
+                                   the design's 13,833 flip-flops
+icg     ICGx2_ASAP7_75t_SL   1     the clock gate of tpg_clock_gate, for a gated group
+======= ==================== ===== =====================================================
+
+Sixteen spares and three TIELOx1 tie cells make a cluster, 2.4 um2 and 8.9
+um of row. The layout of release 1.2 has 97 clusters (47 on the grid, 10 in
+the units, 40 added for reach): 1,552 spares and 291 tie cells, 1.8% of
+its 87,315 logic cells and 0.35% of the core (record R20). Each tie cell holds about ten of the cluster's 29 tied inputs.
+The kinds, counts and pins are kept in flow/spare_mix.txt, which the flow
+and the spare check both read.
+
+Placement. Clusters stand on a grid of 27 um centred on the core. A grid
+point on a macro or within 2 um of one is dropped. Two more clusters go into
+each unit where late changes are most likely (the register file and ring
+node, the credit gate, the arbiter, the tag manager and the replay
+control), at the register nearest the median of each half of the unit's
+registers. Then, while a logic cell lies more than 28 um (Manhattan,
+centre to centre) from every cluster, a cluster is added at the farthest
+such cell; the channels between macros get theirs so. No logic cell of the
+routed layout lies more than 30 um from a spare of every kind; the 2 um
+between the two figures covers legalization and the cells that the repairs
+add. The spare check measures it on the routed layout.
+
+The clusters are made after the first global placement, as a block of rows
+at their point, and legalized with the rest, so that detailed placement,
+the clock tree and the repairs work around them.
+
+Connections. Every logic input is tied low through the cluster's tie cells,
+and every logic output is open. The spare flip-flops and the clock gate
+take the clock of their unit ahead of the tree: ring_clk at the output of
+its test multiplexer in the ring node's two clusters, whose registers all
+run on it, and core_clk at the output of the core clock mux everywhere
+else. Both carry scan_clk in shift. A flip-flop taken into use therefore
+lands on a branch that the tree builder balanced, and the clock checks of
+section 6.3 count these pins. A used clock gate sits at the leaves, so its
+group's registers come one gate later than the rest; its change must time
+hold at the fast corner. The scan flip-flop has no reset pin, and the
+design's registers reset synchronously through their D logic (section
+4.3), so a spare flip-flop taken into use gets its reset from a spare gate
+on D, from the unit's registered reset.
+
+Every spare, tie cell and tie net is kept from the repairs (dont_touch),
+so none is resized or removed. The tree builder stops on a kept sink, so
+the tree step frees the spare flip-flops and clock gates while it builds
+the tree and keeps them again before its repairs. Without that, the
+placement repair had upsized five spare flip-flops whose outputs drive a
+long chain hop (record R20).
+
+Scan. The spare flip-flops are stitched into the scan chains of their clock
+domain with the rest, SE on scan_en, and the spare clock gate's SE is on
+the test enable of the design's clock gates. A flip-flop taken into use is
+then scanned and observed as it stands, and a used clock gate passes the
+clock in shift, as the design's do. The chains grow by the spare
+flip-flops, about 12 each.
+
+Checks. scripts/check_spares.py lists the spares of the routed DEF by
+cluster and kind, and checks that each cluster has the whole mix, that
+every tied input is on a tie net, that every clock and test pin is on its
+net, that every logic output is open, and the 30 um reach. The final
+netlist stays equivalent to the RTL, the structure and crossing checks
+pass, and the scan shift simulation flushes every chain with the spare
+flip-flops in it.
+
+Metal-only change. A change takes spares into use by reconnecting their
+pins, removes the wires of every net whose pins changed, and routes those
+nets again on M2 to M7, incrementally. No cell is added, moved, resized or
+removed, so the base layers stay as released. The change is then signed
+off again in full:
+
+* the sign-off's frozen check against the released layout, keeping base
+  layers, pins, pin order and outline;
+* equivalence of the changed netlist with the changed RTL;
+* every mode at both corners on parasitics extracted anew, and the clock
+  checks;
+* crossings, the four-state reset simulation and the scan shift
+  simulation;
+* DRC, LVS, antennas (no diode can be added, so a long new net must change
+  layer) and static drop.
+
+Record R20 gives a trial of this procedure.
 
 6 Budgets
 =========
