@@ -188,7 +188,7 @@ routecheck-case: $(FLOW_STAMPS)/route.done
 # changed nets costs a neighbour up to about 1.5 ps (record R20), so the
 # margin is 7 ps to keep 5.7 ps at sign-off.
 ECO_MARGIN       := 7.0
-ECO_PORT_MARGIN  := 15.0
+ECO_PORT_MARGIN  := 20.0
 ECO_PORT_CLOCKS  := scan_clk
 ECO_STEP         := 10.0
 ECO_BUFFER       := BUFx2_ASAP7_75t_R

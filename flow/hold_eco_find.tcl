@@ -19,7 +19,8 @@ read_spef $::env(ECO_SPEF)
 # Paths from an input port timed against scan_clk's own registers get a
 # wider margin. Their budget counts from a reference register near the mean
 # clock arrival, and in shift at FF this timer chose one 8.7 ps later than
-# sign-off's on the same layout. Other ports keep the margin of the
+# sign-off's on the same layout (10.4 ps on that of record R20, whose 15 ps
+# left a capture input at 4.6 ps). Other ports keep the margin of the
 # registers, because their buffers would also delay functional paths (an
 # Ack input missed setup in gen2 by 2.6 ps with one).
 set margin      $::env(ECO_MARGIN)
