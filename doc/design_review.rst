@@ -206,3 +206,95 @@ the claim of no function change rests on the bench.
 Synthesis gives 70,705 cells against 78,418 for the same constraints before,
 because the groups whose gate opens exactly at their load lost their hold
 multiplexers. Run record R16 gives the clock trees and the power.
+
+4 Release 1.2
+=============
+
+Three findings were raised against release 1.1 as a production block
+before its base masks. The table below gives each with the run or check
+that closes it.
+
++------+--------------------------------------------+----------+------------------------------------------+------------------------------+
+| ID   | Failing case                               | Severity | Fix in this design                       | Covered by                   |
++======+============================================+==========+==========================================+==============================+
+| E1   | The routed layout held no spare cell, so   | high     | Clusters of 16 spares and three tie      | own spare check and its      |
+|      | any functional fix after the base masks    |          | cells on a 27 um grid, two more in each  | case, record R20 (metal-only |
+|      | would have needed every mask again.        |          | of five units and more for a reach of 30 | trial, sign-off frozen       |
+|      |                                            |          | um; inputs tied, outputs open,           | check)                       |
+|      |                                            |          | flip-flops and clock gate on their unit  |                              |
+|      |                                            |          | clock and scan chain (5.4).              |                              |
++------+--------------------------------------------+----------+------------------------------------------+------------------------------+
+| E2   | The top M6 strap lay 7.7 um below the      | medium   | One more M6 pair 1.2 um inside the north | sign-off ir, feed-point runs |
+|      | core's north edge, so the cells of the     |          | edge, far from the hot spot of the       | of record R21                |
+|      | script-store channels reached M7 over long |          | global route (7.1 of the integration     |                              |
+|      | M5 straps and the drop at the chip's feed  |          | notes).                                  |                              |
+|      | points passed 3% unless every M7 strap was |          |                                          |                              |
+|      | fed every 10.8 um.                         |          |                                          |                              |
++------+--------------------------------------------+----------+------------------------------------------+------------------------------+
+| E3   | The unit table still gave the estimates at | low      | Units measured in a synthesis that keeps | ``make unit-cells``, record  |
+|      | 16 streams, and the outline section a core |          | them apart, the flat total, and the      | R22                          |
+|      | of an older layout.                        |          | outline and utilization of this release  |                              |
+|      |                                            |          | (1.1, 5.1).                              |                              |
++------+--------------------------------------------+----------+------------------------------------------+------------------------------+
+
+4.1 Review of the spare-cell plan
+---------------------------------
+
+Section 5.4 of the specification was reviewed before it was built, by a
+reviewer who had only the requirements and that section. Each serious
+finding got a change and a check or run; the minor findings and notes are
+listed with what was done about them.
+
++------+--------------------------------------------+----------+------------------------------------------+------------------------------+
+| ID   | Failing case                               | Severity | Fix in this design                       | Covered by                   |
++======+============================================+==========+==========================================+==============================+
+| V1   | All spare flip-flops ran on core_clk, but  | serious  | The ring node's two clusters take        | own spare check (clock pin   |
+|      | the ring node, one of the units named for  |          | ring_clk from its test multiplexer       | of each cluster), scan shift |
+|      | late changes, runs on ring_clk, so a fix   |          | (5.4).                                   | simulation (chain 15)        |
+|      | there had no usable flip-flop.             |          |                                          |                              |
++------+--------------------------------------------+----------+------------------------------------------+------------------------------+
+| V2   | Spare flip-flops off the chains become     | serious  | Spare flip-flops are stitched into the   | scan shift simulation at SS  |
+|      | unscanned X sources once used, against     |          | chains of their domain, SE on scan_en    | and FF, own spare check (SI  |
+|      | full scan.                                 |          | (5.4).                                   | and QN on a chain)           |
++------+--------------------------------------------+----------+------------------------------------------+------------------------------+
+| V3   | A spare clock gate with SE tied low stops  | serious  | The spare clock gate's SE is on the test | own spare check (SE net)     |
+|      | its group in shift once used.              |          | enable of the design's clock gates       |                              |
+|      |                                            |          | (5.4).                                   |                              |
++------+--------------------------------------------+----------+------------------------------------------+------------------------------+
+| V4   | The plan did not say what a metal-only     | serious  | Section 5.4 lists the checks of a        | own equivalence check of the |
+|      | change must verify again, nor show that    |          | change. The routed netlist with its      | routed netlist, record R20   |
+|      | the equivalence check passes with the      |          | spare flip-flops is proved equal to the  | trial                        |
+|      | spare flip-flops in.                       |          | RTL.                                     |                              |
++------+--------------------------------------------+----------+------------------------------------------+------------------------------+
+| V5   | Spare clock pins spread over the channels  | minor    | Measured: insertion and skew with and    | own clock check              |
+|      | lengthen the tree.                         |          | without the spares (record R20).         |                              |
++------+--------------------------------------------+----------+------------------------------------------+------------------------------+
+| V6   | A used clock gate sits at leaf latency,    | minor    | Stated in 5.4; its change must time hold | written down                 |
+|      | one gate after the rest.                   |          | at FF.                                   |                              |
++------+--------------------------------------------+----------+------------------------------------------+------------------------------+
+| V7   | BUFx4 is too fast for a hold fix.          | minor    | One HB1xp67 delay cell a cluster.        | own spare check (mix)        |
++------+--------------------------------------------+----------+------------------------------------------+------------------------------+
+| V8   | No tie-high cell for forcing an enable     | minor    | One TIEHIx1 a cluster, output open.      | own spare check (mix)        |
+|      | high.                                      |          |                                          |                              |
++------+--------------------------------------------+----------+------------------------------------------+------------------------------+
+| V9   | The reach rule leaves little room for      | minor    | Built at 28 um, checked at 30 um on the  | own spare check (reach)      |
+|      | legalization and repair cells.             |          | routed layout, with every repair cell    |                              |
+|      |                                            |          | counted.                                 |                              |
++------+--------------------------------------------+----------+------------------------------------------+------------------------------+
+| V10  | Tied D pins may show as unconstrained      | minor    | Checked: the sign-off constrained check  | sign-off constrained         |
+|      | endpoints.                                 |          | passes.                                  |                              |
++------+--------------------------------------------+----------+------------------------------------------+------------------------------+
+| V11  | The base layers were not named, and        | minor    | Named in 5.4, with the layer rule for    | sign-off frozen, antenna     |
+|      | antenna repair is not open to a metal      |          | long new nets.                           |                              |
+|      | change.                                    |          |                                          |                              |
++------+--------------------------------------------+----------+------------------------------------------+------------------------------+
+| V12  | OR2, the second gate of the statistics,    | note     | NAND2 and NOR2 with inverters make OR2;  | written down                 |
+|      | was missing and AO32 was called the        |          | the text names AO22 and AO32.            |                              |
+|      | multiplexer.                               |          |                                          |                              |
++------+--------------------------------------------+----------+------------------------------------------+------------------------------+
+| V13  | RVT spares may be too slow for a fix on a  | note     | Listed as a weakness; the flavour cannot | written down                 |
+|      | 1.6 GHz critical path.                     |          | change after release.                    |                              |
++------+--------------------------------------------+----------+------------------------------------------+------------------------------+
+| V14  | The kit has no gate-array or ECO filler    | note     | Stated in 5.4.                           | written down                 |
+|      | cells.                                     |          |                                          |                              |
++------+--------------------------------------------+----------+------------------------------------------+------------------------------+

@@ -122,22 +122,24 @@ tx_ready and tx_beat are all high.
 
 The trees are built from SLVT buffers of the BUFx12 class with trunks on
 M5 to M7, and one tree below the mux serves both rates. The table below
-gives the project's clock check in ps (record R19). The core_clk
-skew covers all 12,950 sinks (gated and free flip-flops and the 30 SRAM
-clock pins) in both rate modes.
+gives the project's clock check in ps (record R23). The core_clk
+skew covers all 13,140 sinks (gated and free flip-flops, the 190 spare
+flip-flops on core_clk and the 30 SRAM clock pins) in both rate modes.
 
 =================================== ======== ==========
 Figure                              SS       Limit
 =================================== ======== ==========
-core_clk insertion from clk_g3      312.1    < 380
-core_clk insertion from clk_g2      324.7    < 380
-core_clk skew, every sink           29.6     < 60
-macro clock lead                    7.4      <= 25
-cap_clk insertion                   236.7    < 380
-cap_clk skew                        12.1     < 60
+core_clk insertion from clk_g3      327.2    < 380
+core_clk insertion from clk_g2      323.9    < 380
+core_clk skew, every sink           44.3     < 60
+macro clock lead                    10.6     <= 25
+cap_clk insertion                   221.7    < 380
+cap_clk skew                        10.0     < 60
 =================================== ======== ==========
 
-At FF the core_clk skew over every sink is 26.7 ps.
+At FF the core_clk skew over every sink is 36.3 ps. The spare flip-flops
+spread over the whole standard-cell area raised the skew from 29.6 ps in
+release 1.1 (record R20).
 
 3 Resets
 ========
@@ -303,7 +305,9 @@ M5 (SRAMs)  straps over each SRAM to its M4    0.120   0.072   2.7
             supply bars
 =========== ================================== ======= ======= ======
 
-Vias join M1 to M2, M2 to M5, M5 to M6 and M6 to M7. M6 is the only
+One more M6 pair stands 1.2 um inside the core's north edge (VSS at
+y = 204.00 um, VDD at 204.38 um), so the top rows reach M6 there too
+(record R21). Vias join M1 to M2, M2 to M5, M5 to M6 and M6 to M7. M6 is the only
 horizontal routing layer over the SRAMs, so its straps take the pitch of
 M7, not that of M5 (record R12). In the committed
 abstract the VDD straps stand at x = 4.56 + 10.8 k um (k from 0 to 29),
@@ -354,10 +358,16 @@ there reach M7 over long M5 straps. On the layout before the M6 straps
 took the pitch of M7 (commit 4b38402), every second strap in rows of
 21.6 um gave 2.11% and 2.23% (record R13).
 
-The block therefore requires of the chip grid a feed point on every M7
-strap of each rail, in rows at most 10.8 um apart along the strap. The
-drop in the chip's own M8, M9 and bumps is not in these figures and adds
-to them.
+On the layout of release 1.2, with one more M6 pair at the north edge
+(record R21), every second strap in rows of 21.6 um gives 3.23% on VDD and
+2.71% on VSS, every second strap in rows of 10.8 um 2.91% and 2.01%, and
+every strap in rows of 21.6 um 2.18% and 2.02%.
+
+The block therefore requires of the chip grid a feed point on every
+second M7 strap of each rail (21.6 um apart in x), in rows at most 10.8 um
+apart along the strap: 2.91% on VDD and 2.01% on VSS at the workload's
+power. The drop in the chip's own M8, M9 and bumps is not in these
+figures and adds to them.
 
 8 Scan
 ======
@@ -370,16 +380,17 @@ clock domain, with the stages of a synchronizer kept together. Each domain
 has one chain and the rest go to core_clk, which holds 12 of the 16, so
 the other four hold the flip-flops of cap_clk, ring_clk and the core clock
 mux. Chains of one domain are cut to about equal length. The table below
-gives the chains of the release layout, as the project's floorplan check
-counts them from the stitched design. The scan shift simulation of record
-R19 shifts through all of them.
+gives the chains of the release layout, as the stitching step counts them.
+They include the 194 spare flip-flops of section 10, 190 on core_clk and
+four on ring_clk. The scan shift simulation of record R20 shifts through
+all of them.
 
 ==================== ====== ==========================
 Domain               Chains Flip-flops in each chain
 ==================== ====== ==========================
-core_clk             12     1,077
+core_clk             12     1,092 or 1,093
 cap_clk              1      544
-ring_clk             1      351
+ring_clk             1      355
 clk_g2 (mux)         1      11
 clk_g3 (mux)         1      5
 ==================== ====== ==========================
@@ -463,7 +474,51 @@ pin's capacitance, so the view gives up to 11.8 ps more hold slack (10.7 ps,
 1.71% of the period, in gen3). A top should keep a hold margin of 2% of the
 period on tx_ready and rx_*.
 
-10 Estimates and open items
+10 Spare cells and metal-only changes
+====================================
+
+The layout holds 97 clusters of spare cells for functional fixes made in
+metal only after the base masks (Lakeshore-TPG Specification, section
+5.4). Each cluster has the cells below; their inputs are tied low through
+three TIELOx1 cells of the cluster and their outputs are open, but for the
+flip-flops and the clock gate.
+
+===== ==================== ===== ==================================================
+Kind  Cell                 Each  Connections
+===== ==================== ===== ==================================================
+nand2 NAND2x1_ASAP7_75t_R  2     inputs tied low, output open
+nor2  NOR2x1_ASAP7_75t_R   2     inputs tied low, output open
+inv   INVx2_ASAP7_75t_R    2     input tied low, output open
+buf   BUFx4_ASAP7_75t_R    1     input tied low, output open
+dly   HB1xp67_ASAP7_75t_R  1     input tied low, output open
+aoi22 AOI22x1_ASAP7_75t_R  1     inputs tied low, output open
+oai22 OAI22x1_ASAP7_75t_R  1     inputs tied low, output open
+xor2  XOR2x2_ASAP7_75t_R   1     inputs tied low, output open
+mux   AO22x1_ASAP7_75t_R   1     inputs tied low, output open (a 2-to-1 mux with
+                                 an inverter)
+tiehi TIEHIx1_ASAP7_75t_R  1     output open
+dff   SDFHx1_ASAP7_75t_R   2     D tied low, CLK on core_clk (ring_clk in the ring
+                                 node), SE on scan_en, SI and QN in a scan chain
+icg   ICGx2_ASAP7_75t_SL   1     ENA tied low, CLK as dff, SE on scan_en, GCLK open
+===== ==================== ===== ==================================================
+
+The release layout has 1,552 spares and 291 tie cells: 47 clusters on a
+27 um grid over the standard-cell area, two in each of the ring node,
+credit gate, arbiter, tag manager and replay control, and 40 more in the
+channels between macros, so that every logic cell lies within 30 um of a
+spare of every kind (28.4 um at worst, record R20). ``doc/tpg_spares.txt``
+lists each cluster with its position and kinds; the routed picture of the
+README marks them. The spare flip-flops count in the scan chains of
+section 8 and in the clock figures of section 2.4.
+
+A metal-only change reconnects spare pins, removes the wires of the nets
+whose pins changed and routes them again on M2 to M7; no cell is added,
+moved, resized or removed. Its views and sign-off are then made anew, as
+section 5.4 of the specification lists. Record R20 gives a trial: two
+spares taken into use, six nets routed again, and the sign-off's frozen
+check of base layers, pins, pin order and outline passed.
+
+11 Estimates and open items
 ===========================
 
 The SRAM macros have typical-only views, so every figure that involves

@@ -32,6 +32,9 @@ R16   r16_clock_gating         sign-off     +14.6    0       +6.3    45         
 R17   r17_hold_eco             sign-off     +14.6    0       +6.3    45         0      323.1 x 203.0
 R18   r18_release              sign-off     +17.7    0       +5.8    11         0      323.1 x 203.0
 R19   r19_global_route_guides  sign-off     +17.8    0       +5.7    11 to 0    0      323.1 x 203.0
+R20   r20_spare_cells          quick        +19.6    0       +5.8    0 (guides) 0      323.1 x 203.0
+R21   r21_north_edge_grid      power, ir    --       --      --      0 (guides) 0      323.1 x 203.0
+R22   r22_size_outline         synthesis    --       --      --      --         --     323.1 x 203.0
 ===== ======================== ============ ======== ======= ======= ========== ====== =====================
 
 R04's first tree, before the repairs in every mode, missed setup by 99.3 ps

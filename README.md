@@ -14,7 +14,9 @@ one level, `tpg`, with the top module `tpg_top`.
 The picture shows the routed layout with its clock nets: the replay wall of
 16 SRAMs in the west, the north row of pattern and script stores, the last
 pattern pair, the replay index and the outstanding-request table on the south
-edge. `make layout-picture` draws it from the routed DEF.
+edge, with a white square on each spare-cell cluster. It is the layout of
+commit a87269e (release 1.2 in preparation). `make layout-picture` draws it
+from the routed DEF.
 
 ## Targets and results
 
@@ -92,6 +94,85 @@ What stays open in this release:
 - Setup (+17.8 ps) and hold (+5.7 ps) are met but thin, and every figure
   that involves the SRAMs rests on their typical-only views.
 
+## Work towards release 1.2 (open)
+
+Release 1.1 (tag `v1.1`) is the signed-off release; the table above gives
+its figures. The commits after it prepare release 1.2, whose layout is
+that of commit a87269e with the Liberty views of c5dee57. Release 1.2 is
+not signed off: the clean-checkout `make signoff SIGNOFF_ARGS="-j 8
+--record"` and the `--release` run have not been run to the end on it,
+and it is not tagged. What was run on its layout, in the working build:
+
+- sign-off groups corners, parasitics, slack and electrical: all passed;
+  setup +19.6 ps (gen3 SS, a stream's beat count to the arbiter), hold
+  +5.8 ps (FF, a scan path), capture inputs in shift +10.9 ps; constrained
+  passed on the layout before the last hold margins (record R20);
+- the project's clock check: core_clk insertion 327.2 / 323.9 ps (clk_g3
+  / clk_g2, SS), skew 44.3 ps (SS) and 36.3 ps (FF) over 13,140 sinks;
+  SLVT 15.4%; spare check and its failing case; route check;
+- on the layout before the last hold margins: equivalence of the routed
+  netlist with the RTL, reset from X, capture path, SRAM models, rate
+  switch (four runs), scan shift (16 chains, longest 1,093) and the view
+  check (worst 1.83% of the period);
+- static drop at chip feed points (record R21): every second M7 strap in
+  rows of 10.8 um gives 2.91% (VDD) and 2.01% (VSS), the chosen chip-feed
+  pattern; the default full-strap feed was not run on this layout.
+
+What it changes:
+
+- Spare cells for metal-only fixes (specification section 5.4, record
+  R20): 97 clusters, 1,552 spares of 12 kinds and 291 tie cells, 1.8% of
+  the logic cells, every logic cell within 30 um (28.4 um at worst) of a
+  spare of every kind; spare flip-flops on their unit's clock tree and
+  scan chains. `make sparecheck` checks them; `make eco-trial` takes a
+  spare gate and flip-flop into use on the routed layout, and the
+  sign-off's frozen check of base layers, pins, pin order and outline
+  passed (4 of 4, 0 cells changed, 6 nets rerouted). The routed picture
+  marks the clusters with white squares. The plan was reviewed before it
+  was built (design review section 4.1).
+- An M6 strap pair at the core's north edge (record R21).
+- The specification's unit sizes as synthesized and its outline as built
+  (sections 1.1 and 5.1, record R22). The planned size is the synthesized
+  71,362 cells, 10.8% under the requirement's estimate of about 80,000,
+  because the clock-gated groups lost their hold multiplexers (record
+  R16); nothing was padded or cut.
+
+Weaknesses found for release 1.2: the spares are RVT and may be too slow
+for a fix on a 1.6 GHz critical path, and their flavour cannot change in
+metal; a used spare clock gate sits one gate after the balanced leaves;
+the spare flip-flops raised the core_clk skew from 29.6 to 44.3 ps; the
+trial change was checked for frozen layers only, not for timing, DRC or
+LVS; the integration notes still give some figures of release 1.1 where
+they name record R19.
+
+Open for release 1.2: the clean-checkout sign-off with `--record`, the
+`--release` run, the full-strap IR figure, the record of the release run
+(R23) and the tag `v1.2`.
+
+## Metal-only changes
+
+The release 1.2 database is the base of any later metal-only change. The
+flow is deterministic at its fixed 8 threads (record R18 rebuilt the
+routed DEF byte for byte); the clean-checkout rebuild of release 1.2 has
+not been run yet. A metal-only change may touch only:
+
+- a new ECO stage on the routed database, written like `flow/eco_trial.tcl`
+  (reconnect spare pins, remove the wires of the nets whose pins changed,
+  incremental global and detailed route on M2 to M7), and its make target;
+- the RTL and the sign-off configuration of the change, with [frozen]
+  starting at the release DEF and keeping `base_layers`, `pins`,
+  `pin_order` and `outline`, as `signoff/tpg_eco_trial.toml` does;
+- the views, records and documents made anew from the changed layout.
+
+It must not touch the synthesis, floorplan, placement, clock-tree or
+routing stages (`tools/synth.tcl`, `flow/config.mk`, `flow/pdn.tcl`,
+`flow/spares.tcl` and the other scripts before the ECO stage), the
+constraints or `flow.mk`'s stage settings, since any of these rebuilds the
+base layers. `make eco-trial` shows the procedure on two spares (record
+R20): the frozen check passed with no cell added, moved, resized or
+removed. The spares and their clusters are listed in
+[doc/tpg_spares.txt](doc/tpg_spares.txt).
+
 ## Status
 
 The figures above come from commit 2753045 (layout) and cd8c889 (its
@@ -164,6 +245,9 @@ versions in [tools/README.rst](tools/README.rst).
 | `make views-update` | copies the abstract and the nine Liberty views into `views/`, which the sign-off compares with the built ones |
 | `make viewcheck` | each mode at SS and FF: port slacks through the Liberty view and the hand-off SDC against flat timing |
 | `make model` | the Murphi models of the replay rules (outside CI) |
+| `make sparecheck` | the spare clusters, ties, clock and test pins and reach on the routed DEF (`sparecheck-case` sees it fail) |
+| `make eco-trial` | a trial metal-only change on the routed layout and the sign-off's frozen check of it (not released) |
+| `make unit-cells` | the cells of each unit, from a synthesis that keeps the units apart |
 | `make ci` | what CI runs on every landing (`.ci/run` calls it) |
 | `make signoff` | rebuilds to GDS and runs the whole sign-off and the project's own checks |
 
