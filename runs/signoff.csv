@@ -1,16 +1,16 @@
 name,figure,value
 tpg,bench_inject_cycles,9
 tpg,bench_write256_cycles,17
-tpg,cell_area_um2,12702
+tpg,cell_area_um2,12904.1
 tpg,core_area_um2,65609.5
 tpg,die_area_um2,67901.3
 tpg,excepted_endpoints,1770
 tpg,exceptions,21
-tpg,hold_slack_ns,0.005723
+tpg,hold_slack_ns,0.00584
 tpg,max_delays_ns,0.625
 tpg,period_ns,0.625
-tpg,power_mw,269.872
-tpg,setup_slack_ns,0.017802
+tpg,power_mw,270.26
+tpg,setup_slack_ns,0.019633
 tpg,synth_cells,71362
-tpg,timed_endpoints,107423
-tpg,wire_length_um,1.14551e+06
+tpg,timed_endpoints,108296
+tpg,wire_length_um,1.1328e+06
