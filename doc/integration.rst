@@ -15,9 +15,9 @@ formats and registers are given in the Lakeshore-TPG Interface, and the
 derivations of floorplan and budgets in the Lakeshore-TPG Specification.
 
 Unless a figure names another record, it was measured on the layout of the
-clean-checkout sign-off of commit cd8c889 (layout of commit 2753045,
-record R19), which has 71,362 synthesized cells and 87,234 cells after
-routing.
+clean-checkout sign-off of release 1.2 (commit c113296, layout of commit
+a87269e, record R23), which has 71,362 synthesized cells and 89,244 cells
+after routing, 1,552 spare cells among them.
 
 1 Outline and layers
 ====================
@@ -85,20 +85,20 @@ no asynchronous reset, so the source clocks must follow the rules below
 Core reset ends with clk_g2 selected, Gen1 on and CONTROL.link_ready low.
 A switch stops core_clk and tx_clk for a few cycles of each source, and
 the Lakeshore-TPG Interface allows a pause of less than 10 ns. The longest
-tx_clk period measured was 4.37 ns at SS and 4.21 ns at FF (record R19).
+tx_clk period measured was 4.39 ns at SS and 4.22 ns at FF (record R23).
 
 The rate switch was simulated on the routed netlist with layout delays,
 in two runs at each corner, each with at least 100 switches each way at
 random phase, core resets at random phase and a stream of 256-byte writes.
-Every run checked 22,987 to 23,796 beats and none was lost or repeated
-(record R19). The table below gives the
+Every run checked 22,981 to 23,801 beats and none was lost or repeated
+(record R23). The table below gives the
 shortest high or low phase in ps, against the limit of 280 ps.
 
 ====== ====================== ====================
 Corner Core clock mux output  tx_clk at the port
 ====== ====================== ====================
-SS     302                    294
-FF     309                    302
+SS     300                    293
+FF     310                    304
 ====== ====================== ====================
 
 2.3 Forwarded clock
@@ -181,7 +181,7 @@ frame word for ring_rst_n) are taken. No TLP is sent after core reset
 until CONTROL.link_ready is set over the ring. core_rst_n reaches tx_valid
 through a gate, and that path is bounded at 625 ps together with the
 output budget of tx_valid, which leaves 175 ps inside the block in gen2
-(record R04). Its worst slack is +23.3 ps at SS in gen2 (record R19).
+(record R04). Its worst slack is +32.5 ps at SS in gen2 (record R23).
 
 test_mode and scan_en must be low in functional operation. While
 test_mode is high the reset synchronizers are bypassed, so the two reset
@@ -226,8 +226,8 @@ Every input is driven by BUFx4_ASAP7_75t_R and every output is loaded with
 A link output meets hold when it changes no earlier than tx_clk at the pin,
 and an input when its path is longer than the lead of tx_clk over its
 register clock. The thinnest paths are the tx_ready input into the
-transmit output register (+17.8 ps setup, gen3 at SS) and the capture
-input cap_in_data[24] in shift (+6.9 ps hold at FF).
+transmit output register (+19.8 ps setup, gen3 at SS) and the capture
+input cap_in_data[97] in shift (+10.9 ps hold at FF).
 
 5 Pins
 ======
@@ -317,11 +317,13 @@ to 205.209 um.
 7.2 Current
 -----------
 
-The sign-off power of the sustained workload (gen3, TT) is 269.9 mW, of
-which the SRAMs take 250.2 mW (record R19). The kit's typical
+The sign-off power of the sustained workload (gen3, TT) is 270.3 mW, of
+which the SRAMs take 250.2 mW (record R23). The SRAMs' share rests on
+their typical-only views and the specification's macro power, so it is an
+estimate. The kit's typical
 supply is 0.7 V, the nominal voltage of its TT libraries, and the IR
-figures use the same supply (16.7 mV is 2.39% of 0.7 V). Each rail
-therefore carries 269.9 mW / 0.7 V = 385.6 mA at the workload, into the
+figures use the same supply (12.1 mV is 1.72% of 0.7 V). Each rail
+therefore carries 270.3 mW / 0.7 V = 386.1 mA at the workload, into the
 block on VDD and back on VSS, of which 357.4 mA is the SRAMs' share.
 
 7.3 IR drop and feed points
@@ -330,44 +332,35 @@ block on VDD and back on VSS, of which 357.4 mA is the SRAMs' share.
 Static IR drop must stay under 3% of the supply on each rail, and the
 block is one level, so the whole 3% belongs to its grid. The sign-off
 feeds each rail along the full length of every M7 strap. A chip grid on M8
-meets the straps only where its own straps cross them, so records R13,
-R18 and R19 also fed each rail at points on the M7 straps, on every strap or on
-every second one (21.6 um apart in x), in rows at a pitch P along the
-strap, with the VSS rows half a pitch from the VDD rows. The table below
-gives the drop of each pattern at the workload's power. The first and
-last rows were measured on the layout of release 1.1 (record R19), the
-other three on that of release 1.0 (commit dd9a626, record R18), which has
-the same grid and placement and differs only in its signal wires.
+meets the straps only where its own straps cross them, so each rail was
+also fed at points on the M7 straps, on every strap or on every second one
+(21.6 um apart in x), in rows at a pitch P along the strap, with the VSS
+rows half a pitch from the VDD rows. The table below gives the drop of
+each pattern at the workload's power on the release layout (record R23).
 
 ====================================== =========== =========== ========
 Feed points                            VDD         VSS         Points
                                                                a rail
 ====================================== =========== =========== ========
-every strap, full length (sign-off)    2.34%       2.39%       30 pins
-every second strap, rows 21.6 um       3.36%       3.77%       135
-every second strap, rows 10.8 um       3.24%       3.07%       285
-every strap, rows 21.6 um              2.56%       3.02%       270
-every strap, rows 10.8 um              2.56%       2.48%       570
-                                       17.9 mV     17.3 mV
+every strap, full length (sign-off)    1.72%       1.24%       30 pins
+every second strap, rows 21.6 um       3.23%       2.71%       135
+every second strap, rows 10.8 um       2.91%       2.01%       285
+every strap, rows 21.6 um              2.18%       2.02%       270
+every strap, rows 10.8 um              2.00%       1.43%       570
 ====================================== =========== =========== ========
 
-The worst points lie at the north edge, in the channels between the
-script-store macros (VDD at 254.0, 204.4 um and VSS at 125.7, 204.7 um).
-The top M6 strap lies 7.7 um below the core's north edge, so the cells
-there reach M7 over long M5 straps. On the layout before the M6 straps
-took the pitch of M7 (commit 4b38402), every second strap in rows of
-21.6 um gave 2.11% and 2.23% (record R13).
-
-On the layout of release 1.2, with one more M6 pair at the north edge
-(record R21), every second strap in rows of 21.6 um gives 3.23% on VDD and
-2.71% on VSS, every second strap in rows of 10.8 um 2.91% and 2.01%, and
-every strap in rows of 21.6 um 2.18% and 2.02%.
+Every pattern peaks on VDD at a clock leaf buffer in the replay wall's
+channel (82.7, 147.2 um). Before the M6 pair at the north edge (record
+R21), the worst points lay in the script-store channels at the north edge,
+and every second strap in rows of 21.6 um gave 3.36% and 3.77% (record
+R18).
 
 The block therefore requires of the chip grid a feed point on every
 second M7 strap of each rail (21.6 um apart in x), in rows at most 10.8 um
 apart along the strap: 2.91% on VDD and 2.01% on VSS at the workload's
-power. The drop in the chip's own M8, M9 and bumps is not in these
-figures and adds to them.
+power. ``signoff/tpg_feed.toml`` holds this pattern for the sign-off's
+power and ir groups. The drop in the chip's own M8, M9 and bumps is not
+in these figures and adds to them.
 
 8 Scan
 ======
@@ -382,7 +375,7 @@ the other four hold the flip-flops of cap_clk, ring_clk and the core clock
 mux. Chains of one domain are cut to about equal length. The table below
 gives the chains of the release layout, as the stitching step counts them.
 They include the 194 spare flip-flops of section 10, 190 on core_clk and
-four on ring_clk. The scan shift simulation of record R20 shifts through
+four on ring_clk. The scan shift simulation of record R23 shifts through
 all of them.
 
 ==================== ====== ==========================
@@ -454,28 +447,28 @@ in OpenSTA, with flat timing of the routed netlist and its SPEF. Each
 difference must stay within 2% of the period of the clock that times the
 port. Clock ports and ports held by case analysis are left out. The table
 below gives the worst port of each case on the release layout (record
-R19), and all six pass.
+R23), and all six pass.
 
 ====== ====== ===== ================ ===== ========== ====== =======
 Mode   Corner Ports Worst port       Check Difference Share  Period
                                            (ps)       (%)    (ps)
 ====== ====== ===== ================ ===== ========== ====== =======
-gen3   SS       889 rx_nph_limit[3]  hold       10.68   1.71     625
-gen3   FF       889 rx_nph_limit[3]  hold        6.92   1.11     625
-gen2   SS       889 rx_nph_limit[3]  hold       11.84   1.18    1000
-gen2   FF       889 rx_nph_limit[3]  hold        7.13   0.71    1000
-shift  SS       890 scan_out[6]      setup      24.91   0.25   10000
-shift  FF       890 tx_seq[8]        setup      14.47   0.14   10000
+gen3   SS       889 rx_nph_limit[3]  hold       11.43   1.83     625
+gen3   FF       889 rx_nph_limit[3]  hold        7.44   1.19     625
+gen2   SS       889 rx_nph_limit[3]  hold       12.21   1.22    1000
+gen2   FF       889 rx_nph_limit[3]  hold        7.59   0.76    1000
+shift  SS       890 tx_data[118]     setup      23.41   0.23   10000
+shift  FF       890 tx_data[41]      setup      12.43   0.12   10000
 ====== ====== ===== ================ ===== ========== ====== =======
 
 The difference is largest on the link-layer inputs. In flat timing the
 port's driver sees the wire to the input buffer, and in the view only the
-pin's capacitance, so the view gives up to 11.8 ps more hold slack (10.7 ps,
-1.71% of the period, in gen3). A top should keep a hold margin of 2% of the
+pin's capacitance, so the view gives up to 12.2 ps more hold slack (11.4 ps,
+1.83% of the period, in gen3). A top should keep a hold margin of 2% of the
 period on tx_ready and rx_*.
 
 10 Spare cells and metal-only changes
-====================================
+=====================================
 
 The layout holds 97 clusters of spare cells for functional fixes made in
 metal only after the base masks (Lakeshore-TPG Specification, section
@@ -514,9 +507,10 @@ section 8 and in the clock figures of section 2.4.
 A metal-only change reconnects spare pins, removes the wires of the nets
 whose pins changed and routes them again on M2 to M7; no cell is added,
 moved, resized or removed. Its views and sign-off are then made anew, as
-section 5.4 of the specification lists. Record R20 gives a trial: two
-spares taken into use, six nets routed again, and the sign-off's frozen
-check of base layers, pins, pin order and outline passed.
+section 5.4 of the specification lists. Records R20 and R23 give a trial
+on the release layout: two spares taken into use, six nets routed again,
+and the sign-off's frozen check of base layers, pins, pin order and
+outline passed.
 
 11 Estimates and open items
 ===========================
@@ -530,14 +524,14 @@ of section 7.3, and the SRAM delays in the netlist simulations.
 The items below are open.
 
 * The chip-grid feed of section 7.3 is not a locked check. It asks for a
-  feed point on every M7 strap every 10.8 um, because the halved M6 straps
-  leave the cells at the north edge far from M6. Only static drop was
+  feed point on every second M7 strap every 10.8 um. Only static drop was
   analysed.
-* Setup (+17.8 ps) and hold (+5.7 ps) are met but thin (section 4).
+* Setup (+19.6 ps) and hold (+5.8 ps) are met but thin (section 4).
 * The detailed route follows guides of a global route with no gcell edge
-  over the adjusted capacity (record R19). The layout tool's own global
-  route, which times the repairs of that stage, reports 11 such edges, so
-  an ECO that relies on that router's global route sees them again.
+  over the adjusted capacity (records R19 and R23). The layout tool's own
+  global route, which times the repairs of that stage, reports 15 such
+  edges, so an ECO that relies on that router's global route sees them
+  again.
 * The TT Liberty views and TT offsets are not compared with flat timing,
   the abstract has not been routed to in a top, and the pin order is not
   compared with the floorplan script.

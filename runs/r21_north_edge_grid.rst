@@ -61,7 +61,8 @@ in rows of 21.6 um, the pattern aimed at, still gives 3.23% on VDD. The
 integration notes state the chosen pattern as the block's requirement on
 the chip grid. The drop of the chip's own M8, M9 and bumps adds to these
 figures, and the default full-strap feed of the sign-off was not run on
-this layout within this record.
+this layout within this record. Record R23 repeats every pattern on the
+release layout, with the default feed at 1.72% (VDD) and 1.24% (VSS).
 
 4 Worst paths by class
 ======================

@@ -35,6 +35,7 @@ R19   r19_global_route_guides  sign-off     +17.8    0       +5.7    11 to 0    
 R20   r20_spare_cells          quick        +19.6    0       +5.8    0 (guides) 0      323.1 x 203.0
 R21   r21_north_edge_grid      power, ir    --       --      --      0 (guides) 0      323.1 x 203.0
 R22   r22_size_outline         synthesis    --       --      --      --         --     323.1 x 203.0
+R23   r23_release              sign-off     +19.6    0       +5.8    0 (guides) 0      323.1 x 203.0
 ===== ======================== ============ ======== ======= ======= ========== ====== =====================
 
 R04's first tree, before the repairs in every mode, missed setup by 99.3 ps
@@ -44,7 +45,8 @@ R19's overflow runs from the layout tool's global route (11) to that of
 the guides that the detailed route follows (0).
 
 R17 holds the clean-checkout run of commit 4b38402 that gave SIGNOFF PASS,
-and R18 that of commit dd9a626, the layout of release 1.0.
+R18 that of commit dd9a626, the layout of release 1.0, R19 that of release
+1.1 and R23 that of release 1.2 (layout of commit a87269e).
 R07 lists the last of its whole sign-off runs, which gave SIGNOFF PASS. The
 first read +17.9 ps of setup and +4.7 ps of hold, before the scan and port
 fixes.

@@ -15,53 +15,78 @@ The picture shows the routed layout with its clock nets: the replay wall of
 16 SRAMs in the west, the north row of pattern and script stores, the last
 pattern pair, the replay index and the outstanding-request table on the south
 edge, with a white square on each spare-cell cluster. It is the layout of
-commit a87269e (release 1.2 in preparation). `make layout-picture` draws it
-from the routed DEF.
+commit a87269e (release 1.2). `make layout-picture` draws it from the
+routed DEF.
 
 ## Targets and results
 
 The table gives each target of the specification against the figure of
-release 1.1, measured on the layout of commit 2753045 in the
-clean-checkout run of record R19 unless a row names another source.
+release 1.2, measured on the layout of commit a87269e in the
+clean-checkout run of record R23 unless a row names another source.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
-| Setup, every mode at SS with 5% OCV | >= 0 | +17.8 ps gen3, +23.3 ps gen2 | sign-off `slack` |
-| Hold, every mode at SS and FF | >= 0 | +5.7 ps (FF, a scan path into the ECRC state) | sign-off `slack` |
+| Setup, every mode at SS with 5% OCV | >= 0 | +19.6 ps gen3, +24.2 ps gen2 | sign-off `slack` |
+| Hold, every mode at SS and FF | >= 0 | +5.8 ps (FF, a scan path between pattern stores) | sign-off `slack` |
 | Uncertainty setup / hold | 3% / 10 ps | as limited | sign-off `sdc` |
-| core_clk insertion from clk_g3 / clk_g2 (SS) | < 380 ps | 312.1 / 324.7 ps | own clock check |
-| core_clk skew, every sink incl. gated and SRAMs, both rate modes | < 60 ps | 29.6 ps (SS), 26.7 ps (FF) | own clock check |
-| Macro clock lead | <= 25 ps | 7.4 ps | own clock check |
-| cap_clk insertion / skew (SS) | < 380 / < 60 ps | 236.7 / 12.1 ps | own clock check |
+| core_clk insertion from clk_g3 / clk_g2 (SS) | < 380 ps | 327.2 / 323.9 ps | own clock check |
+| core_clk skew, every sink incl. gated, spare flip-flops and SRAMs, both rate modes | < 60 ps | 44.3 ps (SS), 36.3 ps (FF) | own clock check |
+| Macro clock lead | <= 25 ps | 10.6 ps | own clock check |
+| cap_clk insertion / skew (SS) | < 380 / < 60 ps | 221.7 / 10.0 ps | own clock check |
 | Die area (goal) | <= 69,100 um2 | 67,901 um2, core 323.1 x 203.0 um (1.59:1) | sign-off `goals`, flow outline step |
+| Utilization | 62% at the start | 62.1% at the floorplan, 64.6% routed | `scripts/utilization.py`, R22 |
 | Routing layers | to M7 | signals M2 to M7, grid to M7 | sign-off `routing`, floorplan check |
-| SLVT share | <= 28% | 16.7% of 87,234 cells | own SLVT check |
-| Static IR drop per rail | < 3% | 2.39% VSS, 2.34% VDD (default feed); 2.56% with a feed point on every M7 strap every 10.8 um | sign-off `ir`, R19 |
-| Power (workload, gen3, TT) | -- | 269.9 mW, clock 6.6 mW | sign-off `power` |
+| SLVT share | <= 28% | 15.4% of 89,244 cells | own SLVT check |
+| Static IR drop per rail | < 3% | 1.72% VDD, 1.24% VSS (default feed); 2.91% VDD, 2.01% VSS with the chip feed of the integration notes | sign-off `ir`, R23 |
+| Power (workload, gen3, TT) | -- | 270.3 mW, clock 6.6 mW, SRAMs 250.2 mW (estimate) | sign-off `power` |
 | Inject trigger to first beat | <= 10 cycles | 9 | bench `inject` |
 | 256-byte write | 17 cycles | 17 | bench `workload` |
-| core_clk and tx_clk pulse | >= 280 ps | shortest 302 ps at the mux output and 294 ps at tx_clk (SS), 309 and 302 ps (FF), 100 switches each way with core resets, no beat lost or repeated | `make rateswitch` |
-| Size | about 80,000 cells, 30 SRAMs | 71,362 synthesized cells (71,117 logic cells) at 18 streams, 30 SRAMs | sign-off `size` |
-| DRC, LVS, router faults | 0, pass, 0 | 0, pass, 0 (also after the ECO) | sign-off, `make route` |
+| core_clk and tx_clk pulse | >= 280 ps | shortest 300 ps at the mux output and 293 ps at tx_clk (SS), 310 and 304 ps (FF), at least 100 switches each way with core resets, no beat lost or repeated | `make rateswitch` |
+| Size | about 80,000 cells, 30 SRAMs | 71,362 synthesized cells (71,117 logic cells) at 18 streams, 30 SRAMs; the planned size since R22 (see below) | sign-off `size` |
+| Spare cells | 1 to 2% of the logic cells, every logic cell within 30 um of each kind | 1,552 spares (1.8%) in 97 clusters, 28.4 um at worst | `make sparecheck` |
+| DRC, LVS, router faults | 0, pass, 0 | 0, pass, 0 | sign-off, `make route` |
 | Coverage, lines / branches | 90% | 99.3% / 99.0% | sign-off `coverage` |
 | Mutants, all / control | 85% / 70% | 96.7% / 95% | sign-off `mutants` |
-| Liberty views against flat timing | within 2% of the period | 1.71% worst (gen3 SS) | `make viewcheck` |
-| Scan shift, 16 chains | every chain flushes | longest 1,077 flip-flops, at SS and FF | `make scanshift` |
-| Global route, edges over the adjusted capacity (reserves of R05) | 0 | 0 in the guides that the detailed route follows; the layout tool's own global route, which the stage's repairs time, reports 11 | `make route`, R19 |
+| Liberty views against flat timing | within 2% of the period | 1.83% worst (gen3 SS) | `make viewcheck` |
+| Scan shift, 16 chains | every chain flushes | longest 1,093 flip-flops, at SS and FF | `make scanshift` |
+| Global route, edges over the adjusted capacity (reserves of R05) | 0 | 0 in the guides that the detailed route follows; the layout tool's own global route, which the stage's repairs time, reports 15 | `make route`, R23 |
 
-## Release 1.1
+The size lies 10.8% under the requirement's estimate of about 80,000
+cells because the clock-gated groups lost their hold multiplexers (record
+R16). Nothing was padded or cut to move it.
 
-Release 1.1 is tagged `v1.1`. It changes only how the detailed route is
-guided (record R19): its guides now come from a global route with no edge
-over the adjusted capacity. Its layout is that of commit 2753045, with the
-Liberty views of cd8c889; the commits after it change documents and records only. From a
-clean checkout of cd8c889, `make signoff SIGNOFF_ARGS="-j 8 --record"`
-gave `SIGNOFF PASS tpg: 29 passed`, and every project check passed on the
-same layout. The same checkout, moved to commit f3b89b1 with the
-recorded figures, then gave `SIGNOFF PASS tpg: 30 passed` with
-`signoff run signoff/tpg.toml --release` (record R19). Nothing is open in
-`tb/pending` or `signoff/pending`. Release 1.0 (tag `v1.0`, layout of dd9a626, record R18)
-is the layout before this change.
+## Release 1.2
+
+Release 1.2 is tagged `v1.2`. Its layout is that of commit a87269e, with
+the Liberty views of c5dee57; the later commits change documents, records
+and the feed-point configuration only. From a clean checkout of c113296,
+with an empty HOME and build/ linked to an empty folder,
+`make signoff SIGNOFF_ARGS="-j 8 --record"` gave
+`SIGNOFF PASS tpg: 29 passed` in 61 minutes, and every project check
+passed on the same layout (record R23). Its routed DEF and database are
+byte for byte those of the working build. The result of the
+`signoff run signoff/tpg.toml --release` run on the release commit is
+given in record R23 and under Status below.
+
+What it changes from release 1.1:
+
+- Spare cells for metal-only fixes (specification section 5.4, record
+  R20): 97 clusters, 1,552 spares of 12 kinds and 291 tie cells, 1.8% of
+  the logic cells, every logic cell within 30 um (28.4 um at worst) of a
+  spare of every kind. By kind: NAND2 194, NOR2 194, inverter 194,
+  buffer 97, delay 97, AOI22 97, OAI22 97, XOR2 97, multiplexer (AO22)
+  97, tie-high 97, scan flip-flop 194 and clock gate 97. Spare
+  flip-flops sit on their unit's clock tree and on the scan chains.
+  `make sparecheck` checks them and `make sparecheck-case` sees the check
+  fail. The plan was reviewed before it was built (design review section
+  4.1). The routed picture marks the clusters with white squares.
+- An M6 strap pair at the core's north edge (record R21). The coarsest
+  chip feed that keeps both rails under 3% is a point on every second M7
+  strap in rows of 10.8 um: 2.91% on VDD and 2.01% on VSS (record R23).
+  Every second strap in rows of 21.6 um gives 3.23% on VDD.
+- The specification's unit sizes as synthesized and its outline as built
+  (sections 1.1 and 5.1, record R22).
+- Hold ECO margins of 7 ps, and 20 ps on the scan_clk port budgets.
 
 The release holds the RTL, testbench, constraints and flow that rebuild the
 block, and these hand-off views:
@@ -78,83 +103,19 @@ block, and these hand-off views:
 `make views-update` copies the abstract and the Liberty views into
 `views/`, and the sign-off proves them equal to the rebuilt ones. The
 [integration notes](doc/integration.rst) give clocks, resets, port timing,
-pins, the capture bus, power and the chip-grid feed, scan and the views.
+pins, the capture bus, power and the chip-grid feed, scan, the views and
+the spare cells.
 
-What stays open in this release:
-
-- The layout tool's own global route, which the repairs of the global
-  route stage time, still ends with 11 gcell edges over the adjusted
-  capacity, each by one track. Its router stops once no edge lacks tracks;
-  a 9% larger die and a seventh routing layer left 29 and 17 (record R19).
-  The detailed route follows OpenROAD's guides instead, which have none on
-  the same placement, layers and reserves.
-- Halving the M6 straps for routing raised the static drop from 1.31% to
-  2.39%, and the chip grid must feed every M7 strap every 10.8 um to keep
-  the drop under 3% (every second strap in rows of 21.6 um gives 3.77%).
-- Setup (+17.8 ps) and hold (+5.7 ps) are met but thin, and every figure
-  that involves the SRAMs rests on their typical-only views.
-
-## Work towards release 1.2 (open)
-
-Release 1.1 (tag `v1.1`) is the signed-off release; the table above gives
-its figures. The commits after it prepare release 1.2, whose layout is
-that of commit a87269e with the Liberty views of c5dee57. Release 1.2 is
-not signed off: the clean-checkout `make signoff SIGNOFF_ARGS="-j 8
---record"` and the `--release` run have not been run to the end on it,
-and it is not tagged. What was run on its layout, in the working build:
-
-- sign-off groups corners, parasitics, slack and electrical: all passed;
-  setup +19.6 ps (gen3 SS, a stream's beat count to the arbiter), hold
-  +5.8 ps (FF, a scan path), capture inputs in shift +10.9 ps; constrained
-  passed on the layout before the last hold margins (record R20);
-- the project's clock check: core_clk insertion 327.2 / 323.9 ps (clk_g3
-  / clk_g2, SS), skew 44.3 ps (SS) and 36.3 ps (FF) over 13,140 sinks;
-  SLVT 15.4%; spare check and its failing case; route check;
-- on the layout before the last hold margins: equivalence of the routed
-  netlist with the RTL, reset from X, capture path, SRAM models, rate
-  switch (four runs), scan shift (16 chains, longest 1,093) and the view
-  check (worst 1.83% of the period);
-- static drop at chip feed points (record R21): every second M7 strap in
-  rows of 10.8 um gives 2.91% (VDD) and 2.01% (VSS), the chosen chip-feed
-  pattern; the default full-strap feed was not run on this layout.
-
-What it changes:
-
-- Spare cells for metal-only fixes (specification section 5.4, record
-  R20): 97 clusters, 1,552 spares of 12 kinds and 291 tie cells, 1.8% of
-  the logic cells, every logic cell within 30 um (28.4 um at worst) of a
-  spare of every kind; spare flip-flops on their unit's clock tree and
-  scan chains. `make sparecheck` checks them; `make eco-trial` takes a
-  spare gate and flip-flop into use on the routed layout, and the
-  sign-off's frozen check of base layers, pins, pin order and outline
-  passed (4 of 4, 0 cells changed, 6 nets rerouted). The routed picture
-  marks the clusters with white squares. The plan was reviewed before it
-  was built (design review section 4.1).
-- An M6 strap pair at the core's north edge (record R21).
-- The specification's unit sizes as synthesized and its outline as built
-  (sections 1.1 and 5.1, record R22). The planned size is the synthesized
-  71,362 cells, 10.8% under the requirement's estimate of about 80,000,
-  because the clock-gated groups lost their hold multiplexers (record
-  R16); nothing was padded or cut.
-
-Weaknesses found for release 1.2: the spares are RVT and may be too slow
-for a fix on a 1.6 GHz critical path, and their flavour cannot change in
-metal; a used spare clock gate sits one gate after the balanced leaves;
-the spare flip-flops raised the core_clk skew from 29.6 to 44.3 ps; the
-trial change was checked for frozen layers only, not for timing, DRC or
-LVS; the integration notes still give some figures of release 1.1 where
-they name record R19.
-
-Open for release 1.2: the clean-checkout sign-off with `--record`, the
-`--release` run, the full-strap IR figure, the record of the release run
-(R23) and the tag `v1.2`.
+Release 1.1 (tag `v1.1`, layout of 2753045, record R19) is the layout
+before these changes, and release 1.0 (tag `v1.0`, layout of dd9a626,
+record R18) the one before it.
 
 ## Metal-only changes
 
 The release 1.2 database is the base of any later metal-only change. The
-flow is deterministic at its fixed 8 threads (record R18 rebuilt the
-routed DEF byte for byte); the clean-checkout rebuild of release 1.2 has
-not been run yet. A metal-only change may touch only:
+flow is deterministic at its fixed 8 threads, and the clean checkout of
+record R23 rebuilt the routed DEF and database byte for byte. A
+metal-only change may touch only:
 
 - a new ECO stage on the routed database, written like `flow/eco_trial.tcl`
   (reconnect spare pins, remove the wires of the nets whose pins changed,
@@ -168,44 +129,46 @@ It must not touch the synthesis, floorplan, placement, clock-tree or
 routing stages (`tools/synth.tcl`, `flow/config.mk`, `flow/pdn.tcl`,
 `flow/spares.tcl` and the other scripts before the ECO stage), the
 constraints or `flow.mk`'s stage settings, since any of these rebuilds the
-base layers. `make eco-trial` shows the procedure on two spares (record
-R20): the frozen check passed with no cell added, moved, resized or
-removed. The spares and their clusters are listed in
+base layers. `make eco-trial` shows the procedure on two spares: on the
+release layout the frozen check passed 4 of 4, with no cell added, moved,
+resized or removed and 6 nets routed again (records R20 and R23). The
+spares and their clusters are listed in
 [doc/tpg_spares.txt](doc/tpg_spares.txt).
 
 ## Status
 
-The figures above come from commit 2753045 (layout) and cd8c889 (its
-Liberty views). Later commits hold documents and records only; the RTL,
-constraints and flow are those of 2753045.
+The figures above come from commit a87269e (layout) and c5dee57 (its
+Liberty views), in the clean-checkout run of c113296 (record R23). Later
+commits hold documents, records and the feed-point configuration only; the
+RTL, constraints and flow are those of a87269e.
 
-Changes closed in release 1.1:
+Open:
 
-- The detailed route follows the guides of OpenROAD's global router, which
-  ends with no gcell edge over the adjusted capacity on the placement where
-  the layout tool's router left 11 (record R19). Setup and hold at
-  sign-off stay within 0.1 ps of release 1.0; the routed wire grew 1.7%.
-  `make guidecheck-case` sees the guide step fail where the reserves leave
-  too few tracks.
-
-Changes closed in release 1.0, beyond those of the previous layout
-(forwarded tx_clk, functional clock gating, the scripted hold ECO, the
-project's own SRAM models and the hand-off views, records R11 and R14 to
-R17):
-
-- The M6 straps have the pitch of M7 and the north row's channels are
-  9.4 um wide, which took the global route from 45 to 11 edges over the
-  adjusted capacity (record R12).
-- Each finding of the clock-gating review has a check in the testbench
-  that was seen to fail on a changed copy of the RTL (test plan section
-  2.1). The u_g3_held_sync mutant is now caught.
-- The integration notes state the block's requirements on the chip.
+- The specification's limits file gives a planned size of 160,000 cells,
+  twice the requirement's about 80,000, so the sign-off's size bar is
+  240,000 logic cells in place of 120,000. The design has 71,117 and
+  passes both. The limits file cannot be changed here, so the row
+  `limit_planned_cells` of `signoff/pending` lists the item until it is
+  corrected.
+- The layout tool's own global route, which the repairs of the global
+  route stage time, ends with 15 gcell edges over the adjusted capacity,
+  each by one track (11 in release 1.1). The detailed route follows
+  OpenROAD's guides, which have none (records R19 and R23).
 
 Weaknesses that pass but are noted:
 
+- Setup (+19.6 ps) and hold (+5.8 ps) are met but thin, and every figure
+  that involves the SRAMs rests on their typical-only views.
+- The spares are RVT and may be too slow for a fix on a 1.6 GHz critical
+  path, and their flavour cannot change in metal. A spare clock gate
+  taken into use sits one gate after the balanced leaves. The spare
+  flip-flops raised the core_clk skew from 29.6 to 44.3 ps. The trial
+  change was checked for frozen layers only, not for timing, DRC or LVS.
+- The chip-feed requirement is not a locked check, and only static drop
+  was analysed.
 - The flow's timer chooses the reference register of the scan_clk port
   budgets in shift 8.7 ps later than the sign-off does, so the hold ECO
-  keeps 15 ps on those inputs.
+  keeps 20 ps on those inputs.
 - The claim that clock gating changes no function rests on the bench and
   on each netlist's equivalence to the gated RTL; an equivalence check of
   the gated against the ungated RTL gave no answer within its budget.
@@ -215,12 +178,9 @@ Weaknesses that pass but are noted:
 - The held-tag check of core_reset reads the map 221 cycles after the
   release, 35 cycles inside the 256-cycle hold, and that margin depends on
   ring timing.
-- The synthesized size is 71,362 cells with the clock gates (sign-off
-  count), against the requirement of about 80,000; the gated groups lost
-  their hold multiplexers.
-- The Liberty views give up to 11.8 ps more hold slack than flat timing on
-  the link-layer inputs, 1.71% of the period in gen3 (1.31% in release
-  1.0), against the limit of 2%.
+- The Liberty views give up to 11.4 ps more hold slack than flat timing on
+  the link-layer inputs, 1.83% of the period in gen3, against the limit
+  of 2%. The TT views are not compared with flat timing.
 
 The placed layout with its cells is in
 [doc/images/tpg_placed.png](doc/images/tpg_placed.png).
