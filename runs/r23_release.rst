@@ -134,7 +134,23 @@ again, and the frozen group passed::
 
 Timing, DRC and LVS of the trial change were not run.
 
-6 Not run or open
+6 Release run
+=============
+
+The same checkout, moved to commit cf3cee4 (this record, the recorded
+figures, the feed-point configuration and the pending row of section 7),
+ran ``signoff run signoff/tpg.toml --release -j 6`` in 58 minutes, while
+CI ran beside it::
+
+    PASS  drc          3 of 3 items passed, 1876 s
+    PASS  constrained  26 of 26 items passed, 3448 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS tpg: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Its figures equal those of section 2. The clean checkout of cf3cee4 also
+passed ``.ci/run`` with an empty HOME in 19.5 minutes.
+
+7 Not run or open
 =================
 
 The TT Liberty views were not compared with flat timing. The limits file
@@ -142,4 +158,5 @@ of the specification gives a planned size of 160,000 cells, twice the
 requirement's about 80,000, so the sign-off's size bar is 240,000 logic
 cells in place of 120,000. The design's 71,117 logic cells lie inside
 both bars. The row limit_planned_cells of ``signoff/pending`` lists it
-until the limits file is corrected.
+until the limits file is corrected. The sign-off reads it as a project
+row and judges nothing under it.

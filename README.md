@@ -57,16 +57,17 @@ R16). Nothing was padded or cut to move it.
 
 ## Release 1.2
 
-Release 1.2 is tagged `v1.2`. Its layout is that of commit a87269e, with
+Release 1.2 is tagged `v1.2` (commit cf3cee4). Its layout is that of commit a87269e, with
 the Liberty views of c5dee57; the later commits change documents, records
 and the feed-point configuration only. From a clean checkout of c113296,
 with an empty HOME and build/ linked to an empty folder,
 `make signoff SIGNOFF_ARGS="-j 8 --record"` gave
 `SIGNOFF PASS tpg: 29 passed` in 61 minutes, and every project check
 passed on the same layout (record R23). Its routed DEF and database are
-byte for byte those of the working build. The result of the
-`signoff run signoff/tpg.toml --release` run on the release commit is
-given in record R23 and under Status below.
+byte for byte those of the working build. The same checkout, moved to
+commit cf3cee4 with the recorded figures, then gave
+`SIGNOFF PASS tpg: 30 passed` with `signoff run signoff/tpg.toml --release`.
+The project's own row in `signoff/pending` (see Status) stays open.
 
 What it changes from release 1.1:
 
@@ -106,8 +107,8 @@ block, and these hand-off views:
 pins, the capture bus, power and the chip-grid feed, scan, the views and
 the spare cells.
 
-Release 1.1 (tag `v1.1`, layout of 2753045, record R19) is the layout
-before these changes, and release 1.0 (tag `v1.0`, layout of dd9a626,
+Release 1.1 (tag `v1.1` at commit 0dd4056, layout of 2753045, record R19) is the layout
+before these changes, and release 1.0 (tag `v1.0` at commit cfeac1f, layout of dd9a626,
 record R18) the one before it.
 
 ## Metal-only changes
