@@ -298,3 +298,66 @@ listed with what was done about them.
 | V14  | The kit has no gate-array or ECO filler    | note     | Stated in 5.4.                           | written down                 |
 |      | cells.                                     |          |                                          |                              |
 +------+--------------------------------------------+----------+------------------------------------------+------------------------------+
+
+5 Release 1.3
+=============
+
+5.1 Review of change E1
+-----------------------
+
+Change E1 (specification section 9.1, interface sections 5.2, 7.2 and 8)
+was reviewed before it was built, by a reviewer who had the requirements,
+those sections, the changed RTL and the planned mapping onto spares. The
+reviewer checked the mapping's equations against the RTL over every input
+and state, and evaluated the release 1.2 nets that it reads on the routed
+netlist. Each serious finding got a change and a run; the rest are listed
+with what was done.
+
++------+--------------------------------------------+----------+------------------------------------------+------------------------------+
+| ID   | Failing case                               | Severity | Fix in this design                       | Covered by                   |
++======+============================================+==========+==========================================+==============================+
+| E1   | The text said the link layer retrains on   | serious  | Interface 5.2 and specification 9.1 say  | bench nak_replay (bit read   |
+|      | the bit, but the Base Specification's      |          | that the bit only reports, that the      | after each rollover)         |
+|      | transmitter waits for retraining before    |          | replay is sent at once, who polls the    |                              |
+|      | the fourth replay, which this block sends  |          | bit and from which cycle it reads 1.     |                              |
+|      | at once; "four times in a row" was vague.  |          |                                          |                              |
++------+--------------------------------------------+----------+------------------------------------------+------------------------------+
+| E2   | A Nak taken in the cycle in which a replay | minor    | Kept, as REPLAY_COUNT counts it; stated  | bench nak_replay (Nak in the |
+|      | starts restarts it before any beat leaves, |          | in interface 5.2, with the Nak that      | replay's first cycles)       |
+|      | and both count.                            |          | joins a waiting replay.                  |                              |
++------+--------------------------------------------+----------+------------------------------------------+------------------------------+
+| E3   | A Nak or timeout whose Ack frees every TLP | minor    | The text and the table say that no       | bench nak_replay             |
+|      | starts no replay, against "counts 1".      |          | replay runs and nothing counts.          |                              |
++------+--------------------------------------------+----------+------------------------------------------+------------------------------+
+| E4   | Two nets from deep logic cross 27 um       | minor    | The first layout missed setup by 53 ps   | sign-off slack, record R24   |
+|      | between the clusters behind x1 gates.      |          | there. Both events are now registered,   |                              |
+|      |                                            |          | so the count's logic starts at spare     |                              |
+|      |                                            |          | flip-flops (specification 9.1).          |                              |
++------+--------------------------------------------+----------+------------------------------------------+------------------------------+
+| E5   | New loads slow REPLAY_COUNT's start term,  | minor    | The freeing-Ack term is no longer read;  | sign-off slack and           |
+|      | the freeing-Ack term and the reset         |          | the start term gets one flip-flop input; | electrical, record R24       |
+|      | inverter.                                  |          | slack and slew measured on the changed   |                              |
+|      |                                            |          | layout.                                  |                              |
++------+--------------------------------------------+----------+------------------------------------------+------------------------------+
+| E6   | Short paths inside a cluster may miss hold | minor    | Measured at FF in every mode.            | sign-off slack               |
+|      | at FF.                                     |          |                                          |                              |
++------+--------------------------------------------+----------+------------------------------------------+------------------------------+
+| E7   | The change stood as whole modules, not as  | minor    | The change is the patch                  | make eco-sources, CI         |
+|      | a patch applied to a copy, and had no      |          | eco/e1_rollover.patch, applied to a copy |                              |
+|      | frozen check.                              |          | under build/; signoff/tpg.toml carries   |                              |
+|      |                                            |          | [frozen] against release 1.2.            |                              |
++------+--------------------------------------------+----------+------------------------------------------+------------------------------+
+| E8   | The spare flip-flops' D pins were tied, so | note     | Stated in the integration notes; the     | scan shift simulation        |
+|      | scan patterns must be generated again; the |          | core reset clears the count and the bit  | (chains), reset from X       |
+|      | count and bit are unknown until core       |          | through D.                               |                              |
+|      | reset.                                     |          |                                          |                              |
++------+--------------------------------------------+----------+------------------------------------------+------------------------------+
+| E9   | The count cannot be read, a STATUS read in | note     | Section 8 of the interface gives the     | bench nak_replay             |
+|      | the set cycle returns 0, and REPLAY_COUNT  |          | read in the set cycle and the clear in   |                              |
+|      | can read 0 with the bit set.               |          | it.                                      |                              |
++------+--------------------------------------------+----------+------------------------------------------+------------------------------+
+| E10  | Checked with no fault: polarity through    | note     | none                                     | own equivalence check,       |
+|      | QN, the read term limited to register      |          |                                          | sign-off equiv and rtl       |
+|      | reads, store reads at 0003h, rate switch   |          |                                          |                              |
+|      | and reset.                                 |          |                                          |                              |
++------+--------------------------------------------+----------+------------------------------------------+------------------------------+

@@ -321,6 +321,34 @@ replay is taken once the TLP being sent has ended, and the replay then
 starts again from the oldest unacknowledged TLP. Every replay counts in
 REPLAY_COUNT.
 
+The block also counts the replays that have started since the last forward
+progress, as the REPLAY_NUM of the PCI Express Base Specification (Data Link
+Layer, the retry buffer) does. Forward progress is a valid Ack or Nak that
+frees at least one TLP. The count is 0 after core reset, returns to 0 at
+each forward progress, and adds 1, modulo 4, for every replay that
+REPLAY_COUNT counts. It takes both events one cycle after the cycle in
+which they happen. A replay counts only when it
+starts with TLPs left to send, so a Nak that frees every TLP starts none. A
+Nak taken in the cycle in which a replay starts restarts it before its
+first TLP is sent, and the restart counts again, as in REPLAY_COUNT. A Nak that arrives while a
+replay waits to start joins that replay and adds nothing.
+
+A replay that starts while the count is 3 is the fourth in a row without
+progress. It sets STATUS bit 7 (replay-number rollover), and the count
+wraps to 0 and counts on. A freeing Ack or Nak and a replay start in the
+same cycle are taken in that order, so the replay counts as the first after
+the progress. COMMAND.clear_counts and core reset
+clear the bit. clear_counts leaves the count as it is, since it is the
+state of the link and not a statistic.
+
+The bit only reports the rollover. The block has no port on which to ask
+for retraining, so the fourth replay is sent at once, where the Base
+Specification has the transmitter wait for the retraining. The bit is set
+in the cycle after the replay starts, and can be read over the ring from
+the cycle after that. Whoever retrains the
+link (the link layer or software) polls it, and clears it with
+clear_counts.
+
 5.3 Tags
 --------
 
@@ -469,7 +497,7 @@ Writing CONTROL.run from 0 to 1 starts the script engine at
 SCRIPT_START. Writing it to 0 stops the engine after the descriptor being
 executed. COMMAND.stop ends every stream after the TLP that it is
 building, and leaves the script engine running. clear_counts zeroes the
-five counters. A stream counts as idle (STREAM_BUSY, WAIT and STATUS bit
+five counters and STATUS bit 7. A stream counts as idle (STREAM_BUSY, WAIT and STATUS bit
 6) once the crossbar has taken its last TLP, which can be a few cycles
 before that TLP leaves the block. The counters wrap
 modulo 2^16. COMMAND reads as 0. A read of an address
@@ -489,7 +517,13 @@ Bit     Meaning
 4       replay in progress
 5       tags held since core reset
 6       every stream idle
+7       replay-number rollover: a replay started while three replays had
+        started since the last forward progress (section 5.2). Held until
+        COMMAND.clear_counts or core reset
 ======= ==================================================================
+
+Bits 15 to 8 are reserved. Bit 7 was added in release 1.3 and reads 0 in
+earlier releases.
 
 7.3 Descriptors
 ---------------
@@ -580,9 +614,36 @@ address or resource, or states that their order is free.
        header build, so the order is otherwise free.
    * - Nak during a replay
      - Taken once the TLP being sent has ended. The replay then restarts
-       from the oldest unacknowledged TLP.
+       from the oldest unacknowledged TLP. The restart is a replay, as in
+       REPLAY_COUNT, and counts. A Nak that frees nothing, taken while the
+       count is 3, sets STATUS bit 7 when the restart begins.
    * - Ack during a replay
-     - Frees TLPs at once, and a freed TLP is not replayed.
+     - Frees TLPs at once, and a freed TLP is not replayed. An Ack that
+       frees TLPs returns the replay count to 0, and the replay that runs
+       goes on without counting again.
+   * - Nak that frees TLPs and so starts a replay
+     - The count returns to 0. The replay starts later, at the earliest two
+       cycles after the Nak is taken, and counts as the first after that
+       progress. A Nak that frees every TLP starts no
+       replay and nothing counts.
+   * - Replay timeout in the cycle of an Ack that frees TLPs
+     - The timeout still requests a replay, which starts at the earliest two
+       cycles later and counts as the first after the Ack. If the Ack freed
+       every TLP, no replay runs.
+   * - Ack that frees TLPs in the cycle in which a replay starts
+     - The Ack is taken first, and the replay counts as the first after it.
+       STATUS bit 7 is not set by it.
+   * - COMMAND.clear_counts in the cycle in which STATUS bit 7 is set
+     - The set wins and the bit reads 1, so that no rollover is lost.
+       REPLAY_COUNT is cleared in that cycle as usual, so it can read 0
+       with the bit set.
+   * - STATUS read in the cycle in which bit 7 is set
+     - The read returns 0 and the next read returns 1.
+   * - Replay start with the replay count at 3 and STATUS bit 7 already set
+     - The bit stays set, and the count wraps to 0 and counts on.
+   * - Rate switch during a replay
+     - core_clk pauses and the replay, its count and STATUS bit 7 go on
+       unchanged at the new rate.
    * - Ack or Nak while the core is in reset
      - Ignored.
    * - Ring request while the core is in reset

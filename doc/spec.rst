@@ -101,6 +101,15 @@ section 4.5 then took the hold multiplexers out of the gated groups
 layout adds the repair and hold buffers, the clock trees, the taps and the
 spare cells of section 5.4 (89,158 cells and 11,354 taps; record R22).
 
+Change E1 adds no cell (section 9), and its resynthesized RTL has
+71,431.
+
+The limits of the sign-off give the block's size as 160,000 cells. That
+figure is a ceiling, not the estimate: it is twice the estimate of about
+80,000, because synthesis settings alone can move the count by half. The
+sign-off's bar is 1.5 times it, 240,000 logic cells. The design lies well
+inside both, so nothing is missed.
+
 2 Transmit pipeline
 ===================
 
@@ -682,6 +691,59 @@ off again in full:
 
 Record R20 gives a trial of this procedure.
 
+Change E1 (section 9) is the first change made so. It takes 28 spares of
+the three clusters nearest its logic into use. spare_c017 (149.9 um, 63.3
+um, on the grid) lies within 10 um of the replay control's registers and of
+the replay start net, so it holds the two count flip-flops and their
+next-state logic. spare_c096 (165.6 um, 47.0 um, added for reach) lies
+within 20 um of the nine freed_entries registers, whose NOR it makes, and
+holds the register of the replay start.
+spare_c018 (177.2 um, 63.2 um, on the grid) lies within 6 um of the STATUS
+decode and of the clear_counts register, and within 26 um of the read
+multiplexer of response bit 7, so it holds the status flip-flop and the
+read term. The replay control's own clusters, spare_c055 and spare_c056,
+stand among the replay data registers 75 um and more away, and the ring
+node's clusters run on ring_clk. The table below gives each spare's new
+function. The ECO script takes the existing nets by name and checks each
+one's driver and loads.
+
+=================== ====== ========================================================
+Spare               Cell   Function
+=================== ====== ========================================================
+spare_c096_dff_0    SDFHx1 replay_started, the replay start a cycle late
+spare_c096_inv_0    INV    replay_started from the flip-flop's QN
+spare_c096_nand2_0  NAND2  freed_entries[0] or [1]
+spare_c096_nand2_1  NAND2  freed_entries[2] or [3]
+spare_c096_aoi22_0  AOI22  freed_entries[4] or [5] (a NAND2, B pins tied)
+spare_c096_oai22_0  OAI22  freed_entries[6] or [7] (a NAND2)
+spare_c096_nor2_0   NOR2   none of freed_entries[3:0]
+spare_c096_nor2_1   NOR2   none of freed_entries[7:4]
+spare_c096_mux_0    AO22   none of freed_entries[7:0] (an AND2)
+spare_c017_nand2_1  NAND2  forward progress: freed_entries not zero
+spare_c017_dff_0    SDFHx1 replay_num[0]
+spare_c017_dff_1    SDFHx1 replay_num[1]
+spare_c017_nor2_0   NOR2   count bit 0 without progress
+spare_c017_nor2_1   NOR2   count bit 1 without progress
+spare_c017_xor2_0   XOR2   next count bit 0
+spare_c017_mux_0    AO22   reset term of count bit 0 (an AND2)
+spare_c017_nand2_0  NAND2  carry into count bit 1, low active
+spare_c017_inv_0    INV    carry into count bit 1
+spare_c017_inv_1    INV    count bit 1 inverted
+spare_c017_aoi22_0  AOI22  next count bit 1, inverted (an XNOR2)
+spare_c017_oai22_0  OAI22  reset term of count bit 1 (a NOR2)
+spare_c018_dff_0    SDFHx1 stat_rollover
+spare_c018_inv_0    INV    stat_rollover from the flip-flop's QN
+spare_c018_aoi22_0  AOI22  set or hold of stat_rollover, inverted
+spare_c018_nor2_0   NOR2   reset term of stat_rollover
+spare_c018_inv_1    INV    STATUS address decode
+spare_c018_nand2_0  NAND2  read term of STATUS bit 7, low active
+spare_c018_mux_0    AO22   read term into the multiplexer of response bit 7
+                           (an AND2)
+=================== ====== ========================================================
+
+The spare flip-flops keep their scan chains and their core_clk branches.
+The change leaves 1,524 spares, and every cluster but these three whole.
+
 6 Budgets
 =========
 
@@ -921,3 +983,78 @@ The project's own scripts cover what the sign-off command does not measure:
 
 The two models of section 7 run outside CI with make model. Results of
 every run are kept in runs/.
+
+9 Changes against release 1.2
+=============================
+
+Release 1.2 is the base of the masks. A change after it is numbered, made
+in metal only on the spare cells of section 5.4, and signed off in full.
+The RTL of release 1.2 stays in rtl/, which synthesis, floorplan,
+placement, clock tree and routing read, so that the base database is
+rebuilt exactly. A changed module stands whole in rtl_eco1/, and the
+design's RTL, which the testbench, the equivalence checks and the sign-off
+read, is rtl/ with those modules replaced.
+
+9.1 Change E1: replay-number rollover
+-------------------------------------
+
+The link layer retrains the link when the replay buffer has replayed four
+times in a row without forward progress (REPLAY_NUM rollover, PCI Express
+Base Specification, Data Link Layer, the retry buffer). The block's pins
+are frozen, so it reports the event in STATUS bit 7, which read 0 in
+release 1.2. The Lakeshore-TPG Interface gives the rule (section 5.2), the
+bit (section 7.2) and the cases that meet (section 8).
+
+The replay control gains a 2-bit count, replay_num, and a status flag,
+stat_rollover. Both are reset by the unit's registered core reset. The
+count takes its two events one cycle late: forward progress from the
+registered freed_entries (not zero in the cycle after a valid Ack or Nak
+freed at least one TLP), and the replay start from a register of
+replay_counted, the term that REPLAY_COUNT counts. In each cycle the count
+first returns to 0 on progress and then adds 1 for a start, so a freeing
+Ack and a replay start of one cycle keep that order. The flag is set when
+a start finds the count at 3 after that first step, and cleared by
+clear_counts unless it is set in the same cycle. The ring node reads the
+flag as STATUS bit 7.
+
+Both events are registered because their own terms end late in the cycle.
+replay_counted arrives about 100 ps before the setup time at SS, and the
+first layout, which read it directly through four spare gates, missed
+setup by 53 ps at stat_rollover (record R24). The table below gives the
+decided cases.
+
+======================= ====================================================
+Case                    Decision
+======================= ====================================================
+Nak that frees TLPs     the count returns to 0 in the next cycle, and its
+and starts a replay     replay, at least two cycles after the Nak, counts 1
+Nak that frees every    no replay runs and nothing counts
+TLP
+Nak during a replay     its restart counts, as in REPLAY_COUNT, also when
+                        it comes in the replay's first cycle
+Ack during a replay     a freeing Ack returns the count to 0, and the
+                        running replay does not count again
+Timeout in the cycle    the Ack returns the count to 0 and the timeout's
+of a freeing Ack        replay counts 1
+Replay start in the     the Ack goes first and the replay counts 1
+cycle of a freeing Ack
+clear_counts in the     the set wins, so that no rollover is lost
+cycle of a set
+Count after a set       wraps to 0 and counts on, and a later rollover
+                        keeps the bit set
+Rate switch during a    core_clk pauses, and the count and the flag keep
+replay                  their values
+======================= ====================================================
+
+The block reports the rollover and does not wait for retraining. It has
+no port on which to ask for it, so the replay that sets the bit is sent at
+once, unlike the transmitter of the Base Specification. The link layer or
+software polls STATUS and retrains the link.
+
+The change adds four flip-flops and 24 gates, all spares, and reads the
+release 1.2 logic at three places: the nine freed_entries registers, the
+existing replay start net, and the existing STATUS decode and register-read
+term of response bit 7, where the flag enters the read multiplexer. Section
+5.4 gives the spares. The testbench's nak_replay run covers each row of the
+table with a directed case, and its random part runs Naks, timeouts and
+Acks against the reference model.
