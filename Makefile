@@ -13,6 +13,7 @@ all: place
 
 include tools/tools.mk
 include flow.mk
+include eco.mk
 -include sim.mk
 -include model/model.mk
 include views.mk
@@ -21,13 +22,13 @@ include views.mk
 # Function checks of the sign-off command
 # -----------------------------------------------------------------------------
 
-bench:
+bench: eco-sources
 	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/bench
 
-mutants:
+mutants: eco-sources
 	signoff run $(CONFIG) --only mutants -j $(THREADS) --out build/signoff/mutants
 
-coverage:
+coverage: eco-sources
 	signoff run $(CONFIG) --only coverage --out build/signoff/coverage
 
 # -----------------------------------------------------------------------------

@@ -35,7 +35,8 @@ checks-cases: equiv-case resetsim-case capcheck-case rateswitch-case rateswitch-
 # A stamp left from an earlier run must not count, so the stage is the last
 # of an unbroken row of stamps from placement on. LAYOUT_STAGE names a
 # database instead (3_place, say).
-layout_stage = $(or $(LAYOUT_STAGE),$$(last=; for step in place:3_place cts:4_cts grt:5_1_grt route:5_route gds:6_final; do \
+layout_stage = $(or $(LAYOUT_STAGE),$$(last=; for step in place:3_place cts:4_cts grt:5_1_grt route:5_route gds:6_final \
+                 eco1/route:../eco1/5_route eco1/gds:../eco1/6_final; do \
                  [ -f $(FLOW_STAMPS)/$${step%%:*}.done ] || break; last=$$(echo $$step | cut -d: -f2); done; echo $$last))
 
 # Netlist of the last stage. $(1) check
@@ -44,7 +45,7 @@ stage=$(layout_stage); \
 [ -n "$$stage" ] || { echo "$(1): FAIL, the flow has no placed stage"; exit 1; }; \
 database=$(FLOW_RESULTS)/$$stage.odb; netlist=$(SIM_LAYOUT)/$$stage.v; \
 [ -f $$database ] || { echo "$(1): FAIL, no database $$database"; exit 1; }; \
-mkdir -p $(SIM_LAYOUT); \
+mkdir -p $$(dirname $$netlist); \
 if [ ! -s $$netlist ] || [ $$database -nt $$netlist ]; then \
   $(call layout_netlist_command,$$database,$$netlist) || { echo "$(1): FAIL, no netlist from $$database"; exit 1; }; \
 fi
@@ -53,7 +54,7 @@ endef
 # Delays of the last stage. $(1) check, $(2) slow or fast
 define layout_sdf
 sdf=$(SIM_LAYOUT)/$$stage.$(2).sdf; \
-case $$stage in 5_route|6_final) wires=extract;; *) wires=estimate;; esac; \
+case $$stage in *5_route|*6_final) wires=extract;; *) wires=estimate;; esac; \
 if [ ! -s $$sdf ] || [ $$database -nt $$sdf ]; then \
   $(call layout_sdf_command,$$database,$$sdf,$(2),$$wires) || { echo "$(1): FAIL, no SDF from $$database"; exit 1; }; \
 fi; \
@@ -100,6 +101,13 @@ srammodel:
 # EQUIV_NETLIST=synth compares the synthesized netlist instead.
 EQUIV_WORK      := $(CHECK_BUILD)/equiv
 EQUIV_NETLIST   ?= layout
+EQUIV_STAGES    ?= $(FLOW_WORK)/synth/stages
+EQUIV_SYNTH     ?= $(FLOW_NETLIST)
+
+# The design's RTL and its synthesized netlist: those of release 1.2, or of a
+# change, whose make include sets them
+DESIGN_SOURCES  ?= .
+DESIGN_NETLIST  ?= $(FLOW_NETLIST)
 
 # $(1) work folder, $(2) netlist, $(3) change made to the netlist or nothing
 define equiv_run
@@ -109,7 +117,7 @@ else netlist_in=$(2); fi; \
 python3 scripts/netlist_without_ports.py --top $(FLOW_TOP) --port scan_out $$netlist_in $(1)/in/netlist.v || exit 1; \
 $(call equiv_reference_command,$(1)/in/reference.v,$(1)/in/reference.findings,$(DESIGN_FILES)) \
   || { echo "equiv: FAIL, no reference (see $(1)/in/reference.v.log)"; exit 1; }; \
-hints=; if [ -d $(FLOW_WORK)/synth/stages ]; then cp -r $(FLOW_WORK)/synth/stages $(1)/in/stages; hints=in/stages; \
+hints=; if [ -d $(EQUIV_STAGES) ]; then cp -r $(EQUIV_STAGES) $(1)/in/stages; hints=in/stages; \
 else echo "equiv: no synthesis stages, so the search runs without hints"; fi; \
 $(call equiv_job_command,$(1)/job.yaml,in/reference.v,in/netlist.v,$$hints,$(1)/in/reference.findings) || exit 1; \
 start=$$(date +%s); $(call equiv_command,$(1)); status=$$?; \
@@ -118,7 +126,7 @@ endef
 
 equiv:
 	@set -o pipefail; \
-	if [ "$(EQUIV_NETLIST)" = synth ]; then netlist=$(FLOW_NETLIST); \
+	if [ "$(EQUIV_NETLIST)" = synth ]; then netlist=$(EQUIV_SYNTH); \
 	  [ -f $$netlist ] || { echo "equiv: FAIL, no synthesized netlist"; exit 1; }; \
 	else $(call layout_netlist,equiv); fi; \
 	echo "equiv: $$netlist against the RTL of design.json"; \
@@ -127,7 +135,7 @@ equiv:
 
 # Inverted capture output
 equiv-case:
-	@set -o pipefail; netlist=$(FLOW_NETLIST); \
+	@set -o pipefail; netlist=$(EQUIV_SYNTH); \
 	[ -f $$netlist ] || { echo "equiv-case: FAIL, no synthesized netlist"; exit 1; }; \
 	$(call equiv_run,$(EQUIV_WORK)_case,$$netlist,tests/cases/equiv_inverted_output.py); \
 	if [ $$status -eq 1 ]; then echo "PASS  equiv-case  (the check found the inverted output)"; \
@@ -151,14 +159,14 @@ endef
 resetsim: $(SIM_CELLS)
 	@failed=0; \
 	$(call reset_run,rtl,sim/asap7_clock_cells.v $(SIM_MACRO_MODELS) $(DESIGN_FILES),$(sim_rtl_options)); \
-	[ -f $(FLOW_NETLIST) ] || { echo "FAIL  resetsim synthesized  (no netlist)"; exit 1; }; \
-	$(call reset_run,synthesized,$(SIM_CELLS) $(SIM_MACRO_MODELS) $(FLOW_NETLIST),$(sim_netlist_options)); \
+	[ -f $(DESIGN_NETLIST) ] || { echo "FAIL  resetsim synthesized  (no netlist)"; exit 1; }; \
+	$(call reset_run,synthesized,$(SIM_CELLS) $(SIM_MACRO_MODELS) $(DESIGN_NETLIST),$(sim_netlist_options)); \
 	exit $$failed
 
 # tx_sop left out of the reset
 resetsim-case:
-	@rm -rf $(RESET_WORK)/case; mkdir -p $(RESET_WORK)/case; cp -r rtl $(RESET_WORK)/case/; \
-	patch -s -p1 -d $(RESET_WORK)/case < tests/cases/reset_x_unreset_sop.patch || { echo "FAIL  resetsim-case  (patch)"; exit 1; }; \
+	@rm -rf $(RESET_WORK)/case; mkdir -p $(RESET_WORK)/case/$(DESIGN_SOURCES); cp -r $(DESIGN_SOURCES)/rtl $(RESET_WORK)/case/$(DESIGN_SOURCES)/; \
+	patch -s -p1 -d $(RESET_WORK)/case/$(DESIGN_SOURCES) < tests/cases/reset_x_unreset_sop.patch || { echo "FAIL  resetsim-case  (patch)"; exit 1; }; \
 	failed=0; \
 	$(call reset_run,case,sim/asap7_clock_cells.v $(SIM_MACRO_MODELS) $(addprefix $(RESET_WORK)/case/,$(DESIGN_FILES)),$(sim_rtl_options)); \
 	if [ $$failed -eq 1 ] && grep -q 'RESET_X unknown tx_sop' $(RESET_WORK)/case.log; then \
@@ -170,15 +178,15 @@ resetsim-case:
 # ----------------------------------------------------------------------------
 capcheck:
 	@failed=0; \
-	[ -f $(FLOW_NETLIST) ] || { echo "FAIL  cap_path  no synthesized netlist"; exit 1; }; \
-	echo "capcheck: $(FLOW_NETLIST)"; python3 scripts/check_cap_path.py $(FLOW_NETLIST) || failed=1; \
+	[ -f $(DESIGN_NETLIST) ] || { echo "FAIL  cap_path  no synthesized netlist"; exit 1; }; \
+	echo "capcheck: $(DESIGN_NETLIST)"; python3 scripts/check_cap_path.py $(DESIGN_NETLIST) || failed=1; \
 	$(call layout_netlist,capcheck); \
 	echo "capcheck: $$netlist"; python3 scripts/check_cap_path.py $$netlist || failed=1; \
 	exit $$failed
 
 capcheck-case:
-	@[ -f $(FLOW_NETLIST) ] || { echo "FAIL  capcheck-case  no synthesized netlist"; exit 1; }; \
-	python3 tests/cases/cap_path_stages.py $(FLOW_NETLIST) $(SIM_WORK)/cap_case
+	@[ -f $(DESIGN_NETLIST) ] || { echo "FAIL  capcheck-case  no synthesized netlist"; exit 1; }; \
+	python3 tests/cases/cap_path_stages.py $(DESIGN_NETLIST) $(SIM_WORK)/cap_case
 
 # ----------------------------------------------------------------------------
 # Rate switches on the layout netlist with delays

@@ -18,6 +18,7 @@ parser.add_argument("--reach", type=float, default=30.0)
 parser.add_argument("--ties", type=int, default=3)
 parser.add_argument("--clock-root", default="u_clkrst.u_core_test_mux.u_mux/Y")
 parser.add_argument("--unit-clock", action="append", default=[], metavar="ORIGIN=ROOT")
+parser.add_argument("--used", help="spares taken into use by a change: name and function on each line")
 arguments = parser.parse_args()
 
 TIE_MASTER = "TIELOx1_ASAP7_75t_R"
@@ -136,6 +137,22 @@ def read_lefs(paths):
     return macros
 
 
+def read_used(path):
+    used = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            text = line.split("#", 1)[0].strip()
+            if not text:
+                continue
+            fields = text.split(None, 1)
+            if len(fields) != 2 or not SPARE_NAME.match(fields[0]) or fields[0] in used:
+                raise ReadError(f"{path}:{number}: unread line: {line.strip()}")
+            used[fields[0]] = fields[1]
+    if not used:
+        raise ReadError(f"{path}: no spare")
+    return used
+
+
 # -----------------------------------------------------------------------------
 # DEF components and net connections
 # -----------------------------------------------------------------------------
@@ -213,6 +230,7 @@ def read_def(path):
 try:
     mix = read_mix(arguments.mix)
     plan = read_plan(arguments.plan) if arguments.plan else None
+    used = read_used(arguments.used) if arguments.used else {}
     macros = read_lefs(arguments.lef)
     for kind in mix:
         if kind.master not in macros:
@@ -326,7 +344,11 @@ else:
 spares = [(instance, kinds[kind]) for members in clusters.values()
           for instance, (kind, _) in members.items() if kind in kinds]
 spare_names = {instance for instance, _ in spares}
-spare_inputs = {(instance, pin) for instance, kind in spares for pin in kind.inputs}
+for instance in sorted(set(used) - spare_names):
+    fail("used", instance, "listed in use, but no spare of the DEF")
+free_spares = [(instance, kind) for instance, kind in spares if instance not in used]
+used_spares = [(instance, kind) for instance, kind in spares if instance in used]
+spare_inputs = {(instance, pin) for instance, kind in free_spares for pin in kind.inputs}
 
 
 # -----------------------------------------------------------------------------
@@ -350,7 +372,7 @@ for pin in sorted(spare_inputs):
 for net in sorted(tie_nets):
     pins = nets[net]
     drivers = [pin for pin in pins if tie_driver(pin)]
-    others = [pin for pin in pins if not tie_driver(pin) and pin not in spare_inputs]
+    others = [pin for pin in pins if not tie_driver(pin) and pin not in spare_inputs and pin[0] not in used]
     if len(drivers) != 1:
         fail("input", net, f"{len(drivers)} tie cells drive this net of spare inputs")
     if others:
@@ -450,9 +472,37 @@ for instance, kind in sorted(spares):
 
 
 # -----------------------------------------------------------------------------
+# Spares in use
+# -----------------------------------------------------------------------------
+# A spare in use drives a load, and each input is driven, from logic or left
+# on its cluster's tie cell.
+if used_spares:
+    print(f"spares in use ({len(used_spares)})")
+for instance, kind in sorted(used_spares):
+    print(f"  {instance:<20} {components[instance][0]:<22} {used[instance]}")
+    loaded = False
+    for pin in kind.outputs:
+        net = connection.get((instance, pin))
+        loaded |= bool(net) and len(nets[net]) > 1
+    if not loaded and kind.outputs:
+        fail("used", instance, "drives no load")
+    driven = 0
+    for pin in kind.inputs:
+        net = connection.get((instance, pin))
+        source = driver(net) if net else None
+        if source is None:
+            fail("used", f"{instance}/{pin}", "open" if net is None else f"net {net} has no single driver")
+        elif not tie_driver(source):
+            driven += 1
+    if kind.inputs and not driven:
+        fail("used", instance, "every input is still tied")
+if used_spares:
+    print()
+
+# -----------------------------------------------------------------------------
 # Open outputs
 # -----------------------------------------------------------------------------
-for instance, kind in sorted(spares):
+for instance, kind in sorted(free_spares):
     for pin in kind.outputs:
         net = connection.get((instance, pin))
         if net and len(nets[net]) > 1:
@@ -508,15 +558,24 @@ if logic:
         if beyond:
             fail("reach", kind.name, f"{beyond} logic cells beyond {arguments.reach:.1f} um, worst {distance:.2f} um")
     print()
+    if used_spares:
+        print("reach of the spares not in use (not judged)")
+        for kind in mix:
+            targets = [(instance,) + centre(instance) for instance, spare_kind in free_spares
+                       if spare_kind is kind and components[instance][1]]
+            (distance, (cell, x, y), spare), beyond = worst_reach(targets, logic)
+            print(f"  {kind.name:<6} worst {distance:6.2f} um at {cell} ({x:.2f}, {y:.2f}) from {spare}, "
+                  f"{beyond} cells beyond {arguments.reach:.1f} um")
+        print()
 
 # -----------------------------------------------------------------------------
 # Result
 # -----------------------------------------------------------------------------
-summary = (f"{len(clusters)} clusters, {len(spares)} spares, {totals['tie']} tie cells, "
+summary = (f"{len(clusters)} clusters, {len(spares)} spares ({len(used_spares)} in use), {totals['tie']} tie cells, "
            f"{len(spare_inputs)} tied inputs, {clock_pins} clock pins, "
            + (f"{test_pins} test pins, " if test_pins else "") + f"{len(logic)} logic cells")
 if faults:
-    counts = ", ".join(f"{check} {faults[check]}" for check in ("cluster", "input", "clock", "test", "output", "reach"))
+    counts = ", ".join(f"{check} {faults[check]}" for check in ("cluster", "used", "input", "clock", "test", "output", "reach"))
     print(f"FAIL  sparecheck  faults: {counts}, in {summary}")
     sys.exit(1)
 print(f"PASS  sparecheck  {summary}, each within {arguments.reach:.1f} um of every kind")

@@ -1,10 +1,12 @@
 #!/bin/bash
 # ============================================================================
-# check_spares_cases.sh   Spare check on a lost cluster and an open input
+# check_spares_cases.sh   Spare check on lost, open and unlisted spares
 # ============================================================================
 # The DEF must pass as it is, and fail twice when edited: once with a whole
 # cluster removed, and once with one spare input taken off its tie net.
 # OPTIONS, if set, is passed on to the check (for example --unit-clock).
+# With USED, the list of spares in use that OPTIONS names, the check must
+# also fail when the list leaves out its last spare.
 
 set -u
 def=${DEF:?}
@@ -12,6 +14,7 @@ mix=${MIX:?}
 lefs=${LEFS:?}
 plan=${PLAN:?}
 options=${OPTIONS:-}
+used=${USED:-}
 work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT
 
@@ -90,7 +93,23 @@ grep -hE "^FAIL  (cluster\.$lost |input\.$opened/$pin |sparecheck )" "$work/no_c
 if [ $lost_status -ne 0 ] && grep -q "^FAIL  cluster\.$lost .*in the plan, not in the DEF" "$work/no_cluster.log" \
    && [ $open_status -ne 0 ] && grep -q "^FAIL  input\.$opened/$pin .*open" "$work/open_input.log"; then
   echo "PASS  sparecheck-case  the check passes the DEF, and fails on the loss of $lost and on the open $opened/$pin"
+else
+  echo "FAIL  sparecheck-case  the check missed the loss of $lost (exit $lost_status) or the open $opened/$pin (exit $open_status)"
+  exit 1
+fi
+[ -n "$used" ] || exit 0
+
+# A spare in use left out of the list
+[ -f "$used" ] && [[ " $options " == *" --used $used "* ]] || { echo "FAIL  sparecheck-case  OPTIONS do not name --used $used"; exit 1; }
+unlisted=$(awk '!/^#/ && NF { name = $1 } END { print name }' "$used")
+grep -v "^$unlisted " "$used" > "$work/used.txt"
+options=${options/--used $used/--used $work/used.txt}
+check "$def" "$work/unlisted.log"
+unlisted_status=$?
+grep -hE "^FAIL  (output|input)\.$unlisted" "$work/unlisted.log" | head -3
+if [ $unlisted_status -ne 0 ] && grep -qE "^FAIL  (output|input)\.$unlisted" "$work/unlisted.log"; then
+  echo "PASS  sparecheck-case  the check fails when the list of spares in use leaves out $unlisted"
   exit 0
 fi
-echo "FAIL  sparecheck-case  the check missed the loss of $lost (exit $lost_status) or the open $opened/$pin (exit $open_status)"
+echo "FAIL  sparecheck-case  the check passed with $unlisted in use and not listed (exit $unlisted_status)"
 exit 1
