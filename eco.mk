@@ -130,3 +130,14 @@ spare-list: $(ECO_STAMPS)/gds.done
 signoff: $(ECO_STAMPS)/gds.done $(ECO_GATES)/tpg_top.v $(ECO_HINTS)/ladder.txt eco-sources
 VIEWS_RESULTS    ?= $(ECO1_RESULTS)
 VIEWS_LAYOUT     ?= $(ECO_STAMPS)/gds.done
+
+# The masks that the change touches: the release 1.2 GDS against the changed
+# one, layer by layer, flattened.
+MASK_PYTHON      ?= $(or $(PYTHON_EXE),python3)
+
+.PHONY: masks-eco1
+masks-eco1: $(ECO_STAMPS)/gds.done $(FLOW_STAMPS)/gds.done
+	$(MASK_PYTHON) scripts/gds_layers_diff.py $(FLOW_RESULTS)/6_final.gds $(ECO1_RESULTS)/6_final.gds --top $(FLOW_TOP) \
+	  > $(FLOW_WORK)/masks_eco1.rpt 2>&1 || { tail -5 $(FLOW_WORK)/masks_eco1.rpt; exit 1; }
+	grep -E "^(via cell|masks changed|layers changed|PASS|FAIL)" $(FLOW_WORK)/masks_eco1.rpt
+checks-signoff: masks-eco1

@@ -991,9 +991,33 @@ Release 1.2 is the base of the masks. A change after it is numbered, made
 in metal only on the spare cells of section 5.4, and signed off in full.
 The RTL of release 1.2 stays in rtl/, which synthesis, floorplan,
 placement, clock tree and routing read, so that the base database is
-rebuilt exactly. A changed module stands whole in rtl_eco1/, and the
-design's RTL, which the testbench, the equivalence checks and the sign-off
-read, is rtl/ with those modules replaced.
+rebuilt exactly. The change stands as patches in eco/, the RTL's and the
+testbench's, which make applies to a copy of rtl/ and tb/ under
+build/eco/src. That copy is the design's RTL and testbench, which the
+equivalence checks, the simulations and the sign-off read. The ECO stage
+(flow/eco1_change.tcl) reads the routed database of release 1.2 after its
+hold ECO and writes the route stage of the flow variant eco1, whose final
+report and GDS the flow then makes.
+
+The table below gives the RTL and the netlist that each step reads.
+
+=============================== ============================== ==============================
+Step                            RTL                            Netlist
+=============================== ============================== ==============================
+synthesis to routing, hold ECO  rtl/ (release 1.2)             synthesized from rtl/
+ECO stage E1                    --                             routed release 1.2 database
+testbench, coverage, mutants    build/eco/src (patched)        --
+sign-off equiv                  --                             release 1.2 synthesis with E1
+                                                               at gate level
+sign-off rtl, own equivalence   build/eco/src (patched)        the changed layout's
+=============================== ============================== ==============================
+
+The sign-off's equivalence reference is the synthesized netlist of release
+1.2 with the change made at gate level by the same ECO script, on new
+cells named as the spares. The project's own check proves it equal to the
+changed RTL. A full synthesis of the changed RTL restructures the CRC
+logic of the back end, and against it the sign-off's check left two CRC
+registers undecided (record R24).
 
 9.1 Change E1: replay-number rollover
 -------------------------------------
