@@ -6,7 +6,8 @@ include tools/equiv.mk
 include tools/sim.mk
 
 .PHONY: equiv equiv-case resetsim resetsim-case capcheck capcheck-case rateswitch rateswitch-case \
-        rateswitch-beat-case scanshift scanshift-case srammodel checks-landing checks-signoff checks-cases
+        rateswitch-beat-case scanshift scanshift-case srammodel checks-landing checks-signoff checks-cases \
+        rollover-mutants
 
 CHECK_CPUS      ?= 0-3
 CHECK_BUILD     := $(or $(realpath build),$(abspath build))
@@ -293,3 +294,14 @@ scanshift-case: $(SIM_CELLS)
 	if [ $$failed -eq 1 ] && grep -q '^SCAN_SHIFT chain' $(SCAN_WORK)/case.log; then \
 	  echo "PASS  scanshift-case  (the check found the broken chain)"; \
 	else echo "FAIL  scanshift-case  (the broken chain was not found)"; exit 1; fi
+
+# ----------------------------------------------------------------------------
+# Mutants of the replay-number rollover
+# ----------------------------------------------------------------------------
+# The bench is built with the command line of a sign-off bench run, which
+# must exist. ROLLOVER_OPTIONS=--equivalent adds a mutant that changes
+# nothing, and the target must then fail.
+ROLLOVER_BENCH  ?= build/signoff/tb_rollover/bench
+
+rollover-mutants: eco-sources
+	@BENCH=$(ROLLOVER_BENCH) THREADS=4 JOBS=4 tests/cases/rollover_mutants.sh $(ROLLOVER_OPTIONS)
