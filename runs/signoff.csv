@@ -11,6 +11,6 @@ tpg,max_delays_ns,0.625
 tpg,period_ns,0.625
 tpg,power_mw,270.26
 tpg,setup_slack_ns,0.019633
-tpg,synth_cells,71362
-tpg,timed_endpoints,108296
-tpg,wire_length_um,1.1328e+06
+tpg,synth_cells,71393
+tpg,timed_endpoints,108308
+tpg,wire_length_um,1.13313e+06
