@@ -141,3 +141,6 @@ masks-eco1: $(ECO_STAMPS)/gds.done $(FLOW_STAMPS)/gds.done
 	  > $(FLOW_WORK)/masks_eco1.rpt 2>&1 || { tail -5 $(FLOW_WORK)/masks_eco1.rpt; exit 1; }
 	grep -E "^(via cell|masks changed|layers changed|PASS|FAIL)" $(FLOW_WORK)/masks_eco1.rpt
 checks-signoff: masks-eco1
+
+# The landing checks judge the changed layout, so CI makes it.
+checks-landing: $(ECO_STAMPS)/route.done
