@@ -15,9 +15,10 @@ formats and registers are given in the Lakeshore-TPG Interface, and the
 derivations of floorplan and budgets in the Lakeshore-TPG Specification.
 
 Unless a figure names another record, it was measured on the layout of the
-clean-checkout sign-off of release 1.2 (commit c113296, layout of commit
-a87269e, record R23), which has 71,362 synthesized cells and 89,244 cells
-after routing, 1,552 spare cells among them.
+clean-checkout sign-off of release 1.3 (commit a07fd33, record R24), which
+is the layout of release 1.2 (record R23) with change E1 made in metal
+only. It has 71,362 synthesized cells in release 1.2 and 89,244 cells after
+routing, 1,552 spare cells among them, 28 of which change E1 uses.
 
 1 Outline and layers
 ====================
@@ -375,7 +376,7 @@ the other four hold the flip-flops of cap_clk, ring_clk and the core clock
 mux. Chains of one domain are cut to about equal length. The table below
 gives the chains of the release layout, as the stitching step counts them.
 They include the 194 spare flip-flops of section 10, 190 on core_clk and
-four on ring_clk. The scan shift simulation of record R23 shifts through
+four on ring_clk. The scan shift simulation of record R24 shifts through
 all of them.
 
 ==================== ====== ==========================
@@ -507,10 +508,45 @@ section 8 and in the clock figures of section 2.4.
 A metal-only change reconnects spare pins, removes the wires of the nets
 whose pins changed and routes them again on M2 to M7; no cell is added,
 moved, resized or removed. Its views and sign-off are then made anew, as
-section 5.4 of the specification lists. Records R20 and R23 give a trial
-on the release layout: two spares taken into use, six nets routed again,
-and the sign-off's frozen check of base layers, pins, pin order and
-outline passed.
+section 5.4 of the specification lists.
+
+10.1 Change E1
+--------------
+
+Release 1.3 carries change E1, the replay-number rollover in STATUS bit 7
+(Lakeshore-TPG Interface, sections 5.2 and 7.2). It takes 28 spares of
+spare_c017, spare_c018 and spare_c096 into use, four flip-flops among them,
+and routes 52 nets again. ``eco/e1_spares.txt`` names each spare with its
+function, and ``doc/tpg_spares.txt`` lists the clusters with the spares in
+use. The masks that it changes are the table below, from a flattened
+layer-by-layer comparison of the release 1.2 and 1.3 GDS (``make
+masks-eco1``, record R24); every cell and placement, M1 and the layers
+below are those of release 1.2.
+
+======== ========== =====================================
+Layer    GDS layer  Changed area (um2, flattened)
+======== ========== =====================================
+V1       21/0       0.05
+M2       20/0       1.69
+V2       25/0       0.09
+M3       30/0       5.44
+V3       35/0       0.06
+M4       40/0       4.32
+V4       45/0       0.04
+M5       50/0       4.17
+V5       55/0       0.02
+M6       60/0       1.46
+V6       65/0       0.01
+M7       70/0       1.37
+======== ========== =====================================
+
+The four flip-flops that the change uses were spares with D tied low, so
+the scan patterns of release 1.2 no longer predict their capture, and the
+patterns must be generated again from the release 1.3 netlist. The chains
+and their order are unchanged. The count and STATUS bit 7 are unknown from
+power-up until the first core reset, as every register that the core
+reset clears. The abstract LEF is that of release 1.2; the Liberty views
+moved by up to a few hundredths of a picosecond and are given anew.
 
 11 Estimates and open items
 ===========================
@@ -527,6 +563,8 @@ The items below are open.
   feed point on every second M7 strap every 10.8 um. Only static drop was
   analysed.
 * Setup (+19.6 ps) and hold (+5.8 ps) are met but thin (section 4).
+* Scan patterns for the layout of change E1 are not made here, and capture
+  in scan mode is outside the project's checks (section 10.1).
 * The detailed route follows guides of a global route with no gcell edge
   over the adjusted capacity (records R19 and R23). The layout tool's own
   global route, which times the repairs of that stage, reports 15 such

@@ -36,6 +36,7 @@ R20   r20_spare_cells          quick        +19.6    0       +5.8    0 (guides) 
 R21   r21_north_edge_grid      power, ir    --       --      --      0 (guides) 0      323.1 x 203.0
 R22   r22_size_outline         synthesis    --       --      --      --         --     323.1 x 203.0
 R23   r23_release              sign-off     +19.6    0       +5.8    0 (guides) 0      323.1 x 203.0
+R24   r24_change_e1            sign-off     +19.6    0       +5.8    0 (guides) 0      323.1 x 203.0
 ===== ======================== ============ ======== ======= ======= ========== ====== =====================
 
 R04's first tree, before the repairs in every mode, missed setup by 99.3 ps
