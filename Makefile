@@ -22,13 +22,13 @@ include views.mk
 # Function checks of the sign-off command
 # -----------------------------------------------------------------------------
 
-bench: eco-sources
+bench:
 	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/bench
 
-mutants: eco-sources
+mutants:
 	signoff run $(CONFIG) --only mutants -j $(THREADS) --out build/signoff/mutants
 
-coverage: eco-sources
+coverage:
 	signoff run $(CONFIG) --only coverage --out build/signoff/coverage
 
 # -----------------------------------------------------------------------------

@@ -1,30 +1,30 @@
 {
   "top": "tpg_top",
   "files": [
-    "build/eco/src/rtl/tpg_arb.v",
-    "build/eco/src/rtl/tpg_backend.v",
-    "build/eco/src/rtl/tpg_capture.v",
-    "build/eco/src/rtl/tpg_clkrst.v",
-    "build/eco/src/rtl/tpg_clock_gate.v",
-    "build/eco/src/rtl/tpg_clock_mux2.v",
-    "build/eco/src/rtl/tpg_clock_or.v",
-    "build/eco/src/rtl/tpg_credit.v",
-    "build/eco/src/rtl/tpg_ecrc.v",
-    "build/eco/src/rtl/tpg_frontend.v",
-    "build/eco/src/rtl/tpg_lcrc.v",
-    "build/eco/src/rtl/tpg_replay.v",
-    "build/eco/src/rtl/tpg_reset_sync.v",
-    "build/eco/src/rtl/tpg_ring.v",
-    "build/eco/src/rtl/tpg_script.v",
-    "build/eco/src/rtl/tpg_sram_256x128.v",
-    "build/eco/src/rtl/tpg_sram_256x32.v",
-    "build/eco/src/rtl/tpg_sram_256x64.v",
-    "build/eco/src/rtl/tpg_stream.v",
-    "build/eco/src/rtl/tpg_sync.v",
-    "build/eco/src/rtl/tpg_tags.v",
-    "build/eco/src/rtl/tpg_top.v",
-    "build/eco/src/rtl/tpg_txport.v",
-    "build/eco/src/rtl/tpg_xbar.v"
+    "rtl/tpg_arb.v",
+    "rtl/tpg_backend.v",
+    "rtl/tpg_capture.v",
+    "rtl/tpg_clkrst.v",
+    "rtl/tpg_clock_gate.v",
+    "rtl/tpg_clock_mux2.v",
+    "rtl/tpg_clock_or.v",
+    "rtl/tpg_credit.v",
+    "rtl/tpg_ecrc.v",
+    "rtl/tpg_frontend.v",
+    "rtl/tpg_lcrc.v",
+    "rtl/tpg_replay.v",
+    "rtl/tpg_reset_sync.v",
+    "rtl/tpg_ring.v",
+    "rtl/tpg_script.v",
+    "rtl/tpg_sram_256x128.v",
+    "rtl/tpg_sram_256x32.v",
+    "rtl/tpg_sram_256x64.v",
+    "rtl/tpg_stream.v",
+    "rtl/tpg_sync.v",
+    "rtl/tpg_tags.v",
+    "rtl/tpg_top.v",
+    "rtl/tpg_txport.v",
+    "rtl/tpg_xbar.v"
   ],
   "inc": [],
   "clocks": [
@@ -69,8 +69,8 @@
   "bench": {
     "top": "tpg_tb",
     "files": [
-      "build/eco/src/tb/tpg_ref_pkg.sv",
-      "build/eco/src/tb/tpg_tb.sv"
+      "tb/tpg_ref_pkg.sv",
+      "tb/tpg_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -92,7 +92,7 @@
     ]
   },
   "spec": "doc/spec.rst",
-  "model": "build/eco/src/tb/tpg_ref_pkg.sv",
+  "model": "tb/tpg_ref_pkg.sv",
   "macros": [
     "fakeram_256x128",
     "fakeram_256x64",

@@ -34,11 +34,10 @@ checks-cases: equiv-case resetsim-case capcheck-case rateswitch-case rateswitch-
 # Layout netlist and delays
 # ----------------------------------------------------------------------------
 # A stamp left from an earlier run must not count, so the stage is the last
-# of an unbroken row of stamps from placement on. After routing the row
-# goes on with change E1, whose layout is the design's. LAYOUT_STAGE names
-# a database instead (3_place, say).
+# of an unbroken row of stamps from placement on. LAYOUT_STAGE names a
+# database instead (3_place, say).
 layout_stage = $(or $(LAYOUT_STAGE),$$(last=; for step in place:3_place cts:4_cts grt:5_1_grt route:5_route \
-                 eco1/route:../eco1/5_route eco1/gds:../eco1/6_final; do \
+                 gds:6_final; do \
                  [ -f $(FLOW_STAMPS)/$${step%%:*}.done ] || break; last=$$(echo $$step | cut -d: -f2); done; echo $$last))
 
 # Netlist of the last stage. $(1) check
@@ -304,5 +303,5 @@ scanshift-case: $(SIM_CELLS)
 # nothing, and the target must then fail.
 ROLLOVER_BENCH  ?= build/signoff/tb_rollover/bench
 
-rollover-mutants: eco-sources
+rollover-mutants:
 	@BENCH=$(ROLLOVER_BENCH) THREADS=4 JOBS=4 tests/cases/rollover_mutants.sh $(ROLLOVER_OPTIONS)

@@ -58,6 +58,7 @@ module tpg_backend (
     output wire [11:0]  be_free_beats,
 
     output wire         stat_replay,
+    output wire         stat_rollover,
     output wire [15:0]  cnt_tlp,
     output wire [15:0]  cnt_replay,
     output wire [15:0]  cnt_nak,
@@ -391,6 +392,7 @@ module tpg_backend (
         .freed_entries      (freed_entries),
         .freed_beats        (freed_beats),
         .stat_replay        (stat_replay),
+        .stat_rollover      (stat_rollover),
         .cnt_replay         (cnt_replay),
         .cnt_nak            (cnt_nak),
         .cnt_ignored        (cnt_ignored),

@@ -37,6 +37,7 @@ module tpg_replay (
     output reg  [11:0]  freed_beats,
 
     output reg          stat_replay,
+    output reg          stat_rollover,
     output reg  [15:0]  cnt_replay,
     output reg  [15:0]  cnt_nak,
     output reg  [15:0]  cnt_ignored,
@@ -448,6 +449,32 @@ module tpg_replay (
             cnt_replay  <= cnt_replay + {15'd0, replay_counted};
             cnt_nak     <= cnt_nak + {15'd0, ack_accept & ack_nak};
             cnt_ignored <= cnt_ignored + {15'd0, ack_ignore};
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Replay-number rollover
+    // ------------------------------------------------------------------------
+
+    // Replays since the last Ack or Nak that freed a TLP. Both events are
+    // taken a cycle late, the Ack from freed_entries, so that the count's
+    // logic starts at registers. The Ack of a cycle goes first. clear_counts
+    // clears only the status bit, and a set in its cycle wins.
+    reg        replay_started;
+    reg  [1:0] replay_num;
+    wire       progress        = (freed_entries != 9'd0);
+    wire [1:0] replay_num_base = progress ? 2'd0 : replay_num;
+
+    always @(posedge clk)
+        replay_started <= replay_counted;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            replay_num    <= 2'd0;
+            stat_rollover <= 1'b0;
+        end else begin
+            replay_num    <= replay_num_base + {1'b0, replay_started};
+            stat_rollover <= (replay_started & (replay_num_base == 2'd3)) | (stat_rollover & ~cmd_clear_counts);
         end
     end
 

@@ -37,6 +37,7 @@ module tpg_ring (
     input  wire         stat_tags_held,
     input  wire         stat_all_idle,
     input  wire         stat_replay,
+    input  wire         stat_rollover,
     input  wire [9:0]   script_pc,
     input  wire [19:0]  stream_busy,
     input  wire [8:0]   free_tags,
@@ -521,7 +522,7 @@ end
 
 wire [15:0] status;
 
-assign status = {9'd0, stat_all_idle, stat_tags_held, stat_replay, control[3], gen1_active, gen3_active, stat_running};
+assign status = {8'd0, stat_rollover, stat_all_idle, stat_tags_held, stat_replay, control[3], gen1_active, gen3_active, stat_running};
 
 reg [15:0] read_data;
 

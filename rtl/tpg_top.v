@@ -108,6 +108,7 @@ wire [15:0]  cnt_cpl_timeout;
 
 // back-end status
 wire         stat_replay;
+wire         stat_rollover;
 wire [15:0]  cnt_tlp;
 wire [15:0]  cnt_replay;
 wire [15:0]  cnt_nak;
@@ -199,6 +200,7 @@ tpg_ring u_ring (
     .stat_tags_held      (stat_tags_held),
     .stat_all_idle       (stat_all_idle),
     .stat_replay         (stat_replay),
+    .stat_rollover       (stat_rollover),
     .script_pc           (script_pc),
     .stream_busy         (stream_busy),
     .free_tags           (free_tags),
@@ -351,6 +353,7 @@ tpg_backend u_back (
     .be_free_entries         (be_free_entries),
     .be_free_beats           (be_free_beats),
     .stat_replay             (stat_replay),
+    .stat_rollover           (stat_rollover),
     .cnt_tlp                 (cnt_tlp),
     .cnt_replay              (cnt_replay),
     .cnt_nak                 (cnt_nak),

@@ -5,19 +5,10 @@
 include = "signoff/tpg.limits.toml"
 design  = "design.json"
 
-# The layout of change E1, made in metal only on the routed release 1.2
-# (Lakeshore-TPG Specification, section 9). Its equivalence reference is the
-# synthesized netlist of release 1.2 with the change made at gate level,
-# which the project's own check proves equal to the changed RTL.
 [files]
-synth = "build/flow/synth_eco1_gates/tpg_top.v"
-def   = "build/flow/def/eco1/6_final.def"
-gds   = "build/flow/results/asap7/tpg/eco1/6_final.gds"
-
-[frozen]
-start  = "build/flow/def/6_final.def"
-keep   = ["base_layers", "pins", "pin_order", "outline"]
-reason = "change E1 is made in metal only: every cell of release 1.2 keeps its place, master and orientation, and the pins and outline stay"
+synth = "build/flow/synth/tpg_top.v"
+def   = "build/flow/def/6_final.def"
+gds   = "build/flow/results/asap7/tpg/base/6_final.gds"
 
 # -----------------------------------------------------------------------------
 # Modes

@@ -12,7 +12,7 @@
 # time-out. While the unchanged design passes, this is the sign-off's rule.
 
 set -u
-sources=${SOURCES:-build/eco/src}
+sources=${SOURCES:-.}
 bench=${BENCH:-build/signoff/tb_rollover/bench}
 work=${WORK:-build/rollover_mutants}
 threads=${THREADS:-4}
