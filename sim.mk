@@ -305,3 +305,27 @@ ROLLOVER_BENCH  ?= build/signoff/tb_rollover/bench
 
 rollover-mutants:
 	@BENCH=$(ROLLOVER_BENCH) THREADS=4 JOBS=4 tests/cases/rollover_mutants.sh $(ROLLOVER_OPTIONS)
+
+# ----------------------------------------------------------------------------
+# SRAM accesses of the workload
+# ----------------------------------------------------------------------------
+# The bench's workload run, built like the sign-off's bench run, with the
+# counters of tests/power/access_count.sv bound into the SRAM wrappers and
+# macro models. The table gives each macro's core_clk edges, the edges at
+# its clock pin, and its accesses.
+ACCESS_WORK     := $(SIM_WORK)/access
+ACCESS_TESTS    ?= workload
+BENCH_FILES     ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+
+.PHONY: access-count
+access-count:
+	@rm -rf $(ACCESS_WORK) && mkdir -p $(ACCESS_WORK)
+	verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD \
+	  -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --Mdir $(ACCESS_WORK)/obj --cc --main --exe --build -j 4 --top-module tpg_tb \
+	  -o bench --x-initial unique --x-assign unique -Itb -Irtl sim/asap7_clock_cells.v $(SIM_KIT_MACRO_MODELS) $(DESIGN_FILES) $(BENCH_FILES) \
+	  tests/power/access_count.sv > $(ACCESS_WORK)/build.log 2>&1 || { tail -20 $(ACCESS_WORK)/build.log; exit 1; }
+	for test in $(ACCESS_TESTS); do \
+	  $(ACCESS_WORK)/obj/bench +verilator+seed+1 +test=$$test +period_ns=0.625 > $(ACCESS_WORK)/$$test.log 2>&1 \
+	    || { tail -5 $(ACCESS_WORK)/$$test.log; exit 1; }; \
+	  python3 scripts/access_table.py $(ACCESS_WORK)/$$test.log > $(ACCESS_WORK)/$$test.txt || exit 1; \
+	  cat $(ACCESS_WORK)/$$test.txt; done

@@ -251,8 +251,9 @@ Each wrapper registers the macro's read data in its own output register
 next to the macro, so a read has a latency of two cycles. An address taken
 at edge t gives data in the wrapper register after edge t+1. The wrapper
 captures only in the cycle after a read, because the macro model drives X on
-its outputs while ce_in is low. The macro gates its own clock with ce_in, so
-ce_in is held low whenever the macro is idle. The macros have no write mask.
+its outputs while ce_in is low. ce_in is held low whenever the macro is
+idle, and the wrapper's clock gate passes the macro an edge only when ce_in
+is high (section 10.2). The macros have no write mask.
 
 3.2 Port sharing
 ----------------
@@ -448,13 +449,16 @@ tpg_txport       skid buffer                  beat pushed while the skid buffer 
 tpg_sram_256x128 read data register           read_done                          0      128        12
 tpg_sram_256x64  read data register           read_done                          0      64         17
 tpg_sram_256x32  read data register           read_done                          0      22         1
+tpg_sram_*       macro clock pin              ce_in, a leaf gate (section 10.2)  --     --         30
 ================ ============================ ================================== ====== ========== =========
 
 In the synthesized netlist the 77 gates clock 9,657 of the 12,920 core_clk
 flip-flops, a gated share of 74.7%. Registers that load in most cycles
 (pipeline stages, eligibility, CRC state, the free-tag map and the port
 input registers) stay on the free-running clock, as do the capture path,
-the ring_clk side of the ring node and the core clock mux.
+the ring_clk side of the ring node and the core clock mux. The 30 macro
+clock gates of section 10.2 come on top of these 77 and clock no
+flip-flop.
 
 The test enable of every gate is driven by scan_en, so each scan flip-flop
 is clocked while the chains shift. test_mode does not open the gates. The
@@ -894,7 +898,8 @@ fakeram7_256x32  1     2 mW   2 mW
 all macros       30           142 mW
 ================ ===== ====== ==========
 
-The logic's power is taken from the activity of the sustained workload run.
+The logic's power is taken from the activity of the sustained workload run,
+and section 10 derives the power of the design.
 The grid runs from the M1 and M2 rails over M5 straps (5.4 um pitch) and
 M6 straps to M7 straps (10.8 um pitch), over the macros too, and is fed at
 the points where the chip's upper grid meets the block. M6 is the only
@@ -1082,3 +1087,179 @@ term of response bit 7, where the flag enters the read multiplexer. Section
 5.4 gives the spares. The testbench's nak_replay run covers each row of the
 table with a directed case, and its random part runs Naks, timeouts and
 Acks against the reference model.
+
+10 Power
+========
+
+The sign-off power is that of the sustained workload run on the final
+netlist at TT, with its parasitics and the bench's activity. The block's
+part of it is set by what the design controls: the edges at the SRAM
+clock pins, the clock tree and the register groups behind it, and the
+logic. The macro power of section 6.5 (142 mW), the macros' Liberty views,
+the corner and the workload are given and do not change.
+
+10.1 Where the power goes
+-------------------------
+
+The table below splits the 270.3 mW of release 1.3 by kind, from the
+sign-off run's instance report and pin activity (record R25,
+``scripts/power_breakdown.py``). The workload runs core_clk at an average
+of 1.29 GHz, because it starts at Gen2 after core reset and then switches
+to Gen3.
+
+========================================== ========= ==========================
+Kind                                       mW        Changed by the design
+========================================== ========= ==========================
+macro power of the specification           142.00    no
+macro clock-pin energy                     104.36    yes, by the macro's clock
+macro input pins                           1.99      yes, by toggling while idle
+macro leakage and read-data nets           1.95      no
+clock tree buffers, clock gates, mux       6.66      yes, by buffer sizes
+flip-flops                                 8.04      yes, by gating
+combinational logic and buffers            5.04      little
+leakage of standard cells (SLVT 0.23)      0.26      by the Vt mix
+total                                      270.32
+========================================== ========= ==========================
+
+Each macro's Liberty view charges 1.345 pJ at every edge of its clock pin,
+whatever ce_in is. A macro clocked in every cycle therefore takes
+2 x 1.345 pJ x 1.29 GHz = 3.48 mW in this workload, and 4.30 mW at a
+steady 1.6 GHz. The 30 macros' clock pins are 104.4 mW of the total, while
+the workload accesses the macros in only 2.31% of their edges, as the
+table below gives (``make access-count``, the bench's workload run).
+
+========================= ====== =========== =========== ============
+Store                     Macros Accesses    Of edges    Writes/reads
+========================= ====== =========== =========== ============
+replay data               16     204 each    3.40%       all writes
+replay index              1      96          1.60%       48/48
+pattern store             8      788         1.64% mean  20/768
+script store              4      12          0.05% mean  6/6
+outstanding-request table 1      2           0.03%       0/2
+all macros                30     4,162       2.31%
+========================= ====== =========== =========== ============
+
+10.2 Macro clock gates
+----------------------
+
+Each SRAM wrapper clocks its macro through a tpg_clock_gate of its own,
+whose enable is the macro's ce_in. The macro then takes an edge only in a
+cycle that accesses it, and the clock-pin energy falls to the access share
+of each macro, about 2.4 mW in the workload. With ce_in low the macro does
+nothing at an edge, so an edge that the gate removes changes nothing the
+block can see, and no register of the wrapper moves to the gated clock.
+
+ce_in is the exact access condition. It is a decode of registers in most
+stores, but the pattern store's enable passes the stage-4 take and the
+grant's bank, and the table's the in-use count, both deeper than the
+three levels that section 4.5 allows a gate high in the tree. These gates
+are leaf gates: each drives one clock pin beside its macro, and its clock
+arrives one gate delay (about 30 ps at SS) before the macro's. The gating
+check of the latch (setup about 40 ps at SS) then takes the place of the
+macro's own ce_in setup (55 ps derated), so the enable has about the time
+that ce_in already has to the macro pin, less about 15 ps. A coarser
+registered condition is needed only where that check misses by more than
+the ce_in path's present margin. The layout of record R26 measures it.
+
+Two gates could serve the two macros of a replay bank, which are always
+accessed together. One gate a macro is kept because it sits beside its
+own clock pin, and the cost of the 8 extra gates is about 0.01 mW.
+
+The tree builder balances each gate's output with the registers, so the
+macro clock pins keep their place in the core_clk tree. Their insertion,
+skew and lead are judged with every other sink (section 6.3).
+
+10.3 Decided cases
+------------------
+
+The gate is the kit's latch-based gate, so its output follows core_clk
+while the latched enable is high and stays low otherwise. The table below
+gives the cases that could meet.
+
+=============================== ===============================================
+Case                            Decision
+=============================== ===============================================
+first access after an idle      ce_in is set up by registers in the cycle
+stretch                         before edge t. The latch takes it while
+                                core_clk is low, so edge t, which takes the
+                                address, passes.
+back-to-back accesses           the enable stays high and every edge passes,
+                                with no extra pulse between them
+replay read while the replay    never in one cycle (section 3.2); each bank's
+buffer is written               ce_in is its one-hot bank select for either
+                                access
+ring loads into the pattern     the ring access is part of ce_in, also in the
+and script stores               cycles in which it waits for stage 4, so its
+                                gate opens then too (no ring load in the
+                                workload)
+core reset                      the stores' enables come from registers that
+                                core reset clears, so the gates close, and the
+                                macros keep their contents as before
+ring reset                      acts on the ring node only; a store access in
+                                flight completes in the core as before
+scan shift                      test_enable (scan_en) opens every gate, so the
+                                macros are clocked while the chains shift, as
+                                before
+test_mode without scan_en       does not open the gates; in capture each gate
+                                follows ce_in
+core_clk rate switch            the gate adds no edge or pulse of its own,
+                                because its output is core_clk gated by a
+                                value latched while core_clk is low. A gate
+                                closed stays closed over the pause, and one
+                                opening passes the first edge after it in
+                                which ce_in is high. The 280 ps pulse limit
+                                holds as for core_clk.
+wrapper's read_done register    stays on the free-running clock, because it
+                                must fall in the cycle after a read, when the
+                                macro's gate may be closed (30 flip-flops,
+                                0.05 mW)
+=============================== ===============================================
+
+10.4 Further levers
+-------------------
+
+The table below gives the other parts that the breakdown names, with the
+gain that each could give in the workload.
+
+================================ =========== =============================================
+Lever                            Gain (mW)   Decision
+================================ =========== =============================================
+free-running registers while     about 3     open: 3,714 flip-flops on the free-running
+the pipeline is idle                         clock take 6.4 mW, and the workload keeps the
+                                             pipeline busy in about 27% of its cycles.
+                                             Their load enables (stall, the stage valid
+                                             bits) end late, so each group would need a
+                                             coarser registered gate condition of its own,
+                                             in every unit of the pipeline.
+clock tree leaves, BUFx12f to    up to 1.5   not taken: the 632 leaf buffers take 5.2 mW,
+smaller buffers                              and the 32 ps duty-cycle allowance and the
+                                             60 ps skew of section 6.3 rest on the BUFx12
+                                             class
+gated groups that open more      under 0.5   not taken: the 3,295 flip-flops behind the
+often than they load                         functional gates take 0.45 mW in all
+idle toggling of macro inputs    up to 2.0   not taken: holding wd_in and addr_in while
+                                             ce_in is low needs about 1,000 gates on the
+                                             paths to the macro pins, whose own power and
+                                             hold delay cells take most of the gain
+SLVT where slack allows          under 0.2   not taken: leakage at TT is 0.26 mW in all
+================================ =========== =============================================
+
+10.5 Expected result
+--------------------
+
+The table below gives the workload's power before and after, by the
+figures above.
+
+================================ ============ ============
+Part                             Release 1.3  Release 2.0
+================================ ============ ============
+macro power of the specification 142.0        142.0
+macro clock pins                 104.4        about 2.4
+the rest                         23.9         about 24
+total                            270.3        about 168
+================================ ============ ============
+
+About 102 mW of the saving rests on the clock-pin energy of the macros'
+views, which does not depend on ce_in. A macro whose view charged less
+while disabled would give a smaller saving. The parts that do not depend on
+it move by less than 1 mW either way.

@@ -14,9 +14,23 @@ module tpg_sram_256x64 (
 
     wire [63:0] ram_out;
     reg         read_done;
+    wire        macro_clk;
+
+    // The macro's clock pin takes an edge only in a cycle in which ce_in
+    // is high. The gate's enable is ce_in itself, so the gate is open in
+    // every cycle in which the macro works and in no other; with ce_in low
+    // the macro does nothing at an edge, so the block behaves exactly as
+    // with a free-running macro clock. test_enable opens the gate while
+    // the scan chains shift.
+    tpg_clock_gate u_macro_gate (
+        .clk         (clk),
+        .enable      (ce_in),
+        .test_enable (test_enable),
+        .gated_clk   (macro_clk)
+    );
 
     fakeram_256x64 u_ram (
-        .clk     (clk),
+        .clk     (macro_clk),
         .ce_in   (ce_in),
         .we_in   (we_in),
         .addr_in (addr_in),
@@ -24,8 +38,11 @@ module tpg_sram_256x64 (
         .rd_out  (ram_out)
     );
 
-    // The macro drives unknown data in a cycle after ce_in was low, so the
-    // output register loads only in the cycle after a read.
+    // The macro drives unknown data in a cycle after ce_in was low, or keeps
+    // its last word while its clock is gated, so the output register loads
+    // only in the cycle after a read. read_done stays on the free-running
+    // clock, because it must fall in the cycle after the read, when the
+    // macro's gate may be closed.
     always @(posedge clk)
         read_done <= ce_in & ~we_in;
 
