@@ -361,3 +361,72 @@ with what was done.
 |      | reads, store reads at 0003h, rate switch   |          |                                          |                              |
 |      | and reset.                                 |          |                                          |                              |
 +------+--------------------------------------------+----------+------------------------------------------+------------------------------+
+
+6 Release 2.0
+=============
+
+6.1 Review of the power plan
+----------------------------
+
+Section 10 of the specification was reviewed before release by a reviewer
+who had the requirements, the specification and the plan. Each serious
+finding got a run on the layout; the minor findings and notes are listed
+with what was done about them.
+
++------+--------------------------------------------+----------+------------------------------------------+------------------------------+
+| ID   | Failing case                               | Severity | Fix in this design                       | Covered by                   |
++======+============================================+==========+==========================================+==============================+
+| P1   | The gate into a 25 fF macro clock pin is   | serious  | Measured on the layout: the tree builder | record R26, own clock check  |
+|      | about 70 ps at SS, not the 30 ps that the  |          | puts a BUFx16f after each gate, and gate |                              |
+|      | plan gave, with a slow output slew.        |          | and buffer take about 55 ps at SS        |                              |
+|      |                                            |          | (10.2).                                  |                              |
++------+--------------------------------------------+----------+------------------------------------------+------------------------------+
+| P2   | With the gate's clock early by its delay,  | serious  | Measured: every gating check keeps at    | sign-off slack (gating       |
+|      | the gating check costs 50 to 60 ps against |          | least the setup slack that R26 gives at  | checks), record R26          |
+|      | ce_in's own setup, and the deep pattern-   |          | gen3 SS, well above the worst path, so   |                              |
+|      | store and table enables could miss.        |          | ce_in stays the enable (10.2).           |                              |
++------+--------------------------------------------+----------+------------------------------------------+------------------------------+
+| P3   | Nothing made the tree builder balance a    | serious  | Measured: skew and macro lead hold. The  | own clock check in gen3 and  |
+|      | macro branch through its gate, so the      |          | first layout's Gen2 insertion missed,    | gen2 at SS and FF, record    |
+|      | macro pins could lag by 70 ps, or the      |          | from the mux cells that the builder      | R26                          |
+|      | registers' insertion reach 380 ps.         |          | moved; they are now fixed before the     |                              |
+|      |                                            |          | tree (10.2).                             |                              |
++------+--------------------------------------------+----------+------------------------------------------+------------------------------+
+| P4   | The gate's rise and fall delays differ and | minor    | The 280 ps limit holds at every sink;    | sign-off clocks (pulse       |
+|      | shorten the high pulse at the macro pins.  |          | the rate-switch simulation measures the  | width)                       |
+|      |                                            |          | mux output and tx_clk only.              |                              |
++------+--------------------------------------------+----------+------------------------------------------+------------------------------+
+| P5   | Hold cells on ce_in could land ahead of    | minor    | Covered by the measured gating-check     | sign-off slack               |
+|      | the gate's enable branch and slow it.      |          | slack.                                   |                              |
++------+--------------------------------------------+----------+------------------------------------------+------------------------------+
+| P6   | The 10% SRAM derate is set on cell delays  | minor    | Stated in 6.1: the derate acts on the    | written down                 |
+|      | only, so SRAM setup and hold are timed at  |          | macros' delays. The timed checks are the |                              |
+|      | the view's 50 ps, not 55 ps.               |          | views'.                                  |                              |
++------+--------------------------------------------+----------+------------------------------------------+------------------------------+
+| P7   | The breakdown put the macros' Liberty      | minor    | scripts/power_breakdown.py takes the     | record R25                   |
+|      | leakage (3.87 mW) in a remainder and the   |          | input pins from the timer's own internal |                              |
+|      | input pins too high.                       |          | power and leakage from its column (R25). |                              |
++------+--------------------------------------------+----------+------------------------------------------+------------------------------+
+| P8   | Without activity on the gated macro clock  | minor    | The breakdown fails on a macro pin       | scripts/power_breakdown.py   |
+|      | pins the timer charges them at the full    |          | without activity; the gated pins carry   |                              |
+|      | rate.                                      |          | the run's edges (R26).                   |                              |
++------+--------------------------------------------+----------+------------------------------------------+------------------------------+
+| P9   | The workload is posted-only and busy in    | minor    | Stated in 10.1: other traffic draws      | written down                 |
+|      | 27% of its cycles, and the plan said it    |          | more; the ring loads at the start are    |                              |
+|      | had no ring load.                          |          | named.                                   |                              |
++------+--------------------------------------------+----------+------------------------------------------+------------------------------+
+| P10  | Several sums and counts of the plan did    | note     | Corrected from the run's own counts      | record R25                   |
+|      | not add up.                                |          | (10.1, 10.4).                            |                              |
++------+--------------------------------------------+----------+------------------------------------------+------------------------------+
+| P11  | A zero-delay netlist simulation with kit   | minor    | The netlist simulations run with delays  | own reset-from-X check       |
+|      | models can race at a gated macro clock.    |          | or pass from X; the reset check on the   |                              |
+|      |                                            |          | synthesized netlist passes.              |                              |
++------+--------------------------------------------+----------+------------------------------------------+------------------------------+
+| P12  | Using ce_in as the enable is sound; two    | note     | 10.3 corrected.                          | written down                 |
+|      | statements of 10.3 on core reset and the   |          |                                          |                              |
+|      | script store's ring access were wrong.     |          |                                          |                              |
++------+--------------------------------------------+----------+------------------------------------------+------------------------------+
+| P13  | A resized or buffered macro gate changes   | note     | The sign-off's equivalence and the       | sign-off equiv, own          |
+|      | the netlist's mapping.                     |          | project's own check compare the routed   | equivalence check            |
+|      |                                            |          | netlist with the RTL directly.           |                              |
++------+--------------------------------------------+----------+------------------------------------------+------------------------------+

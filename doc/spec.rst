@@ -782,7 +782,10 @@ The SRAM figures are estimates. The macro's clock to output of 218 ps
 (240 ps derated) leaves about 335 ps, too little for a wire to the logic and
 a stage of logic, so read data is registered in the wrapper next to the
 macro. SRAM inputs are budgeted at 440 ps because the derated setup of 55 ps
-replaces the flip-flop's and the macro clock may lead by 25 ps.
+replaces the flip-flop's and the macro clock may lead by 25 ps. The 10%
+derate of the macros is set on their cell delays, so the timed setup and
+hold at an SRAM input are the views' own 50 ps, and the 55 ps of the table
+is kept as margin.
 
 6.2 SRAM hold
 -------------
@@ -1103,17 +1106,17 @@ the corner and the workload are given and do not change.
 
 The table below splits the 270.3 mW of release 1.3 by kind, from the
 sign-off run's instance report and pin activity (record R25,
-``scripts/power_breakdown.py``). The workload runs core_clk at an average
-of 1.29 GHz, because it starts at Gen2 after core reset and then switches
-to Gen3.
+``scripts/power_breakdown.py``). The workload averages 1.29 GHz on
+core_clk, because it starts at Gen2 after core reset and then switches to
+Gen3.
 
 ========================================== ========= ==========================
 Kind                                       mW        Changed by the design
 ========================================== ========= ==========================
 macro power of the specification           142.00    no
 macro clock-pin energy                     104.36    yes, by the macro's clock
-macro input pins                           1.99      yes, by toggling while idle
-macro leakage and read-data nets           1.95      no
+macro input pins and read-data nets        0.07      hardly
+macro leakage (Liberty)                    3.87      no
 clock tree buffers, clock gates, mux       6.66      yes, by buffer sizes
 flip-flops                                 8.04      yes, by gating
 combinational logic and buffers            5.04      little
@@ -1123,10 +1126,12 @@ total                                      270.32
 
 Each macro's Liberty view charges 1.345 pJ at every edge of its clock pin,
 whatever ce_in is. A macro clocked in every cycle therefore takes
-2 x 1.345 pJ x 1.29 GHz = 3.48 mW in this workload, and 4.30 mW at a
-steady 1.6 GHz. The 30 macros' clock pins are 104.4 mW of the total, while
-the workload accesses the macros in only 2.31% of their edges, as the
-table below gives (``make access-count``, the bench's workload run).
+2.5865e9 edges a second x 1.345 pJ = 3.479 mW in this workload, and
+4.30 mW at a steady 1.6 GHz. The 30 clock pins are 104.4 mW of the total,
+while the workload accesses the macros in only 2.31% of their edges, as
+the table below gives (``make access-count``, the bench's workload run).
+The pattern and script store writes are the ring loads at the start of
+the run.
 
 ========================= ====== =========== =========== ============
 Store                     Macros Accesses    Of edges    Writes/reads
@@ -1139,35 +1144,43 @@ outstanding-request table 1      2           0.03%       0/2
 all macros                30     4,162       2.31%
 ========================= ====== =========== =========== ============
 
+The workload sends posted writes only and keeps the pipeline busy in about
+27% of its cycles. Traffic with reads clocks the table in nearly every
+cycle while tags are in use, and back-to-back beats access each replay
+bank in one cycle of eight, so other traffic draws more than the figures
+of this section.
+
 10.2 Macro clock gates
 ----------------------
 
 Each SRAM wrapper clocks its macro through a tpg_clock_gate of its own,
 whose enable is the macro's ce_in. The macro then takes an edge only in a
-cycle that accesses it, and the clock-pin energy falls to the access share
-of each macro, about 2.4 mW in the workload. With ce_in low the macro does
-nothing at an edge, so an edge that the gate removes changes nothing the
-block can see, and no register of the wrapper moves to the gated clock.
+cycle that accesses it. With ce_in low the macro does nothing at an edge,
+so an edge that the gate removes changes nothing the block can see, and no
+register of the wrapper moves to the gated clock.
 
 ce_in is the exact access condition. It is a decode of registers in most
 stores, but the pattern store's enable passes the stage-4 take and the
 grant's bank, and the table's the in-use count, both deeper than the
-three levels that section 4.5 allows a gate high in the tree. These gates
-are leaf gates: each drives one clock pin beside its macro, and its clock
-arrives one gate delay (about 30 ps at SS) before the macro's. The gating
-check of the latch (setup about 40 ps at SS) then takes the place of the
-macro's own ce_in setup (55 ps derated), so the enable has about the time
-that ce_in already has to the macro pin, less about 15 ps. A coarser
-registered condition is needed only where that check misses by more than
-the ce_in path's present margin. The layout of record R26 measures it.
+three levels that section 4.5 allows a gate high in the tree. The macro
+gates are leaf gates. The gate and the buffer that the tree builder puts
+after it to drive the 25 fF clock pin take about 55 ps at SS, so the gate's
+clock arrives about 90 ps before the registers' and its enable has less
+time than ce_in has to the macro pin. The first gated layout leaves every
+gating check at least 76.8 ps of setup at gen3 SS, against 19.6 ps for the
+block's worst path, so no store needs a coarser registered condition
+(record R26).
 
 Two gates could serve the two macros of a replay bank, which are always
 accessed together. One gate a macro is kept because it sits beside its
-own clock pin, and the cost of the 8 extra gates is about 0.01 mW.
+own clock pin, and the 8 extra gates cost about 0.01 mW.
 
-The tree builder balances each gate's output with the registers, so the
+The tree builder balances each gate's branch with the registers, so the
 macro clock pins keep their place in the core_clk tree. Their insertion,
-skew and lead are judged with every other sink (section 6.3).
+skew and lead are judged with every other sink (section 6.3). The clock
+mux's path cells are fixed before the tree is built, because the builder
+otherwise moves the Gen3 gate, the OR and the test multiplexer toward its
+root and leaves the Gen2 gate on a long wire (record R26).
 
 10.3 Decided cases
 ------------------
@@ -1188,13 +1201,15 @@ back-to-back accesses           the enable stays high and every edge passes,
 replay read while the replay    never in one cycle (section 3.2); each bank's
 buffer is written               ce_in is its one-hot bank select for either
                                 access
-ring loads into the pattern     the ring access is part of ce_in, also in the
-and script stores               cycles in which it waits for stage 4, so its
-                                gate opens then too (no ring load in the
-                                workload)
-core reset                      the stores' enables come from registers that
-                                core reset clears, so the gates close, and the
-                                macros keep their contents as before
+ring loads into the pattern     the ring access is part of ce_in. The pattern
+and script stores               store enables the macro also in the cycles in
+                                which the access waits for stage 4, so its
+                                gate opens then too. The script store's ring
+                                access enables the macro only when it goes.
+core reset                      the enables come from registers, and the gate
+                                follows them. A ring access to the table that
+                                was requested before the reset may still go
+                                during it, with its gate open, as before.
 ring reset                      acts on the ring node only; a store access in
                                 flight completes in the core as before
 scan shift                      test_enable (scan_en) opens every gate, so the
@@ -1202,13 +1217,14 @@ scan shift                      test_enable (scan_en) opens every gate, so the
                                 before
 test_mode without scan_en       does not open the gates; in capture each gate
                                 follows ce_in
-core_clk rate switch            the gate adds no edge or pulse of its own,
-                                because its output is core_clk gated by a
-                                value latched while core_clk is low. A gate
-                                closed stays closed over the pause, and one
-                                opening passes the first edge after it in
-                                which ce_in is high. The 280 ps pulse limit
-                                holds as for core_clk.
+core_clk rate switch            the gate adds no edge of its own, because its
+                                output is core_clk gated by a value latched
+                                while core_clk is low. A gate closed stays
+                                closed over the pause, and one opening passes
+                                the first edge after it in which ce_in is
+                                high. The gate's rise and fall delays differ,
+                                which the 280 ps pulse limit covers as for
+                                every other sink.
 wrapper's read_done register    stays on the free-running clock, because it
                                 must fall in the cycle after a read, when the
                                 macro's gate may be closed (30 flip-flops,
@@ -1224,42 +1240,46 @@ gain that each could give in the workload.
 ================================ =========== =============================================
 Lever                            Gain (mW)   Decision
 ================================ =========== =============================================
-free-running registers while     about 3     open: 3,714 flip-flops on the free-running
-the pipeline is idle                         clock take 6.4 mW, and the workload keeps the
-                                             pipeline busy in about 27% of its cycles.
+free-running registers while     about 3     open. The 3,714 flip-flops clocked in every
+the pipeline is idle                         cycle of the run take 6.4 mW, and the
+                                             pipeline is busy in about 27% of the cycles.
                                              Their load enables (stall, the stage valid
                                              bits) end late, so each group would need a
                                              coarser registered gate condition of its own,
                                              in every unit of the pipeline.
-clock tree leaves, BUFx12f to    up to 1.5   not taken: the 632 leaf buffers take 5.2 mW,
+clock tree leaves, BUFx12f to    up to 1.5   not taken. The 632 leaf buffers take 5.2 mW,
 smaller buffers                              and the 32 ps duty-cycle allowance and the
                                              60 ps skew of section 6.3 rest on the BUFx12
-                                             class
-gated groups that open more      under 0.5   not taken: the 3,295 flip-flops behind the
-often than they load                         functional gates take 0.45 mW in all
-idle toggling of macro inputs    up to 2.0   not taken: holding wd_in and addr_in while
-                                             ce_in is low needs about 1,000 gates on the
-                                             paths to the macro pins, whose own power and
-                                             hold delay cells take most of the gain
-SLVT where slack allows          under 0.2   not taken: leakage at TT is 0.26 mW in all
+                                             class.
+gated groups that open more      under 0.5   not taken. The 3,295 flip-flops that the
+often than they load                         functional gates clocked in some cycles take
+                                             0.45 mW in all.
+idle toggling of macro inputs    under 0.1   not taken. The macro input pins and
+and wide datapaths                           read-data nets take 0.07 mW.
+SLVT where slack allows          under 0.2   not taken. Leakage at TT is 0.26 mW in all.
 ================================ =========== =============================================
 
-10.5 Expected result
---------------------
+10.5 Result
+-----------
 
-The table below gives the workload's power before and after, by the
-figures above.
+The table below gives the workload's power before and after (records R25
+and R26).
 
 ================================ ============ ============
 Part                             Release 1.3  Release 2.0
 ================================ ============ ============
-macro power of the specification 142.0        142.0
-macro clock pins                 104.4        about 2.4
-the rest                         23.9         about 24
-total                            270.3        about 168
+macro power of the specification 142.00       142.00
+macro clock pins                 104.36       2.41
+macro leakage, pins and nets     3.94         3.92
+clock tree, gates and mux        6.66         6.28
+flip-flops                       8.04         8.05
+logic and leakage                5.30         5.41
+total                            270.32       168.06
 ================================ ============ ============
 
-About 102 mW of the saving rests on the clock-pin energy of the macros'
+101.95 mW of the saving rests on the clock-pin energy of the macros'
 views, which does not depend on ce_in. A macro whose view charged less
-while disabled would give a smaller saving. The parts that do not depend on
-it move by less than 1 mW either way.
+while disabled would give a smaller saving. The parts that do not depend
+on it moved by 0.29 mW. With every macro clock gated, what is left above
+the given 142 mW and the macros' leakage is the logic, of which the open
+lever of section 10.4 could take about 3 mW more.

@@ -7,7 +7,8 @@
 Reads the run's power/instances.tsv and activity/activity.tcl, the final
 DEF for the connectivity, and the macros' Liberty views for their pin
 energies. A macro's power splits into the specification's fixed figure,
-its clock-pin energy, its other pins and the rest of its Liberty power.
+its clock-pin energy, its input pins, its Liberty leakage and the nets
+that it drives.
 Cells that flat synthesis left without a unit name (logic, repair and hold
 buffers) take the unit of the first named cell that their output reaches.
 """
@@ -204,16 +205,19 @@ for name, (cell, internal, switching, leakage, total) in instances.items():
     kind = kind_of(name, cell)
     unit = unit_of(name) if kind not in ("clock", "fill") else "(clock tree and mux)" if kind == "clock" else "(fill and taps)"
     if kind == "macro":
+        # The timer's internal power of a macro is its clock pin's energy at
+        # the pin's activity plus its input pins'; leakage and the read-data
+        # nets it drives are columns of their own.
         rates = pin_rate[name]
         clock_w = rates["clk"] * pin_energy[cell]["clk"] * 1e-12
-        other_w = sum(rate * pin_energy[cell].get(port, 0.0) * 1e-12 for port, rate in rates.items() if port != "clk")
+        other_w = internal - clock_w
         fixed_w = spec_mw.get(cell, 0.0) * 1e-3
-        rest_w = total - clock_w - other_w
         totals["macro_fixed"] += fixed_w
         totals["macro_clock"] += clock_w
         totals["macro_pins"] += other_w
-        totals["macro_rest"] += rest_w
-        macro_rows.append((name, cell, rates["clk"], clock_w, other_w, fixed_w, rest_w, total))
+        totals["macro_leakage"] += leakage
+        totals["macro_nets"] += switching
+        macro_rows.append((name, cell, rates["clk"], clock_w, other_w, fixed_w, leakage + switching, total))
     else:
         totals[f"{kind}_dynamic"] += internal + switching
         totals["leakage"] += leakage
@@ -240,8 +244,9 @@ print("kind                                           mW")
 rows = [
     ("macro power of the specification", totals["macro_fixed"]),
     ("macro clock-pin energy", totals["macro_clock"]),
-    ("macro other pins", totals["macro_pins"]),
-    ("macro rest (Liberty leakage, read data nets)", totals["macro_rest"]),
+    ("macro input pins", totals["macro_pins"]),
+    ("macro leakage (Liberty)", totals["macro_leakage"]),
+    ("macro read-data nets", totals["macro_nets"]),
     ("clock tree buffers, clock gates, clock mux", totals["clock_dynamic"]),
     ("flip-flops", totals["flop_dynamic"]),
     ("combinational logic and buffers", totals["logic_dynamic"]),
@@ -260,7 +265,7 @@ for unit in sorted(by_unit, key=lambda item: -by_unit[item]["total"]):
     parts = by_unit[unit]
     print(f"{unit:40} {mw(parts['total'])} {mw(parts['macro'])} {mw(parts['clock'])} {mw(parts['flop'])} {mw(parts['logic'])}")
 print()
-print(f"{'macro':36} {'clock pin edges/s':>17} {'clock':>8} {'pins':>8} {'spec':>8} {'rest':>8} {'total':>8}")
+print(f"{'macro':36} {'clock pin edges/s':>17} {'clock':>8} {'pins':>8} {'spec':>8} {'leak+nets':>9} {'total':>8}")
 for name, cell, rate, clock_w, other_w, fixed_w, rest_w, total in sorted(macro_rows):
     print(f"{name:36} {rate:17.4e} {clock_w * 1e3:8.3f} {other_w * 1e3:8.3f} {fixed_w * 1e3:8.3f} {rest_w * 1e3:8.3f} "
           f"{(total + fixed_w) * 1e3:8.3f}")
