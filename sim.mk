@@ -7,7 +7,7 @@ include tools/sim.mk
 
 .PHONY: equiv equiv-case resetsim resetsim-case capcheck capcheck-case rateswitch rateswitch-case \
         rateswitch-beat-case scanshift scanshift-case srammodel checks-landing checks-signoff checks-cases \
-        rollover-mutants
+        rollover-mutants gate-mutants
 
 CHECK_CPUS      ?= 0-3
 CHECK_BUILD     := $(or $(realpath build),$(abspath build))
@@ -298,13 +298,24 @@ scanshift-case: $(SIM_CELLS)
 # ----------------------------------------------------------------------------
 # Mutants of the replay-number rollover
 # ----------------------------------------------------------------------------
-# The bench is built with the command line of a sign-off bench run, which
-# must exist. ROLLOVER_OPTIONS=--equivalent adds a mutant that changes
+# The bench is built with the command line of the sign-off bench run of
+# 'make bench', which must exist. ROLLOVER_OPTIONS=--equivalent adds a mutant that changes
 # nothing, and the target must then fail.
-ROLLOVER_BENCH  ?= build/signoff/tb_rollover/bench
+ROLLOVER_BENCH  ?= build/signoff/bench/bench
 
 rollover-mutants:
 	@BENCH=$(ROLLOVER_BENCH) THREADS=4 JOBS=4 tests/cases/rollover_mutants.sh $(ROLLOVER_OPTIONS)
+
+# ----------------------------------------------------------------------------
+# Mutants of the SRAM macro clock gates
+# ----------------------------------------------------------------------------
+# The bench is built with the command line of the sign-off bench run of
+# 'make bench', which must exist. GATE_OPTIONS=--equivalent adds a mutant that changes nothing,
+# and the target must then fail.
+GATE_BENCH      ?= build/signoff/bench/bench
+
+gate-mutants:
+	@BENCH=$(GATE_BENCH) THREADS=4 JOBS=4 tests/cases/gate_mutants.sh $(GATE_OPTIONS)
 
 # ----------------------------------------------------------------------------
 # SRAM accesses of the workload

@@ -30,7 +30,7 @@ VIEWS_PLAIN_SDC := $(patsubst constraints/%,$(VIEWS_WORK)/sdc/%,$(FLOW_CONSTRAIN
 # $(1) mode_corner, $(2) word: 1 mode, 2 corner
 views_part       = $(word $(2),$(subst _, ,$(1)))
 
-views: $(VIEWS_DIR)/$(FLOW_TOP).gds $(VIEWS_ABSTRACT) $(VIEWS_LIBS) $(VIEWS_SDCS)
+views: $(VIEWS_DIR)/$(FLOW_TOP).gds $(VIEWS_ABSTRACT) $(VIEWS_LIBS) $(VIEWS_SDCS) $(VIEWS_DIR)/$(FLOW_TOP)_scan.def
 
 # ----------------------------------------------------------------------------
 # GDS, abstract, netlist, parasitics and pin order
@@ -45,6 +45,12 @@ $(VIEWS_ABSTRACT) &: $(VIEWS_LAYOUT) flow/views/abstract.tcl tools/views.mk
 	@VIEWS_DB=$(VIEWS_DB) VIEWS_LEF=$(VIEWS_DIR)/$(FLOW_TOP).lef VIEWS_NETLIST=$(VIEWS_DIR)/$(FLOW_TOP).v \
 	VIEWS_RULES=$(ASAP7_DIR)/rcx_patterns.rules VIEWS_SPEFS='$(VIEWS_SPEFS)' VIEWS_PINS=$(VIEWS_DIR)/$(FLOW_TOP)_pins.csv \
 	  $(call views_command,flow/views/abstract.tcl) > $(VIEWS_DIR)/abstract.log 2>&1
+
+# The scan chains of the netlist in stitched order, as a DEF SCANCHAINS
+# section for the test tools of the chip.
+$(VIEWS_DIR)/$(FLOW_TOP)_scan.def: $(VIEWS_DIR)/$(FLOW_TOP).v scripts/scan_chains.py
+	python3 scripts/scan_chains.py --scandef $@ $< > $(VIEWS_DIR)/scan_chains.log || { tail -3 $(VIEWS_DIR)/scan_chains.log; exit 1; }
+	tail -1 $(VIEWS_DIR)/scan_chains.log
 
 # ----------------------------------------------------------------------------
 # Liberty views, one mode and corner a session

@@ -391,14 +391,27 @@ clk_g3 (mux)         1      5
 
 A chain may invert, so test patterns must take the polarity of each chain
 from the routed netlist, whose chain walk the scan shift simulation
-prints.
+prints. ``make views`` writes the chains in stitched order as a DEF
+SCANCHAINS section (``tpg_top_scan.def``, from that walk), next to the
+netlist and the pin order.
 
 In shift, test_mode and scan_en are high. Every tree, the core clock mux
 flip-flops included, runs on scan_clk at 10 ns, and scan_en opens the test
-enable of every clock gate. The port budgets of shift are given in section
-4. The scan shift simulation of the routed netlist shifted through all 16
-chains with SS and FF delays and no timing violation after the first shift
-edge. Capture in scan mode is outside the project's checks.
+enable of every clock gate, the 30 SRAM clock gates too, so the SRAMs are
+clocked while the chains shift. The port budgets of shift are given in
+section 4. The scan shift simulation of the routed netlist shifted through
+all 16 chains with SS and FF delays and no timing violation after the
+first shift edge. Capture in scan mode is outside the project's checks.
+
+The project makes no test patterns. Its tools include no pattern
+generator, and the open ones at hand do not reach this size: the ATPG of
+the Python package fault-dft has been seen not to finish a 2,700-cell
+design in four minutes, and ABC's fault test serves far smaller designs.
+The hand-off for test is
+therefore the scan netlist, the 16 chains with their order, length and
+polarity (the SCANCHAINS file and the chain walk), the scan ports and the
+shift constraints, from which the chip team generates the patterns. Since
+release 2.0 is a new layout, patterns of earlier releases do not apply.
 
 9 Hand-off views
 ================
@@ -424,6 +437,8 @@ tpg_top_<corner>.spef       parasitics of the routed layout                   no
 tpg_top_pins.csv            pin order (edge, position, pin, layer, direction, no
                             x and y)
 tpg_top.gds                 layout                                            no
+tpg_top_scan.def            the 16 scan chains in stitched order, as a DEF    no
+                            SCANCHAINS section
 =========================== ================================================= =========
 
 ``make views-update`` copies the abstract and the nine Liberty views to
@@ -510,43 +525,17 @@ whose pins changed and routes them again on M2 to M7; no cell is added,
 moved, resized or removed. Its views and sign-off are then made anew, as
 section 5.4 of the specification lists.
 
-10.1 Change E1
---------------
+10.1 Changes
+------------
 
-Release 1.3 carries change E1, the replay-number rollover in STATUS bit 7
-(Lakeshore-TPG Interface, sections 5.2 and 7.2). It takes 28 spares of
-spare_c017, spare_c018 and spare_c096 into use, four flip-flops among them,
-and routes 52 nets again. ``eco/e1_spares.txt`` names each spare with its
-function, and ``doc/tpg_spares.txt`` lists the clusters with the spares in
-use. The masks that it changes are the table below, from a flattened
-layer-by-layer comparison of the release 1.2 and 1.3 GDS (``make
-masks-eco1``, record R24); every cell and placement, M1 and the layers
-below are those of release 1.2.
-
-======== ========== =====================================
-Layer    GDS layer  Changed area (um2, flattened)
-======== ========== =====================================
-V1       21/0       0.05
-M2       20/0       1.69
-V2       25/0       0.09
-M3       30/0       5.44
-V3       35/0       0.06
-M4       40/0       4.32
-V4       45/0       0.04
-M5       50/0       4.17
-V5       55/0       0.02
-M6       60/0       1.46
-V6       65/0       0.01
-M7       70/0       1.37
-======== ========== =====================================
-
-The four flip-flops that the change uses were spares with D tied low, so
-the scan patterns of release 1.2 no longer predict their capture, and the
-patterns must be generated again from the release 1.3 netlist. The chains
-and their order are unchanged. The count and STATUS bit 7 are unknown from
-power-up until the first core reset, as every register that the core
-reset clears. The abstract LEF is that of release 1.2; the Liberty views
-moved by up to a few hundredths of a picosecond and are given anew.
+Change E1, the replay-number rollover in STATUS bit 7 (Lakeshore-TPG
+Interface, sections 5.2 and 7.2), was made in metal only on 28 spares of
+the release 1.2 layout for release 1.3 (record R24). Release 2.0 carries
+it in the RTL, laid out with the rest, so no spare is in use and every
+cluster is whole again. A later metal-only change starts from the routed
+database of release 2.0, which the flow rebuilds exactly, and names the
+masks that it changes by ``make masks``, a flattened layer-by-layer
+comparison of two GDS.
 
 11 Estimates and open items
 ===========================

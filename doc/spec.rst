@@ -101,8 +101,8 @@ section 4.5 then took the hold multiplexers out of the gated groups
 layout adds the repair and hold buffers, the clock trees, the taps and the
 spare cells of section 5.4 (89,158 cells and 11,354 taps; record R22).
 
-Change E1 adds no cell (section 9), and its resynthesized RTL has
-71,431.
+Change E1 added no cell in release 1.3 (section 9). Release 2.0 synthesizes
+it with the rest, with the 30 SRAM clock gates of section 10.
 
 The limits of the sign-off give the block's size as 160,000 cells. That
 figure is a ceiling, not the estimate: it is twice the estimate of about
@@ -992,40 +992,16 @@ The project's own scripts cover what the sign-off command does not measure:
 The two models of section 7 run outside CI with make model. Results of
 every run are kept in runs/.
 
-9 Changes against release 1.2
-=============================
+9 Changes
+=========
 
-Release 1.2 is the base of the masks. A change after it is numbered, made
-in metal only on the spare cells of section 5.4, and signed off in full.
-The RTL of release 1.2 stays in rtl/, which synthesis, floorplan,
-placement, clock tree and routing read, so that the base database is
-rebuilt exactly. The change stands as patches in eco/, the RTL's and the
-testbench's, which make applies to a copy of rtl/ and tb/ under
-build/eco/src. That copy is the design's RTL and testbench, which the
-equivalence checks, the simulations and the sign-off read. The ECO stage
-(flow/eco1_change.tcl) reads the routed database of release 1.2 after its
-hold ECO and writes the route stage of the flow variant eco1, whose final
-report and GDS the flow then makes.
-
-The table below gives the RTL and the netlist that each step reads.
-
-=============================== ============================== ==============================
-Step                            RTL                            Netlist
-=============================== ============================== ==============================
-synthesis to routing, hold ECO  rtl/ (release 1.2)             synthesized from rtl/
-ECO stage E1                    --                             routed release 1.2 database
-testbench, coverage, mutants    build/eco/src (patched)        --
-sign-off equiv                  --                             release 1.2 synthesis with E1
-                                                               at gate level
-sign-off rtl, own equivalence   build/eco/src (patched)        the changed layout's
-=============================== ============================== ==============================
-
-The sign-off's equivalence reference is the synthesized netlist of release
-1.2 with the change made at gate level by the same ECO script, on new
-cells named as the spares. The project's own check proves it equal to the
-changed RTL. A full synthesis of the changed RTL restructures the CRC
-logic of the back end, and against it the sign-off's check left two CRC
-registers undecided (record R24).
+A change after release 1.2 is numbered. Change E1 was made in metal only
+on the spare cells of section 5.4 for release 1.3, on the routed database
+of release 1.2 (record R24). Release 2.0 carries it in the RTL, so every
+stage reads rtl/ and tb/ again, the layout is new and every spare is free.
+A later metal-only change starts from the routed database of release 2.0,
+takes spares into use by a script on it, and is judged by the sign-off's
+frozen group against that database.
 
 9.1 Change E1: replay-number rollover
 -------------------------------------
@@ -1083,13 +1059,13 @@ no port on which to ask for it, so the replay that sets the bit is sent at
 once, unlike the transmitter of the Base Specification. The link layer or
 software polls STATUS and retrains the link.
 
-The change adds four flip-flops and 24 gates, all spares, and reads the
-release 1.2 logic at three places: the nine freed_entries registers, the
-existing replay start net, and the existing STATUS decode and register-read
-term of response bit 7, where the flag enters the read multiplexer. Section
-5.4 gives the spares. The testbench's nak_replay run covers each row of the
-table with a directed case, and its random part runs Naks, timeouts and
-Acks against the reference model.
+In release 1.3 the change took four spare flip-flops and 24 spare gates,
+and read the release 1.2 logic at three places: the nine freed_entries
+registers, the existing replay start net, and the STATUS decode and
+register-read term of response bit 7. From release 2.0 it is synthesized
+with the rest of the RTL. The testbench's nak_replay run covers each row
+of the table with a directed case, and its random part runs Naks,
+timeouts and Acks against the reference model.
 
 10 Power
 ========
@@ -1225,10 +1201,13 @@ core_clk rate switch            the gate adds no edge of its own, because its
                                 high. The gate's rise and fall delays differ,
                                 which the 280 ps pulse limit covers as for
                                 every other sink.
-wrapper's read_done register    stays on the free-running clock, because it
-                                must fall in the cycle after a read, when the
-                                macro's gate may be closed (30 flip-flops,
-                                0.05 mW)
+wrapper's read_done register    stays on the free-running clock, so that it
+                                falls in the cycle after a read and the read
+                                data register's gate closes. On the macro's
+                                gated clock it would stay high until the next
+                                access, and the register would load the same
+                                word in every cycle, which changes no output
+                                but costs power (30 flip-flops, 0.05 mW).
 =============================== ===============================================
 
 10.4 Further levers

@@ -8,6 +8,10 @@
 `define CORE_MUX_OUTPUT dut.\u_clkrst.u_core_test_mux.u_mux .Y
 `endif
 
+`ifndef MACRO_CLOCK_PIN
+`define MACRO_CLOCK_PIN dut.\u_back.u_replay.u_data0.u_ram .clk
+`endif
+
 `ifndef GEN3_GRANT_INPUT
 `define GEN3_GRANT_INPUT dut.\u_clkrst.g3_grant$_DFF_P_ .D
 `endif
@@ -140,10 +144,10 @@ tpg_top dut (
 
 bit      checking = 1'b0;
 int      failures = 0;
-realtime shortest_high [2] = '{1.0e3, 1.0e3};
-realtime shortest_low  [2] = '{1.0e3, 1.0e3};
-int      pulses        [2];
-string   point_name    [2] = '{"mux output", "tx_clk"};
+realtime shortest_high [3] = '{1.0e3, 1.0e3, 1.0e3};
+realtime shortest_low  [3] = '{1.0e3, 1.0e3, 1.0e3};
+int      pulses        [3];
+string   point_name    [3] = '{"mux output", "tx_clk", "SRAM clock pin"};
 
 task automatic fail(input string text);
     failures++;
@@ -151,7 +155,9 @@ task automatic fail(input string text);
         $display("RATE_SWITCH %s at %0.3f ns", text, $realtime);
 endtask
 
-// Point 0 is the mux output, point 1 the tx_clk port.
+// Point 0 is the mux output, point 1 the tx_clk port, point 2 the clock pin
+// of a replay data SRAM behind its clock gate, which passes core_clk only
+// in the cycles that write or read that SRAM.
 task automatic pulse_edge(input int point, input logic value, inout realtime last_edge);
     realtime width = $realtime - last_edge;
     if (!checking) begin
@@ -183,6 +189,11 @@ always @(`CORE_MUX_OUTPUT)
 
 always @(tx_clk)
     pulse_edge(1, tx_clk, port_edge);
+
+realtime macro_edge;
+
+always @(`MACRO_CLOCK_PIN)
+    pulse_edge(2, `MACRO_CLOCK_PIN, macro_edge);
 
 // ----------------------------------------------------------------------------
 // Rate seen at tx_clk
@@ -647,6 +658,10 @@ initial begin
     $display("RATE_SWITCH shortest pulse: mux output high %0.0f ps, low %0.0f ps; tx_clk high %0.0f ps, low %0.0f ps",
              shortest_high[0] * 1000.0, shortest_low[0] * 1000.0, shortest_high[1] * 1000.0,
              shortest_low[1] * 1000.0);
+    $display("RATE_SWITCH SRAM clock pin: %0d pulses, shortest high %0.0f ps, low %0.0f ps",
+             pulses[2], shortest_high[2] * 1000.0, shortest_low[2] * 1000.0);
+    if (pulses[2] == 0)
+        fail("no pulse at the SRAM clock pin");
     $display("RATE_SWITCH tx_beat: %0d of %0d edges at Gen3 or Gen2, %0d of %0d at Gen1, %0d edges while settling",
              beat_count[BEAT_EVERY], beat_edges[BEAT_EVERY], beat_count[BEAT_SECOND], beat_edges[BEAT_SECOND],
              beat_edges[BEAT_FREE]);

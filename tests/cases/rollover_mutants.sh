@@ -13,7 +13,7 @@
 
 set -u
 sources=${SOURCES:-.}
-bench=${BENCH:-build/signoff/tb_rollover/bench}
+bench=${BENCH:-build/signoff/bench/bench}
 work=${WORK:-build/rollover_mutants}
 threads=${THREADS:-4}
 jobs=${JOBS:-4}
@@ -56,7 +56,7 @@ fi
 # the object folder moved to the copy.
 
 root=$(pwd)
-source_path=$root/$sources
+source_path=$(cd "$sources" && pwd)
 build_command=$(sed 's/^cd [^ ]* && //' "$bench/build.log.cmd")
 compile_flags=$(sed 's/.*make -s -C obj -f Vbench.mk //' "$bench/compile.log.cmd")
 build_threads=$(( threads / jobs > 0 ? threads / jobs : 1 ))
@@ -66,7 +66,9 @@ object_path=$(echo "$build_command" | sed 's/.*--Mdir \([^ ]*\) .*/\1/')
 run_copy() {
   local name=$1 copy=$work/$1
   local command=${build_command//$object_path/$root/$copy/obj}
-  command=${command//$source_path/$root/$copy/src}
+  command=${command//$source_path\/rtl/$root/$copy/src/rtl}
+  # The copy's RTL must be the one built.
+  if echo "$command" | grep -q "$source_path/rtl"; then echo build > "$copy/verdict"; return; fi
   ( eval "$command" && make -s -C "$copy/obj" -f Vbench.mk $compile_flags -j "${2:-$build_threads}" ) > "$copy/build.log" 2>&1 \
     || { echo build > "$copy/verdict"; return; }
   # shellcheck disable=SC2086
@@ -79,7 +81,7 @@ run_copy() {
 make_copy() {
   local name=$1 file=$2 text=$3 replacement=$4 copy=$work/$1
   rm -rf "$copy" && mkdir -p "$copy"
-  cp -r "$sources" "$copy/src"
+  mkdir -p "$copy/src" && cp -r "$sources/rtl" "$copy/src/rtl"
   [ -z "$file" ] && return 0
   python3 - "$copy/src/rtl/$file" "$text" "$replacement" <<'EOF' || return 1
 import sys
