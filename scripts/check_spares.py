@@ -416,6 +416,29 @@ def trace_back(net, cells):
     return None, inverted, f"loop at net {net}"
 
 
+# The tree builder may copy a clock gate or multiplexer to split its load.
+# A copy of the root with every input on the root's own nets is the root.
+def is_copy(source, root):
+    if source is None or source[1] != root[1] or root[0] == "PIN":
+        return False
+    if source[0] not in components or root[0] not in components:
+        return False
+    if components[source[0]][0] != components[root[0]][0]:
+        return False
+    inputs = root_inputs.setdefault(root, sorted(pin for (name, pin) in connection if name == root[0] and pin != root[1]))
+
+    # Each input is compared at its source, through repeaters that repair
+    # may have put on the copy's nets.
+    def origin(name, pin):
+        net = connection.get((name, pin))
+        found, inverted, fault = trace_back(net, REPEATER_CELL) if net else (None, False, "open")
+        return None if fault else (found, inverted)
+
+    return bool(inputs) and all(origin(source[0], pin) is not None and origin(source[0], pin) == origin(root[0], pin)
+                                for pin in inputs)
+
+
+root_inputs = {}
 clock_pins = 0
 for instance, kind in sorted(spares):
     if kind.clock is None:
@@ -425,7 +448,7 @@ for instance, kind in sorted(spares):
     root = unit_clocks.get(plan.get(cluster) if plan else None, (root_instance, root_pin))
     net = connection.get((instance, kind.clock))
     source, _, fault = trace_back(net, TREE_CELL) if net else (None, False, "open")
-    if not fault and source != root:
+    if not fault and source != root and not is_copy(source, root):
         fault = f"clocked from {'/'.join(source)}, not {'/'.join(root)}"
     if fault:
         fail("clock", f"{instance}/{kind.clock}", fault)
