@@ -255,7 +255,7 @@ east   M4    cap_out_data                                  272   129.228 to 194.
 north  M5    ring_in_data, ring_in_frame, ring_clk,        36    198.156 to 260.316 1.776
              ring_rst_n, ring_out_frame, ring_out_data
 south  M5    core_rst_n, scan_in, scan_en, test_mode       19    14.652 to 63.900   2.736
-south  M5    clk_g2, clk_g3, scan_clk                      3     192.780 to 194.700 0.960
+south  M5    clk_g2, clk_g3, scan_clk                      3     197.580 to 199.500 0.960
 south  M5    scan_out                                      16    263.676 to 312.636 3.264
 ====== ===== ============================================= ===== ================== =====
 
