@@ -14,7 +14,7 @@ credits, sent to the link layer one 128-bit beat per core_clk cycle and
 kept in a replay buffer until it is acknowledged.
 
 The block is built flat in ASAP7 at 1.6 GHz and signed off as the single
-level tpg, with the top module tpg_top. Its synthesized netlist has 71,362
+level tpg, with the top module tpg_top. Its synthesized netlist has 71,609
 cells and 30 SRAM macros (section 1.1). Ports, formats, registers and the outcome of requests that
 meet are given in the Lakeshore-TPG Interface.
 
@@ -102,7 +102,9 @@ layout adds the repair and hold buffers, the clock trees, the taps and the
 spare cells of section 5.4 (89,158 cells and 11,354 taps; record R22).
 
 Change E1 added no cell in release 1.3 (section 9). Release 2.0 synthesizes
-it with the rest, with the 30 SRAM clock gates of section 10.
+it with the rest and adds the 30 SRAM clock gates of section 10, which gives
+a flat netlist of 71,609 cells (record R26). The unit table above is that
+of release 1.2.
 
 The limits of the sign-off give the block's size as 160,000 cells. That
 figure is a ceiling, not the estimate: it is twice the estimate of about
@@ -511,6 +513,10 @@ utilization, routed          64.6% (cells 19.3%, spares 0.35%, taps 0.5%)
 standard cells outside the   31.7% at the floorplan, 36.3% routed
 macros
 ============================ ===================================================
+
+Release 2.0 keeps the core and die. Its synthesized cell area is
+11,269.0 um2, and its utilization is 62.2% at the floorplan, 63.6% placed
+and 64.7% routed (record R26).
 
 Macros cover 44% of the core. The standard cells fill 36% of the rest
 after the clock trees, repairs and hold buffers, which leaves room for
