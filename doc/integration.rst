@@ -122,25 +122,29 @@ tx_ready and tx_beat are all high.
 ---------------
 
 The trees are built from SLVT buffers of the BUFx12 class with trunks on
-M5 to M7, and one tree below the mux serves both rates. The table below
-gives the project's clock check in ps (record R23). The core_clk
-skew covers all 13,140 sinks (gated and free flip-flops, the 190 spare
-flip-flops on core_clk and the 30 SRAM clock pins) in both rate modes.
+M5 to M7, and one tree below the mux serves both rates. Each SRAM's clock
+pin sits behind its own clock gate and a buffer, which the tree builder
+taps early so that the pin keeps its place among the registers. The table
+below gives the project's clock check in ps (record R26). The core_clk
+skew covers all 13,142 sinks (gated and free flip-flops, the 190 spare
+flip-flops on core_clk and the 30 gated SRAM clock pins) in both rate
+modes.
 
-=================================== ======== ==========
-Figure                              SS       Limit
-=================================== ======== ==========
-core_clk insertion from clk_g3      327.2    < 380
-core_clk insertion from clk_g2      323.9    < 380
-core_clk skew, every sink           44.3     < 60
-macro clock lead                    10.6     <= 25
-cap_clk insertion                   221.7    < 380
-cap_clk skew                        10.0     < 60
-=================================== ======== ==========
+=================================== ======== ======== ==========
+Figure                              SS       FF       Limit
+=================================== ======== ======== ==========
+core_clk insertion from clk_g3      355.9    236.2    < 380
+core_clk insertion from clk_g2      355.1    236.2    < 380
+core_clk skew, every sink           46.3     39.8     < 60
+macro clock lead                    8.3      6.1      <= 25
+cap_clk insertion                   236.4    165.4    < 380
+cap_clk skew                        18.3     19.4     < 60
+=================================== ======== ======== ==========
 
-At FF the core_clk skew over every sink is 36.3 ps. The spare flip-flops
-spread over the whole standard-cell area raised the skew from 29.6 ps in
-release 1.1 (record R20).
+The SRAM clock gates added about 29 ps of insertion against release 1.3
+(327.2 ps from clk_g3), because the tree is balanced to the gated macro
+pins, whose gate and buffer take about 55 ps at SS. The SRAM clock pins
+lag the mean flip-flop by up to 21.2 ps at SS, which the skew covers.
 
 3 Resets
 ========
