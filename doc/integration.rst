@@ -322,14 +322,17 @@ to 205.209 um.
 7.2 Current
 -----------
 
-The sign-off power of the sustained workload (gen3, TT) is 270.3 mW, of
-which the SRAMs take 250.2 mW (record R23). The SRAMs' share rests on
+The sign-off power of the sustained workload (gen3, TT) is 168.0 mW, of
+which the SRAMs take 148.3 mW: the specification's 142 mW, 2.4 mW at their
+gated clock pins and 3.9 mW of Liberty leakage (records R26 and R27). It
+was 270.3 mW before the SRAM clocks were gated. The SRAMs' share rests on
 their typical-only views and the specification's macro power, so it is an
-estimate. The kit's typical
-supply is 0.7 V, the nominal voltage of its TT libraries, and the IR
-figures use the same supply (12.1 mV is 1.72% of 0.7 V). Each rail
-therefore carries 270.3 mW / 0.7 V = 386.1 mA at the workload, into the
-block on VDD and back on VSS, of which 357.4 mA is the SRAMs' share.
+estimate. The kit's typical supply is 0.7 V, the nominal voltage of its TT
+libraries, and the IR figures use the same supply. Each rail therefore
+carries 168.0 mW / 0.7 V = 240.0 mA at the workload, into the block on VDD
+and back on VSS, of which 211.9 mA is the SRAMs' share. Traffic that
+accesses the SRAMs more often than the workload draws more, up to about
+4.3 mW more for each SRAM clocked in every cycle at 1.6 GHz.
 
 7.3 IR drop and feed points
 ---------------------------
@@ -341,31 +344,34 @@ meets the straps only where its own straps cross them, so each rail was
 also fed at points on the M7 straps, on every strap or on every second one
 (21.6 um apart in x), in rows at a pitch P along the strap, with the VSS
 rows half a pitch from the VDD rows. The table below gives the drop of
-each pattern at the workload's power on the release layout (record R23).
+each pattern at the workload's power, on release 1.3 (270.3 mW, record
+R23) and on release 2.0 (168.0 mW, record R27). The patterns of every
+strap were not run again on release 2.0.
 
 ====================================== =========== =========== ========
-Feed points                            VDD         VSS         Points
-                                                               a rail
+Feed points                            Release 1.3 Release 2.0 Points
+                                       VDD / VSS   VDD / VSS   a rail
 ====================================== =========== =========== ========
-every strap, full length (sign-off)    1.72%       1.24%       30 pins
-every second strap, rows 21.6 um       3.23%       2.71%       135
-every second strap, rows 10.8 um       2.91%       2.01%       285
-every strap, rows 21.6 um              2.18%       2.02%       270
-every strap, rows 10.8 um              2.00%       1.43%       570
+every strap, full length (sign-off)    1.72/1.24%  1.11/1.12%  30 pins
+every second strap, rows 21.6 um       3.23/2.71%  1.93/1.93%  135
+every second strap, rows 10.8 um       2.91/2.01%  1.77/1.59%  285
+every strap, rows 21.6 um              2.18/2.02%  --          270
+every strap, rows 10.8 um              2.00/1.43%  --          570
 ====================================== =========== =========== ========
 
-Every pattern peaks on VDD at a clock leaf buffer in the replay wall's
-channel (82.7, 147.2 um). Before the M6 pair at the north edge (record
-R21), the worst points lay in the script-store channels at the north edge,
-and every second strap in rows of 21.6 um gave 3.36% and 3.77% (record
-R18).
+On release 2.0 both fed patterns peak on VDD at a clock buffer in the
+replay wall's first channel (38.9, 72.6 um). The drop fell with the
+current, from 386.1 to 240.0 mA a rail.
 
-The block therefore requires of the chip grid a feed point on every
-second M7 strap of each rail (21.6 um apart in x), in rows at most 10.8 um
-apart along the strap: 2.91% on VDD and 2.01% on VSS at the workload's
-power. ``signoff/tpg_feed.toml`` holds this pattern for the sign-off's
-power and ir groups. The drop in the chip's own M8, M9 and bumps is not
-in these figures and adds to them.
+The block therefore now requires of the chip grid a feed point on every
+second M7 strap of each rail (21.6 um apart in x), in rows at most 21.6 um
+apart along the strap: 1.93% on VDD and on VSS at the workload's power.
+This relaxes the rows of 10.8 um that release 1.3 required, and leaves
+1.07% of the supply for traffic that draws more than the workload.
+``signoff/tpg_feed_coarse.toml`` holds this pattern, and
+``signoff/tpg_feed.toml`` the older one, for the sign-off's power and ir
+groups. The drop in the chip's own M8, M9 and bumps is not in these
+figures and adds to them.
 
 8 Scan
 ======
@@ -547,22 +553,24 @@ comparison of two GDS.
 The SRAM macros have typical-only views, so every figure that involves
 them is an estimate. That covers the slack of paths into and out of the
 SRAMs (derated by 10% for this reason), the clock figures of section 2.4,
-the SRAM power of 250.2 mW with 357.4 mA of the current and every IR drop
-of section 7.3, and the SRAM delays in the netlist simulations.
+the SRAM power of 148.3 mW with 211.9 mA of the current and every IR drop
+of section 7.3, the power of their gated clock pins, and the SRAM delays in
+the netlist simulations.
 
 The items below are open.
 
-* The chip-grid feed of section 7.3 is not a locked check. It asks for a
-  feed point on every second M7 strap every 10.8 um. Only static drop was
-  analysed.
-* Setup (+19.6 ps) and hold (+5.8 ps) are met but thin (section 4).
-* Scan patterns for the layout of change E1 are not made here, and capture
-  in scan mode is outside the project's checks (section 10.1).
+* The chip-grid feed of section 7.3 is not a locked check. Only static
+  drop was analysed.
+* Setup and hold are met but thin (section 4).
+* No test patterns are made for release 2.0, and capture in scan mode is
+  outside the project's checks (section 8).
 * The detailed route follows guides of a global route with no gcell edge
-  over the adjusted capacity (records R19 and R23). The layout tool's own
-  global route, which times the repairs of that stage, reports 15 such
-  edges, so an ECO that relies on that router's global route sees them
-  again.
+  over the adjusted capacity. The layout tool's own global route, which
+  times the repairs of that stage, reports 15 such edges (record R26), so
+  an ECO that relies on that router's global route sees them again.
+* The power of section 7.2 is that of a posted-write workload that keeps
+  the pipeline busy in about 27% of its cycles. Traffic with reads or
+  back-to-back beats clocks the SRAMs more often and draws more.
 * The TT Liberty views and TT offsets are not compared with flat timing,
   the abstract has not been routed to in a top, and the pin order is not
   compared with the floorplan script.

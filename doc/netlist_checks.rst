@@ -140,8 +140,10 @@ periods in a row match it. clk_g2 runs at 1,001 ps and ring_clk at
 4,003 ps, so the phase between the sources drifts through every value, and
 each fifth of the clk_g3 period must be seen at one switch at least.
 
-Every high and low phase at the output of the core clock test multiplexer
-and at tx_clk must be 280 ps or longer, and neither may be X or Z. A
+Every high and low phase at the output of the core clock test multiplexer,
+at tx_clk and at the gated clock pin of the replay data SRAM u_data0 must
+be 280 ps or longer, and none may be X or Z. The SRAM pin pulses only in
+the cycles that access it, and a run in which it never pulses fails. A
 switch that does not complete within 500 ns fails.
 
 The Gen3 grant and its loop have no reset (section 3), so the testbench

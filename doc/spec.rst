@@ -14,7 +14,7 @@ credits, sent to the link layer one 128-bit beat per core_clk cycle and
 kept in a replay buffer until it is acknowledged.
 
 The block is built flat in ASAP7 at 1.6 GHz and signed off as the single
-level tpg, with the top module tpg_top. Its synthesized netlist has 71,609
+level tpg, with the top module tpg_top. Its synthesized netlist has 71,579
 cells and 30 SRAM macros (section 1.1). Ports, formats, registers and the outcome of requests that
 meet are given in the Lakeshore-TPG Interface.
 
@@ -103,7 +103,7 @@ spare cells of section 5.4 (89,158 cells and 11,354 taps; record R22).
 
 Change E1 added no cell in release 1.3 (section 9). Release 2.0 synthesizes
 it with the rest and adds the 30 SRAM clock gates of section 10, which gives
-a flat netlist of 71,609 cells (record R26). The unit table above is that
+a flat netlist of 71,579 cells (record R26). The unit table above is that
 of release 1.2.
 
 The limits of the sign-off give the block's size as 160,000 cells. That
@@ -1148,10 +1148,10 @@ three levels that section 4.5 allows a gate high in the tree. The macro
 gates are leaf gates. The gate and the buffer that the tree builder puts
 after it to drive the 25 fF clock pin take about 55 ps at SS, so the gate's
 clock arrives about 90 ps before the registers' and its enable has less
-time than ce_in has to the macro pin. The first gated layout leaves every
-gating check at least 76.8 ps of setup at gen3 SS, against 19.6 ps for the
-block's worst path, so no store needs a coarser registered condition
-(record R26).
+time than ce_in has to the macro pin. In the release layout every gating
+check of the SRAM gates keeps at least 33.8 ps of setup at gen3 SS,
+against 14.5 ps for the block's worst path, so no store needs a coarser
+registered condition (record R26).
 
 Two gates could serve the two macros of a replay bank, which are always
 accessed together. One gate a macro is kept because it sits beside its
@@ -1256,15 +1256,15 @@ Part                             Release 1.3  Release 2.0
 macro power of the specification 142.00       142.00
 macro clock pins                 104.36       2.41
 macro leakage, pins and nets     3.94         3.92
-clock tree, gates and mux        6.66         6.28
-flip-flops                       8.04         8.05
-logic and leakage                5.30         5.41
-total                            270.32       168.06
+clock tree, gates and mux        6.66         6.34
+flip-flops                       8.04         7.96
+logic and leakage                5.30         5.39
+total                            270.32       168.01
 ================================ ============ ============
 
-101.95 mW of the saving rests on the clock-pin energy of the macros'
-views, which does not depend on ce_in. A macro whose view charged less
-while disabled would give a smaller saving. The parts that do not depend
-on it moved by 0.29 mW. With every macro clock gated, what is left above
-the given 142 mW and the macros' leakage is the logic, of which the open
-lever of section 10.4 could take about 3 mW more.
+101.95 mW of the 102.31 mW saved rests on the clock-pin energy of the
+macros' views, which does not depend on ce_in. A macro whose view charged
+less while disabled would give a smaller saving. The parts that do not
+depend on it fell by 0.33 mW. With every macro clock gated, what is left
+above the given 142 mW and the macros' leakage is the logic, of which the
+open lever of section 10.4 could take about 3 mW more.

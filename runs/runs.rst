@@ -37,6 +37,9 @@ R21   r21_north_edge_grid      power, ir    --       --      --      0 (guides) 
 R22   r22_size_outline         synthesis    --       --      --      --         --     323.1 x 203.0
 R23   r23_release              sign-off     +19.6    0       +5.8    0 (guides) 0      323.1 x 203.0
 R24   r24_change_e1            sign-off     +19.6    0       +5.8    0 (guides) 0      323.1 x 203.0
+R25   r25_power_breakdown      power        +19.6    0       +5.8    0 (guides) 0      323.1 x 203.0
+R26   r26_sram_clock_gates     quick        +15.3    0       +4.7    0 (guides) 0      323.1 x 203.0
+R27   r27_release              sign-off     +14.5    0       +4.1    0 (guides) 0      323.1 x 203.0
 ===== ======================== ============ ======== ======= ======= ========== ====== =====================
 
 R04's first tree, before the repairs in every mode, missed setup by 99.3 ps
@@ -47,7 +50,10 @@ the guides that the detailed route follows (0).
 
 R17 holds the clean-checkout run of commit 4b38402 that gave SIGNOFF PASS,
 R18 that of commit dd9a626, the layout of release 1.0, R19 that of release
-1.1 and R23 that of release 1.2 (layout of commit a87269e).
+1.1, R23 that of release 1.2 (layout of commit a87269e) and R27 that of
+release 2.0. R25 is the rebuild of release 1.3 for its power breakdown,
+and R26's figures are those of its second layout, before the port
+buffers of the release layout.
 R07 lists the last of its whole sign-off runs, which gave SIGNOFF PASS. The
 first read +17.9 ps of setup and +4.7 ps of hold, before the scan and port
 fixes.

@@ -11,154 +11,167 @@ one level, `tpg`, with the top module `tpg_top`.
 
 ![Routed layout: SRAMs and clock nets](doc/images/tpg_layout.png)
 
-The picture shows the routed layout with its clock nets: the replay wall of
-16 SRAMs in the west, the north row of pattern and script stores, the last
-pattern pair, the replay index and the outstanding-request table on the south
-edge, with a white square on each spare-cell cluster. It is the layout of
-commit a87269e (release 1.2), which change E1 of release 1.3 alters only in
-metal on 52 nets. `make layout-picture` draws it from the routed DEF.
+The picture shows the routed layout of release 2.0 with its clock nets:
+the replay wall of 16 SRAMs in the west, the north row of pattern and
+script stores, the last pattern pair, the replay index and the
+outstanding-request table on the south edge, with a white square on each
+spare-cell cluster. It is the layout of commit 0105ec5 (views 3524a9d). `make
+layout-picture` draws it from the routed DEF.
 
 ## Targets and results
 
 The table gives each target of the specification against the figure of
-release 1.3, measured on the changed layout in the clean-checkout run of
-commit a07fd33 (record R24) unless a row names another source. The figures
-that change E1 left as they were in release 1.2 are marked (=).
+release 2.0, measured on its layout in the clean-checkout run of commit
+0105ec5 (record R27) unless a row names another source. The figures of
+release 1.3 (record R24) are in brackets where they moved.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
-| Setup, every mode at SS with 5% OCV | >= 0 | +19.6 ps gen3, +24.2 ps gen2 (=) | sign-off `slack` |
-| Hold, every mode at SS and FF | >= 0 | +5.8 ps (FF, a scan path between pattern stores) (=) | sign-off `slack` |
+| Power, sustained workload (gen3, TT) | <= 200 mW | 168.01 mW (270.3); SRAM clock pins 2.41 mW (104.36) | sign-off `power`, `scripts/power_breakdown.py` |
+| Setup, every mode at SS with 5% OCV | >= 0 | +14.5 ps gen3 (+19.6), +15.4 ps gen2 (+24.2) | sign-off `slack` |
+| Hold, every mode at SS and FF | >= 0 | +4.1 ps (+5.8) | sign-off `slack` |
 | Uncertainty setup / hold | 3% / 10 ps | as limited | sign-off `sdc` |
-| core_clk insertion from clk_g3 / clk_g2 (SS) | < 380 ps | 327.2 / 323.9 ps | own clock check |
-| core_clk skew, every sink incl. gated, spare flip-flops and SRAMs, both rate modes | < 60 ps | 44.3 ps (SS), 36.3 ps (FF) | own clock check |
-| Macro clock lead | <= 25 ps | 10.6 ps | own clock check |
-| cap_clk insertion / skew (SS) | < 380 / < 60 ps | 221.7 / 10.0 ps | own clock check |
+| core_clk insertion from clk_g3 / clk_g2 (SS) | < 380 ps | 355.9 / 355.1 ps (327.2 / 323.9) | own clock check |
+| core_clk skew, every sink incl. gated flip-flops, gated SRAM clock pins and spare flip-flops, both rate modes | < 60 ps | 46.3 ps at SS (44.3), 39.8 ps at FF (36.3) | own clock check |
+| Macro clock lead | <= 25 ps | 8.3 ps (10.6) | own clock check |
+| cap_clk insertion / skew (SS) | < 380 / < 60 ps | 236.4 / 18.3 ps (221.7 / 10.0) | own clock check |
 | Die area (goal) | <= 69,100 um2 | 67,901 um2, core 323.1 x 203.0 um (1.59:1) | sign-off `goals`, flow outline step |
-| Utilization | 62% at the start | 62.1% at the floorplan, 64.6% routed | `scripts/utilization.py`, R22 |
+| Utilization | 62% at the start | 62.2% at the floorplan, 64.7% routed | `scripts/utilization.py` |
 | Routing layers | to M7 | signals M2 to M7, grid to M7 | sign-off `routing`, floorplan check |
-| SLVT share | <= 28% | 15.4% of 89,244 cells | own SLVT check |
-| Static IR drop per rail | < 3% | 1.72% VDD, 1.24% VSS (default feed); 2.91% VDD, 2.01% VSS with the chip feed of the integration notes | sign-off `ir`, R23 |
-| Power (workload, gen3, TT) | -- | 270.3 mW (=), clock 6.6 mW, SRAMs 250.2 mW (estimate) | sign-off `power` |
+| SLVT share | <= 28% | 14.7% of 89,285 cells (15.4%) | own SLVT check |
+| Static IR drop per rail | < 3% | 1.11% VDD, 1.12% VSS with the default feed (1.72%, 1.24%); 1.93% on each rail with the chip feed of the integration notes, relaxed to rows of 21.6 um (1.77%, 1.59% with the old rows of 10.8 um) | sign-off `ir`, `signoff/tpg_feed*.toml` |
 | Inject trigger to first beat | <= 10 cycles | 9 | bench `inject` |
 | 256-byte write | 17 cycles | 17 | bench `workload` |
-| core_clk and tx_clk pulse | >= 280 ps | shortest 300 ps at the mux output and 293 ps at tx_clk (SS), 310 and 304 ps (FF), at least 100 switches each way with core resets, no beat lost or repeated (=) | `make rateswitch` |
-| Size | about 80,000 cells, 30 SRAMs | 71,362 synthesized cells (71,117 logic cells) at 18 streams, 30 SRAMs; the planned size since R22 (see below) | sign-off `size` |
-| Spare cells | 1 to 2% of the logic cells, every logic cell within 30 um of each kind | 1,552 spares (1.8%) in 97 clusters, 28.4 um at worst; 28 in use by change E1, 1,524 left | `make sparecheck` |
+| core_clk and tx_clk pulse | >= 280 ps | shortest 304 ps at the mux output and 289 ps at tx_clk (SS), 310 and 299 ps (FF), 321 ps at a gated SRAM clock pin, over 100 or more switches each way with core resets, no beat lost or repeated | `make rateswitch` |
+| Size | about 80,000 cells, 30 SRAMs | 71,579 synthesized cells at 18 streams, 30 SRAMs (see below) | sign-off `size` |
+| Spare cells | 1 to 2% of the logic cells, every logic cell within 30 um of each kind | 1,536 spares (1.76% of 87,442 logic cells) in 96 clusters, 28.2 um at worst, none in use | `make sparecheck` |
 | DRC, LVS, router faults | 0, pass, 0 | 0, pass, 0 | sign-off, `make route` |
 | Coverage, lines / branches | 90% | 99.3% / 99.0% | sign-off `coverage` |
-| Change E1 metal only | base layers, pins, pin order, outline unchanged | 0 changes in each; masks V1 and M2 to M7 | sign-off `frozen`, `make masks-eco1` |
-| Change E1 equivalence | proved | layout = reference (sign-off `equiv`), layout and reference = changed RTL (own check) | sign-off `equiv`, `rtl`; `make equiv equiv-gates` |
-| Mutants, all / control | 85% / 70% | 96.7% / 95% | sign-off `mutants` |
-| Liberty views against flat timing | within 2% of the period | 1.83% worst (gen3 SS) (=) | `make viewcheck` |
-| Scan shift, 16 chains | every chain flushes | longest 1,093 flip-flops, at SS and FF, the four used spare flip-flops in their chains | `make scanshift` |
-| Global route, edges over the adjusted capacity (reserves of R05) | 0 | 0 in the guides that the detailed route follows; the layout tool's own global route, which the stage's repairs time, reports 15 | `make route`, R23 |
+| Mutants, all / control | 85% / 70% | 96.7% / 95%; `make gate-mutants` 18 of 18 of the SRAM clock gates | sign-off `mutants` |
+| Equivalence | proved | layout = synthesis of the RTL (sign-off `equiv`, 6 of 6); layout = RTL (own check) | sign-off `equiv`, `rtl`; `make equiv` |
+| Liberty views against flat timing | within 2% of the period | 1.59% worst (rx_tag0[5] hold, gen3 SS) (1.83%) | `make viewcheck` |
+| Scan shift, 16 chains | every chain flushes | longest 1,093 flip-flops, at SS and FF | `make scanshift` |
+| Global route, edges over the adjusted capacity | 0 | 0 in the guides that the detailed route follows; the layout tool's own global route reports 15 (record R26) | `make route` |
 
-The size lies 10.8% under the requirement's estimate of about 80,000
-cells because the clock-gated groups lost their hold multiplexers (record
-R16). Nothing was padded or cut to move it.
+The size lies under the requirement's estimate of about 80,000 cells
+because the clock-gated groups lost their hold multiplexers (record R16).
+Nothing was padded or cut to move it.
 
 ## Releases
 
 A fresh clone holds no tags. The table gives the commit of each release and
-the commit whose files built its layout; `git tag v1.3 COMMIT` (and so on)
-tags one locally, and `git checkout COMMIT` followed by `make signoff`
-rebuilds that release with its own flow, from its own RTL.
+the commit whose files built its layout; `git tag v2.0 COMMIT` (and so on)
+tags one locally.
 
 | Release | Commit | Layout commit | Record | What it adds |
 |---|---|---|---|---|
+| 2.0 | this commit | 0105ec5 (views 3524a9d) | R25 to R27 | SRAM clock gating, workload power 270.3 to 168.01 mW; change E1 in the RTL; new layout |
 | 1.3 | 5f3e3a3 | 5d1b130 (views a07fd33) | R24 | change E1 in metal only: STATUS bit 7, replay-number rollover |
 | 1.2 | cf3cee4 | a87269e (views c5dee57) | R23 | spare cells, north-edge M6 pair, size and outline as built |
 | 1.1 | 0dd4056 | 2753045 | R19 | global-route guides without overflow |
 | 1.0 | cfeac1f | dd9a626 | R18 | first signed-off layout |
 
-Release 1.2 stays buildable: `git checkout cf3cee4 && make signoff` builds
-its layout, which is also the base that the change below starts from. In
-this commit, the stages up to routing and the hold ECO read the same
-files, so `make route` here gives the release 1.2 database byte for byte
-(record R24).
+Each release before 2.0 rebuilds from its own commit: `git checkout
+5f3e3a3 && make signoff` builds release 1.3, the release 1.2 database and
+its change E1 stage. A rebuild of b79aafa (release 1.3 with its documents)
+gave the recorded +19.6 ps of setup, +5.8 ps of hold and 270.32 mW with the
+sign-off's slack and power groups (record R25). The sign-off command now
+compares the project's testbench with a locked copy, which is release
+1.3's testbench with its patch applied. At 5f3e3a3 `tb/` still holds the
+release 1.2 testbench and the patch stands in `eco/`, so the lock group
+fails there (`signoff lock`: 2 of 3 locked files changed), and a whole
+sign-off of that commit would end in SIGNOFF FAIL for that reason, though the
+bench that it runs is the patched copy. The other groups were not run
+again in full.
 
-## Release 1.3: change E1
+## Release 2.0: SRAM clock gating
 
-Release 1.3 is release 1.2 with one functional change made in metal only
-(specification section 9.1, interface sections 5.2, 7.2 and 8). STATUS bit
-7, which read 0, now reports the replay-number rollover of the PCI Express
-retry buffer: it is set when a replay starts with three replays counted
-since the last Ack or Nak that freed a TLP, and held until
-COMMAND.clear_counts or core reset. The block's pins are unchanged; the
-block only reports the rollover and sends that replay at once.
+Release 2.0 cuts the power of the sustained workload from 270.3 mW to
+168.01 mW, with every target of the specification held, as a new full
+layout. The specification's section 10 gives the plan, its derivations
+and decided cases; record R25 the breakdown before, and record R26 the
+layout after.
 
-How it is built:
+What was spent: the SRAMs' Liberty views charge 1.345 pJ at every edge of
+the clock pin whatever ce_in is, and every macro took core_clk in every
+cycle, while the workload accesses the macros in 2.31% of their edges.
 
-- `rtl/`, the synthesis, floorplan, placement, clock-tree, routing and hold
-  ECO stages are those of release 1.2 and rebuild its database byte for
-  byte. The RTL and testbench changes are the patches in `eco/`, which
-  `make eco-sources` applies to a copy under `build/eco/src`; that copy is
-  the design that the bench, the equivalence checks and the sign-off read.
-- `make eco1` runs the ECO stage `flow/eco1_change.tcl` on the routed
-  release 1.2 database after the hold ECO: it takes 28 named spares of
-  three clusters into use (`eco/e1_spares.txt`, specification section
-  5.4), removes the wires of the 52 nets whose pins changed and routes them
-  again on M2 to M7. No cell is added, moved, resized or removed.
-  `make gds-eco1` makes the final report and GDS of the flow variant
-  `eco1`.
-- Spares used, by kind: NAND2 5, NOR2 5, inverter 5, AOI22 3, OAI22 2,
-  XOR2 1, AO22 3, flip-flop 4; spares left: 1,524 (NAND2 189, NOR2 189,
-  inverter 189, buffer 97, delay 97, AOI22 94, OAI22 95, XOR2 96, AO22 94,
-  tie-high 97, flip-flop 190, clock gate 97). The used flip-flops stay on
-  their scan chains and core_clk leaves.
-- Masks touched (`make masks-eco1`, a flattened layer-by-layer comparison
-  of the two GDS): V1, M2, V2, M3, V3, M4, V4, M5, V5, M6, V6 and M7.
-  M1, V0 and every base layer are unchanged, as are all cells and their
-  placements; the sign-off's frozen check of base layers, pins, pin order
-  and outline passes 4 of 4.
-- Equivalence: the sign-off's equiv check proves the changed layout equal
-  to its reference, the release 1.2 synthesis with the change at gate
-  level, and its rtl check compares the layout with the changed RTL. The
-  project's own check proves both the layout's netlist and that reference
-  equal to the changed RTL (`make equiv`, `make equiv-gates`).
+| Part (workload, gen3, TT) | Release 1.3 | Release 2.0 |
+|---|---|---|
+| SRAM power of the specification (fixed) | 142.00 mW | 142.00 mW |
+| SRAM clock pins | 104.36 mW | 2.41 mW |
+| SRAM leakage, input pins, read-data nets | 3.94 mW | 3.92 mW |
+| Clock tree buffers, clock gates, mux | 6.66 mW | 6.34 mW |
+| Flip-flops | 8.04 mW | 7.96 mW |
+| Logic and standard-cell leakage | 5.30 mW | 5.39 mW |
+| Total | 270.32 mW | 168.01 mW |
 
-Figures before and after (records R23 and R24): setup +19.6 ps at gen3
-and +24.2 ps at gen2, hold +5.8 ps at FF, insertion 327.2 and 323.9 ps,
-skew 44.3 ps at SS, power 270.3 mW and static drop 1.72% and 1.24% are
-unchanged, since the worst path of every class lies outside the change.
-The change made response bit 7 44 ps slower (85.1 to 40.9 ps of slack in
-the project's timer, without derates) and REPLAY_COUNT's bit 0 26 ps
-slower (108.9 to 83.3 ps); its own endpoints keep 38.5 ps or more of setup
-and 24.4 ps of hold. Routed wire grew by 330 um. The testbench's nak_replay
-run holds a directed case for each decided case of the specification, and
-a random part against the reference model; `make rollover-mutants` catches
-12 of 12 mutants of the new logic.
+The sign-off's power group run in the gen2 mode (`signoff/tpg_power_gen2.toml`,
+`--only power`) gives 270.32 mW before and 168.01 mW after, the gen3 figures
+again: the group takes its activity from the bench's workload run, which
+switches core_clk to Gen3 during bring-up in every mode, and the locked
+bench has no plusarg that keeps Gen2 (record R26).
+
+What changed:
+
+- RTL: each SRAM wrapper clocks its macro through a tpg_clock_gate of its
+  own, enabled by the macro's ce_in and opened by scan_en in shift. The
+  wrapper's read_done stays on the free-running clock. Change E1 is folded
+  into `rtl/` and `tb/`: `tb/` equals the locked testbench, and
+  `design.json` reads `rtl/` and `tb/`.
+- Clock tree: the 30 gates are leaf gates, each with a buffer that the tree
+  builder adds before the 25 fF macro pin, and the builder taps them about
+  90 ps early. The five cells of the core clock mux's path are fixed
+  before the tree is built, because the builder moved the Gen3 gate, the
+  OR and the test multiplexer 55 um away from the Gen2 gate and Gen2
+  insertion reached 388.4 ps (record R26).
+- Flow: the port-buffer step after global routing also buffers, at its
+  pin, every input whose first repeater lies more than 100 um away (41
+  inputs), because the Liberty view read such a long input wire 25.1 ps
+  off flat timing, 2.01% of cap_clk's period (record R26). These two are
+  the only new settings. The spare check accepts a copy of the ring
+  clock's test multiplexer that the tree builder made.
+- Every mask changes: the netlist has 30 more clock gates and is
+  synthesized anew, so placement, tree, routing and fill are new. The
+  abstract LEF changed only in the three source clock pins on the south
+  edge (clk_g2, clk_g3, scan_clk), which follow the mux and moved 4.8 um
+  east; the Liberty views are rebuilt.
+- Function: the locked testbench passes unchanged in every run, with the
+  workload run and its plusargs as before. The sign-off's equivalence
+  compares the layout with the synthesis of the RTL directly, and the
+  project's own check proves the layout's netlist equal to the RTL.
+
+101.95 mW of the saving rests on the clock-pin energy of the macros'
+views, which does not depend on ce_in; a macro whose view charged less
+while disabled would give a smaller saving. The parts that do not depend
+on it fell by 0.33 mW.
 
 ## Metal-only changes
 
-The release 1.2 database is the base of every metal-only change, and the
-flow rebuilds it byte for byte at its fixed 8 threads. A change touches
-only its patches in `eco/`, its ECO stage on the routed database (as
-`flow/eco1_change.tcl`, with its targets in `eco.mk`), the sign-off
-configuration with its [frozen] table, and the views, records and
-documents made anew. It must not touch `rtl/`, the sources in `tb/`, the
-constraints or the scripts and settings of synthesis, floorplan,
-placement, clock tree and routing (`tools/synth.tcl`, `flow/config.mk`,
-`flow.mk` and the flow scripts before the ECO stage), since any of these
-rebuilds the base layers. Change E1 is the first such change; `make
-eco-trial` keeps the earlier two-spare trial (records R20 and R23). The
-spares and the ones in use are listed in [doc/tpg_spares.txt](doc/tpg_spares.txt).
+The release 2.0 database is the base of every metal-only change, and the
+flow rebuilds it byte for byte at its fixed 8 threads. A change takes
+spares into use by a script on the routed database (as
+`flow/eco_trial.tcl` does, with `make eco-trial`), routes only the nets
+whose pins change, lists the spares in use for `make sparecheck
+SPARE_USED=FILE`, and is judged by the sign-off's frozen group against
+the routed DEF (`signoff/tpg_eco_trial.toml` shows the entry); `make
+masks` names the masks that differ between two GDS. It must not touch
+`rtl/`, the constraints or the scripts and settings of synthesis,
+floorplan, placement, clock tree and routing, since any of these rebuilds
+the base layers. Change E1 of release 1.3 was made so on release 1.2 and
+keeps its patches and change script at commit 5f3e3a3.
 
 ## Status
 
-Release 1.3 is signed off. The layout is that of commit 5d1b130 (the ECO
-stage of change E1 on the release 1.2 base of a87269e), with the Liberty
-views of a07fd33. From a clean checkout of a07fd33, `make signoff` gave
-`SIGNOFF PASS tpg: 30 passed` and every project check passed on the same
-layout (record R24). The same checkout, moved to commit 5f3e3a3
-with the recorded figures and the testbench patch of change E1, gave
-`SIGNOFF PASS tpg: 31 passed` with `signoff run signoff/tpg.toml --release`
-(bench, coverage 99.3% / 99.0%, mutants 29 of 30 and 19 of 20 control,
-frozen 4 of 4, record 17 of 17). Release 1.3 is commit 5f3e3a3 with the
-documents of the commits after it, which change no file that the layout
-or the sign-off reads but `sim.mk` and `eco.mk`, for CI's order of the
-netlist checks.
+Release 2.0 is signed off from a clean checkout. The layout is that of
+commit 0105ec5, with the views of 3524a9d: a clean checkout of 0105ec5
+built it, byte for byte as the working build, and was moved to 3524a9d,
+which adds only the rebuilt views and a document, before the sign-off
+read anything. There `make signoff SIGNOFF_ARGS="-j 8 --record"` gave
+`SIGNOFF PASS tpg: 29 passed` (frozen, antenna, levels and faults not
+applicable, record written), and every project check passed on the same
+layout (record R27). The release run on this commit is given in record
+R27.
 
 Nothing is open in `signoff/pending`.
 
@@ -168,49 +181,51 @@ Notes:
   size ceiling, twice the requirement's estimate of about 80,000, since
   synthesis settings alone can move the count by half, and the sign-off's
   bar of 240,000 logic cells is 1.5 times it (specification section 1.1).
-  The design has 71,117 logic cells.
 - The layout tool's own global route, which the repairs of the global
   route stage time, ends with 15 gcell edges over the adjusted capacity,
-  each by one track. The detailed route follows OpenROAD's guides, which
-  have none (records R19 and R23).
-- The sign-off's equivalence reference for the changed layout is the
-  release 1.2 synthesis with change E1 at gate level, not a full synthesis
-  of the changed RTL, against which the sign-off's check left two CRC
-  registers undecided (record R24). The project's own check proves that
-  reference and the layout equal to the changed RTL; the sign-off's rtl
-  check rests 55 CRC registers of the layout on random runs.
+  each by one track and all with free tracks: ten where wires reach the
+  pins on the channel edges of the replay wall's first two columns, one in
+  the first channel, and four in the crossbar below the north row
+  (record R26). The detailed route follows OpenROAD's guides, which have
+  none.
 
 Weaknesses that pass but are noted:
 
-- Setup (+19.6 ps) and hold (+5.8 ps) are met but thin, and every figure
-  that involves the SRAMs rests on their typical-only views.
+- Setup and hold are met but thin, and every figure that involves the
+  SRAMs rests on their typical-only views, the power of their clock pins
+  included.
+- The workload sends posted writes only and keeps the pipeline busy in
+  about 27% of its cycles, so traffic with reads or back-to-back beats
+  draws more than 168.01 mW (specification section 10.1).
+- The sign-off's power group takes its activity from the bench's
+  workload run, which switches core_clk to Gen3 during bring-up in every
+  mode; the locked bench has no plusarg that keeps Gen2, so no Gen2
+  workload power can be measured (record R26).
+- Open power lever: the 3,714 flip-flops on the free-running clock take
+  6.4 mW while the pipeline idles in 73% of the workload's cycles; gating
+  them would take about 3 mW more (specification section 10.4).
+- The spare check's rule that a copy of the ring clock's multiplexer
+  counts as the multiplexer has not been seen to reject a wrong copy; its
+  other rules fail on their edited cases.
 - The spares are RVT and may be too slow for a fix on a 1.6 GHz critical
   path, and their flavour cannot change in metal. A spare clock gate
-  taken into use sits one gate after the balanced leaves. The spare
-  flip-flops raised the core_clk skew from 29.6 to 44.3 ps. Change E1
-  left fewer spares near the replay control: 1,694 logic cells are now
-  more than 30 um from a free AOI22, and up to 1,749 from a free AO22
-  (`make sparecheck`, not judged).
-- Change E1 reports the rollover and does not hold the fourth replay for
-  retraining, unlike the transmitter of the Base Specification, since the
-  block has no pin for it. Its scan patterns must be generated again.
+  taken into use sits one gate after the balanced leaves.
 - The chip-feed requirement is not a locked check, and only static drop
   was analysed.
 - The flow's timer chooses the reference register of the scan_clk port
   budgets in shift 8.7 ps later than the sign-off does, so the hold ECO
   keeps 20 ps on those inputs.
-- The claim that clock gating changes no function rests on the bench and
-  on each netlist's equivalence to the gated RTL; an equivalence check of
-  the gated against the ungated RTL gave no answer within its budget.
-  Two mutants survive: u_back.u_credit.beat_fit stuck at 1 (control) and
-  one bit of be_npd_avail inverted. The test plan gives the reason for
-  each: no port can show them.
+- Two mutants survive the sign-off's draw: u_back.u_credit.beat_fit stuck
+  at 1 (control) and one bit of be_npd_avail inverted; no port can show
+  them (test plan). Of the SRAM clock gates, the mutants that change no
+  output (enable tied to 1, read_done on the gated clock) cannot be caught
+  by a bench, and test_enable tied to 0, which closes the gates in scan
+  shift only, is seen by no check of the project.
 - The held-tag check of core_reset reads the map 221 cycles after the
   release, 35 cycles inside the 256-cycle hold, and that margin depends on
   ring timing.
-- The Liberty views give up to 11.4 ps more hold slack than flat timing on
-  the link-layer inputs, 1.83% of the period in gen3, against the limit
-  of 2%. The TT views are not compared with flat timing.
+- No test patterns are made, since the flow has no pattern generator
+  (integration notes, section 8).
 
 The placed layout with its cells is in
 [doc/images/tpg_placed.png](doc/images/tpg_placed.png).
@@ -231,20 +246,19 @@ versions in [tools/README.rst](tools/README.rst).
 | `make floorcheck` | the placed design and flow settings against the floorplan and scan targets |
 | `make checks-landing` | equivalence of the last netlist, reset from X, capture path stages |
 | `make checks-signoff` | rate-switch simulation with layout delays, scan shift through every chain |
-| `make views` | the hand-off views of the routed layout in `build/views/`: GDS, abstract LEF, Liberty of each mode at SS, TT and FF, netlist, SPEF, a stand-alone SDC of each mode and the pin order |
+| `make views` | the hand-off views of the routed layout in `build/views/`: GDS, abstract LEF, Liberty of each mode at SS, TT and FF, netlist, SPEF, a stand-alone SDC of each mode, the pin order and the scan chains as DEF |
 | `make views-update` | copies the abstract and the nine Liberty views into `views/`, which the sign-off compares with the built ones |
 | `make viewcheck` | each mode at SS and FF: port slacks through the Liberty view and the hand-off SDC against flat timing |
 | `make model` | the Murphi models of the replay rules (outside CI) |
 | `make sparecheck` | the spare clusters, ties, clock and test pins and reach on the routed DEF (`sparecheck-case` sees it fail) |
 | `make eco-trial` | a trial metal-only change on the routed layout and the sign-off's frozen check of it (not released) |
-| `make eco-sources` | applies the patches of `eco/` to a copy of `rtl/` and `tb/` under `build/eco/src`, the design's RTL and testbench |
-| `make eco1`, `make gds-eco1` | the ECO stage of change E1 on the routed release 1.2 database, then its final report and GDS |
-| `make gates-eco1`, `make equiv-gates` | change E1 at gate level on the release 1.2 synthesis (the sign-off's equivalence reference), and its proof against the changed RTL |
-| `make masks-eco1` | the masks that change E1 touches, from the two GDS |
-| `make rollover-mutants` | twelve mutants of change E1's logic against the nak_replay run (`ROLLOVER_OPTIONS=--equivalent` sees it fail) |
+| `make masks` | the masks that differ between two GDS (`MASKS_FROM`, `MASKS_TO`), flattened layer by layer |
+| `make gate-mutants` | eighteen mutants of the SRAM clock gates against four bench runs (`GATE_OPTIONS=--equivalent` sees it fail) |
+| `make rollover-mutants` | twelve mutants of change E1's logic against the nak_replay run (`ROLLOVER_OPTIONS=--equivalent` sees it fail); both take the bench of `make bench` |
+| `make access-count` | the SRAM accesses of the bench's workload run against the macros' clock edges |
 | `make unit-cells` | the cells of each unit, from a synthesis that keeps the units apart |
 | `make ci` | what CI runs on every landing (`.ci/run` calls it) |
-| `make signoff` | rebuilds release 1.2 and change E1 to GDS and runs the whole sign-off and the project's own checks |
+| `make signoff` | rebuilds the layout to GDS and runs the whole sign-off and the project's own checks |
 
 The test command of this project is `make ci`.
 
