@@ -65,7 +65,7 @@ tags one locally.
 
 | Release | Commit | Layout commit | Record | What it adds |
 |---|---|---|---|---|
-| 2.0 | this commit | 0105ec5 (views 3524a9d) | R25 to R27 | SRAM clock gating, workload power 270.3 to 168.01 mW; change E1 in the RTL; new layout |
+| 2.0 | fb6951a | 0105ec5 (views 3524a9d) | R25 to R27 | SRAM clock gating, workload power 270.3 to 168.01 mW; change E1 in the RTL; new layout |
 | 1.3 | 5f3e3a3 | 5d1b130 (views a07fd33) | R24 | change E1 in metal only: STATUS bit 7, replay-number rollover |
 | 1.2 | cf3cee4 | a87269e (views c5dee57) | R23 | spare cells, north-edge M6 pair, size and outline as built |
 | 1.1 | 0dd4056 | 2753045 | R19 | global-route guides without overflow |
@@ -170,8 +170,12 @@ which adds only the rebuilt views and a document, before the sign-off
 read anything. There `make signoff SIGNOFF_ARGS="-j 8 --record"` gave
 `SIGNOFF PASS tpg: 29 passed` (frozen, antenna, levels and faults not
 applicable, record written), and every project check passed on the same
-layout (record R27). The release run on this commit is given in record
-R27.
+layout (record R27). The same checkout, moved to commit fb6951a with the
+recorded figures, gave `SIGNOFF PASS tpg: 30 passed` with `signoff run
+signoff/tpg.toml --release` (record 17 of 17, rebuilt views 10 of
+10, bench, coverage 99.3% / 99.0%, mutants 29 of 30 and 19 of 20 control).
+Release 2.0 is commit fb6951a with the documents of the commit after it,
+which change no file that the layout or the sign-off reads.
 
 Nothing is open in `signoff/pending`.
 
