@@ -3,9 +3,25 @@
 # =============================================================================
 
 SHELL         := /bin/bash
-CONFIG        := signoff/tpg.toml
+LEVEL         ?= tpg
+CONFIG        := signoff/$(LEVEL).toml
 THREADS       ?= 8
 export TMPDIR := /tmp
+
+# The derivative level tpg_tall shares the RTL, constraints and scripts, and
+# has its own plan, macro placement, build folder and views.
+ifeq ($(LEVEL),tpg_tall)
+FLOW_BUILD       := build/tall
+FLOW_CONFIG      := flow/tall/config.mk
+FLOW_PLAN        := flow/tall/plan.tcl
+FLOW_LEVEL_FILES := flow/config.mk flow/plan.tcl flow/tall/config.mk flow/tall/plan.tcl flow/tall/macros.tcl
+SIM_WORK         := $(or $(realpath build),$(abspath build))/tall/sim
+VIEWS_DIR        := $(abspath build/tall/views)
+VIEWS_COMMITTED  := views/tall
+SIGNOFF_OUT      := build/signoff/tall
+else ifneq ($(LEVEL),tpg)
+$(error LEVEL is tpg or tpg_tall)
+endif
 
 .PHONY: all ci check bench mutants coverage early layout-picture
 
@@ -56,9 +72,9 @@ check: ci
 PICTURE_ARGS = PICTURE_LEFS='$(FLOW_LEFS)'
 
 layout-picture: $(FLOW_STAMPS)/gds.done
-	$(PICTURE_ARGS) PICTURE_DEF=$(FLOW_DEFS)/6_final.def PICTURE_FILE=$(abspath doc/images/tpg_layout.png) \
+	$(PICTURE_ARGS) PICTURE_DEF=$(FLOW_DEFS)/6_final.def PICTURE_FILE=$(abspath doc/images/$(LEVEL)_layout.png) \
 	PICTURE_RESOLUTION=0.5 PICTURE_CLOCK_ONLY=1 $(call picture_command,flow/picture.tcl) > build/layout-picture.log 2>&1
-	python3 scripts/mark_spares.py doc/images/tpg_layout.png $(FLOW_DEFS)/6_final.def 0.5
-	$(PICTURE_ARGS) PICTURE_DEF=$(FLOW_DEFS)/3_place.def PICTURE_FILE=$(abspath build/tpg_placed.png) \
+	python3 scripts/mark_spares.py doc/images/$(LEVEL)_layout.png $(FLOW_DEFS)/6_final.def 0.5
+	$(PICTURE_ARGS) PICTURE_DEF=$(FLOW_DEFS)/3_place.def PICTURE_FILE=$(abspath build/$(LEVEL)_placed.png) \
 	PICTURE_RESOLUTION=0.25 $(call picture_command,flow/picture.tcl) >> build/layout-picture.log 2>&1
-	pngquant --quality 10-40 --speed 1 --force --posterize 2 --output doc/images/tpg_placed.png build/tpg_placed.png
+	pngquant --quality 10-40 --speed 1 --force --posterize 2 --output doc/images/$(LEVEL)_placed.png build/$(LEVEL)_placed.png

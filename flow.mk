@@ -7,6 +7,9 @@ FLOW_TOP         ?= tpg_top
 FLOW_RTL         ?= $(sort $(wildcard rtl/*.v))
 FLOW_SDC         ?= constraints/gen3.sdc
 FLOW_BUILD       ?= build/flow
+FLOW_CONFIG      ?= flow/config.mk
+FLOW_PLAN        ?= flow/plan.tcl
+FLOW_LEVEL_FILES ?= flow/config.mk flow/plan.tcl flow/macros.tcl
 FLOW_HOME        ?= /opt/orfs/flow
 
 FLOW_WORK        := $(abspath $(FLOW_BUILD))
@@ -34,7 +37,7 @@ flow_corner_libs = $(foreach vt,RVT LVT SLVT,$(addprefix $(FLOW_LIB_DIR)/asap7sc
 FLOW_DONT_USE    := *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
 
 FLOW_MAKE         = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-                    DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FLOW_WORK) \
+                    DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) WORK_HOME=$(FLOW_WORK) \
                     NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)' $(PNR_VARIABLES)
 
 # ----------------------------------------------------------------------------
@@ -42,8 +45,8 @@ FLOW_MAKE         = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # ----------------------------------------------------------------------------
 FLOW_CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 SYNTH_INPUTS     := $(FLOW_RTL) $(FLOW_CONSTRAINTS) tools/synth.tcl tools/tools.mk
-FLOORPLAN_INPUTS := $(FLOW_CONSTRAINTS) flow/config.mk flow/outline.tcl flow/plan.tcl flow/dont_use.tcl \
-                    flow/scan_swap.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl tools/tools.mk
+FLOORPLAN_INPUTS := $(FLOW_CONSTRAINTS) $(FLOW_LEVEL_FILES) flow/outline.tcl flow/dont_use.tcl \
+                    flow/scan_swap.tcl flow/macro_stores.tcl flow/pins.tcl flow/pdn.tcl tools/tools.mk
 PLACE_INPUTS     := flow/placed.tcl flow/scan_stitch.tcl flow/clock_mux.tcl flow/clock_domains.tcl flow/reset_path.tcl \
                     flow/placed_repair.tcl flow/place_report.tcl \
                     flow/spares.tcl flow/spare_mix.txt flow/spare_clock_pins.tcl
@@ -112,7 +115,7 @@ $(FLOW_STAMPS)/floorplan.done: $(FLOW_STAMPS)/floorplan.hash
 	cp $(FLOW_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
 	echo 'source $(abspath $(FLOW_SDC))' > $(FLOW_RESULTS)/1_2_yosys.sdc
 	$(FLOW_MAKE) do-1_synth
-	OUTLINE_DB=$(FLOW_RESULTS)/1_synth.odb OUTLINE_FILE=$(FLOW_WORK)/outline.mk FLOW_SCRIPTS=$(abspath flow) \
+	OUTLINE_DB=$(FLOW_RESULTS)/1_synth.odb OUTLINE_FILE=$(FLOW_WORK)/outline.mk FLOW_PLAN=$(abspath $(FLOW_PLAN)) \
 	  $(PNR_EXE) -exit flow/outline.tcl > $(FLOW_WORK)/outline.log 2>&1
 	$(FLOW_MAKE) do-floorplan
 	$(call flow_def,2_floorplan.odb,2_floorplan.def)
@@ -249,7 +252,7 @@ SIGNOFF_ARGS     ?= -j $(THREADS)
 signoff: $(FLOW_STAMPS)/gds.done
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) clockcheck slvtcheck sparecheck \
 	  CLOCK_DEF=$(FLOW_DEFS)/6_final.def CLOCK_SPEF=$(FLOW_RESULTS)/6_final.spef SPARE_DEF=$(FLOW_DEFS)/6_final.def
-	status=0; signoff run signoff/tpg.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || status=1; \
+	status=0; signoff run $(CONFIG) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k checks-landing checks-signoff || status=1; \
 	exit $$status
 

@@ -8,7 +8,7 @@ include tools/views.mk
 
 VIEWS_MODES     := gen3 gen2 shift
 VIEWS_CORNERS   := SS TT FF
-VIEWS_DIR       := $(abspath build/views)
+VIEWS_DIR       ?= $(abspath build/views)
 VIEWS_WORK      := $(VIEWS_DIR)/work
 
 # The routed layout of this build by default. Another build's results can
@@ -96,7 +96,7 @@ $(VIEWS_DIR)/$(FLOW_TOP)_%.sdc: $$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_WORK)
 # ----------------------------------------------------------------------------
 # The abstract and the Liberty views are committed under views/, and the
 # sign-off compares them with the ones built here.
-VIEWS_COMMITTED := views
+VIEWS_COMMITTED ?= views
 
 views-update: $(VIEWS_DIR)/$(FLOW_TOP).lef $(VIEWS_LIBS)
 	@mkdir -p $(VIEWS_COMMITTED)

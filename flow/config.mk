@@ -38,8 +38,11 @@ export FAST_LIB_FILES      = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# The outline comes from the synthesized area (outline.tcl).
+# The outline comes from the synthesized area (outline.tcl), with the aspect
+# ratio and pin interfaces of the level's plan.
 -include $(WORK_HOME)/outline.mk
+
+export FLOW_PLAN            = $(FLOW_DIR)/plan.tcl
 
 export PRE_FLOORPLAN_TCL    = $(FLOW_DIR)/dont_use.tcl
 export MACRO_PLACEMENT_TCL  = $(FLOW_DIR)/macros.tcl

@@ -4,11 +4,11 @@
 # Run on the synthesized database; writes DIE_AREA and CORE_AREA for make.
 
 set utilization 0.62
-set aspect      1.6
 set margin      2.16
 
 read_db $::env(OUTLINE_DB)
-source $::env(FLOW_SCRIPTS)/plan.tcl
+source $::env(FLOW_PLAN)
+set aspect $core_aspect
 set db    [ord::get_db]
 set block [ord::get_db_block]
 

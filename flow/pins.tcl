@@ -4,7 +4,7 @@
 # Pins of one interface stay together on their edge, each bus in ascending
 # bit order (bottom to top, west to east). This order is handed off.
 
-source $::env(FLOW_SCRIPTS)/plan.tcl
+source $::env(FLOW_PLAN)
 
 set block [ord::get_db_block]
 set die   [$block getDieArea]
@@ -18,26 +18,6 @@ set die_height [expr {$die_y1 - $die_y0}]
 # Track grids of the pin layers
 set track(M4) {0.012 0.048}
 set track(M5) {0.012 0.048}
-
-# ----------------------------------------------------------------------------
-# Interfaces
-# ----------------------------------------------------------------------------
-# Each entry: edge, first and last fraction of the edge, name patterns in order.
-# core_rst_n and tx_valid meet at the south-west corner, because the reset
-# takes tx_valid down within the Gen2 output budget. tx_ready stands next to
-# the transmit group, whose registers it enables.
-set interfaces {
-  left   0.06 0.32 {tx_valid tx_clk tx_data* tx_dw_valid* tx_sop tx_eop tx_beat tx_seq* tx_lcrc*}
-  left   0.34 0.56 {tx_ready rx_ph_limit* rx_nph_limit* rx_cplh_limit* rx_pd_limit* rx_npd_limit*
-                    rx_cpld_limit* rx_ack_valid rx_ack_nak rx_ack_seq* rx_tag_valid* rx_tag0* rx_tag1*
-                    rx_trigger*}
-  left   0.58 0.59 {cap_clk}
-  left   0.60 0.96 {cap_in_data*}
-  right  0.60 0.96 {cap_out_data*}
-  top    0.60 0.80 {ring_in_data* ring_in_frame ring_clk ring_rst_n ring_out_frame ring_out_data*}
-  bottom 0.04 0.20 {core_rst_n scan_in* scan_en test_mode}
-  bottom 0.80 0.96 {scan_out*}
-}
 
 # ----------------------------------------------------------------------------
 # Clock pins below the core clock mux
@@ -65,6 +45,7 @@ for {set x $x0} {$x < $x1} {incr x $step} {
 }
 set mux_x [expr {[ord::dbu_to_microns [expr {round($sum_x / $samples)}]] - $die_x0}]
 set mux_fraction [expr {$mux_x / $die_width}]
+set interfaces $pin_interfaces
 lappend interfaces bottom [expr {$mux_fraction - 0.01}] [expr {$mux_fraction + 0.01}] {clk_g2 clk_g3 scan_clk}
 puts [format "pins.tcl: core clock mux expected at x = %.1f um" $mux_x]
 

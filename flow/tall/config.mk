@@ -1,0 +1,11 @@
+# ============================================================================
+# config.mk   Flow settings for the tpg_tall level
+# ============================================================================
+# The settings of the tpg level, with the tall outline's own plan and macro
+# placement. Every other script and setting is shared.
+
+TALL_DIR                  := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+include $(TALL_DIR)/../config.mk
+
+export FLOW_PLAN            = $(TALL_DIR)/plan.tcl
+export MACRO_PLACEMENT_TCL  = $(TALL_DIR)/macros.tcl
