@@ -6,12 +6,12 @@ include tools/equiv.mk
 include tools/sim.mk
 
 .PHONY: equiv equiv-case resetsim resetsim-case capcheck capcheck-case rateswitch rateswitch-case \
-        rateswitch-beat-case scanshift scanshift-case srammodel checks-landing checks-signoff checks-cases \
-        rollover-mutants gate-mutants
+        rateswitch-beat-case scanshift scanshift-case scanshift-sram-case srammodel checks-landing \
+        checks-signoff checks-cases rollover-mutants gate-mutants
 
 CHECK_CPUS      ?= 0-3
 CHECK_BUILD     := $(or $(realpath build),$(abspath build))
-SIM_WORK        := $(CHECK_BUILD)/sim
+SIM_WORK        ?= $(CHECK_BUILD)/sim
 SIM_LAYOUT      := $(SIM_WORK)/layout
 DESIGN_FILES    ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
@@ -28,7 +28,8 @@ SIM_KIT_MACRO_MODELS := $(SIM_SRAMS:%=$(SIM_KIT_DIR)/%.v)
 # Groups: on every landing, in sign-off, and the failure cases
 checks-landing: srammodel equiv resetsim capcheck
 checks-signoff: rateswitch scanshift
-checks-cases: equiv-case resetsim-case capcheck-case rateswitch-case rateswitch-beat-case scanshift-case
+checks-cases: equiv-case resetsim-case capcheck-case rateswitch-case rateswitch-beat-case scanshift-case \
+              scanshift-sram-case
 
 # ----------------------------------------------------------------------------
 # Layout netlist and delays
@@ -247,11 +248,14 @@ rateswitch-beat-case: $(SIM_CELLS)
 # only violations after the first shift edge count. The two clock gates of
 # the core clock mux take an enable that moves with scan_clk against a
 # running clk_g3 or clk_g2. The test multiplexer blocks their output in
-# shift, so their violations do not count either.
+# shift, so their violations do not count either. Every SRAM macro clock
+# pin must follow the shift clock, and the bench's count of them must match
+# the macros of the netlist.
 SCAN_WORK       := $(SIM_WORK)/scan_shift
 SCAN_RUNS       ?= fast.min slow.max
 SCAN_FIRST_PS   := 5000
 SCAN_BLOCKED    := *.u_clkrst.u_g3_gate.u_icg *.u_clkrst.u_g2_gate.u_icg
+SCAN_SRAM_PINS  := 30
 
 # $(1) name, $(2) netlist, $(3) SDF, $(4) min or max
 define scan_run
@@ -269,9 +273,14 @@ if [ -s $(SCAN_WORK)/$(1).chains ]; then \
     $(foreach pattern,$(SCAN_BLOCKED),--except-instance '$(pattern)') $(SCAN_WORK)/$(1).violations) \
     || { echo "  $$late"; late=unread; }; \
   echo "  timing violations after $(SCAN_FIRST_PS) ps: $$late"; \
-  if [ "$$status" = 0 ] && [ "$$late" = 0 ] && grep -q '^SCAN_SHIFT PASS' $(SCAN_WORK)/$(1).log; then \
+  macros=$$(grep -cE '^\s*fakeram\w*\s' $(2)); \
+  pins=$$(sed -n 's/^SCAN_SHIFT sram clock pins toggling \([0-9]*\) of \([0-9]*\)$$/\1 of \2/p' $(SCAN_WORK)/$(1).log); \
+  echo "  sram clock pins toggling: $${pins:-unread}, $$macros macros in the netlist"; \
+  [ "$$pins" = "$(SCAN_SRAM_PINS) of $(SCAN_SRAM_PINS)" ] && [ "$$macros" = $(SCAN_SRAM_PINS) ] && sram=ok || sram=wrong; \
+  if [ "$$status" = 0 ] && [ "$$late" = 0 ] && [ $$sram = ok ] && grep -q '^SCAN_SHIFT PASS' $(SCAN_WORK)/$(1).log; then \
     echo "PASS  scanshift $(1)"; \
-  else echo "FAIL  scanshift $(1)  (exit $$status, $$late late violations, see $(SCAN_WORK)/$(1).log)"; failed=1; fi; \
+  else echo "FAIL  scanshift $(1)  (exit $$status, $$late late violations, sram clock pins $${pins:-unread}," \
+    "see $(SCAN_WORK)/$(1).log)"; failed=1; fi; \
 fi
 endef
 
@@ -294,6 +303,19 @@ scanshift-case: $(SIM_CELLS)
 	if [ $$failed -eq 1 ] && grep -q '^SCAN_SHIFT chain' $(SCAN_WORK)/case.log; then \
 	  echo "PASS  scanshift-case  (the check found the broken chain)"; \
 	else echo "FAIL  scanshift-case  (the broken chain was not found)"; exit 1; fi
+
+# Test enable of every SRAM macro clock gate tied low. The gates still pass
+# the edges in which ce_in, decoded from the shifting pattern, is high.
+scanshift-sram-case: $(SIM_CELLS)
+	@$(call layout_netlist,scanshift-sram-case); $(call layout_sdf,scanshift-sram-case,slow); \
+	mkdir -p $(SCAN_WORK); failed=0; \
+	python3 tests/cases/scan_shift_sram_test_enable.py $$netlist $(SCAN_WORK)/sram_test_enable.v || exit 1; \
+	$(call scan_run,sram_case,$(SCAN_WORK)/sram_test_enable.v,$$sdf,max); \
+	toggling=$$(sed -n 's/^SCAN_SHIFT sram clock pins toggling \([0-9]*\) of $(SCAN_SRAM_PINS)$$/\1/p' $(SCAN_WORK)/sram_case.log); \
+	if [ $$failed -eq 1 ] && [ -n "$$toggling" ] && [ "$$toggling" -lt $(SCAN_SRAM_PINS) ] \
+	  && grep -q '^SCAN_SHIFT sram clock pin ' $(SCAN_WORK)/sram_case.log; then \
+	  echo "PASS  scanshift-sram-case  (the check found $$(( $(SCAN_SRAM_PINS) - toggling )) SRAM clock pins missing shift edges)"; \
+	else echo "FAIL  scanshift-sram-case  (no SRAM clock pin was found missing shift edges)"; exit 1; fi
 
 # ----------------------------------------------------------------------------
 # Mutants of the replay-number rollover

@@ -1,5 +1,5 @@
 // ============================================================================
-// scan_shift_tb.sv   Pattern flushed through every scan chain
+// scan_shift_tb.sv   Scan chains and SRAM clock pins in shift
 // ============================================================================
 
 `timescale 1ns/1ps
@@ -110,6 +110,24 @@ initial begin
 end
 
 // ----------------------------------------------------------------------------
+// SRAM clock pins
+// ----------------------------------------------------------------------------
+
+// test_enable opens every macro clock gate in shift, so each macro clock pin
+// must rise once in every shift cycle. A gate that follows ce_in instead
+// still passes the odd edge, because ce_in decodes the shifting pattern, so
+// a pin counts only when its rising edges match the shift clock's.
+bit    sram_window = 1'b0;
+int    shift_edges = 0;
+string sram_pin   [$];
+int    sram_edges [$];
+int    toggling    = 0;
+
+always @(posedge scan_clk)
+    if (sram_window)
+        shift_edges++;
+
+// ----------------------------------------------------------------------------
 // Shift
 // ----------------------------------------------------------------------------
 
@@ -127,6 +145,7 @@ initial begin
 
     for (int edge_count = 0; edge_count < 2 * longest + 8; edge_count++) begin
         @(negedge scan_clk);
+        sram_window = 1'b1;
         for (int chain = 0; chain < CHAINS; chain++) begin
             automatic int first = edge_count - length[chain];
             if (first >= 0) begin
@@ -143,6 +162,7 @@ initial begin
         scan_in = edge_count < 4 ? {16{edge_count[1]}} : $urandom;
         sent.push_back(scan_in);
     end
+    sram_window = 1'b0;
 
     for (int chain = 0; chain < CHAINS; chain++) begin
         if (compared[chain] < length[chain]) begin
@@ -151,14 +171,53 @@ initial begin
         end
     end
 
-    if (failures == 0) begin
-        $display("SCAN_SHIFT PASS (%0d chains, longest %0d flip-flops, %0d shifts)", CHAINS, longest,
-                 sent.size());
+    foreach (sram_pin[pin])
+        if (sram_edges[pin] == shift_edges && shift_edges > 0)
+            toggling++;
+    $display("SCAN_SHIFT sram clock pins toggling %0d of %0d", toggling, sram_pin.size());
+    foreach (sram_pin[pin])
+        if (sram_edges[pin] != shift_edges || shift_edges == 0)
+            $display("SCAN_SHIFT sram clock pin %s: %0d rising edges in %0d shift cycles", sram_pin[pin],
+                     sram_edges[pin], shift_edges);
+
+    if (failures == 0 && sram_pin.size() > 0 && toggling == sram_pin.size()) begin
+        $display("SCAN_SHIFT PASS (%0d chains, longest %0d flip-flops, %0d shifts, %0d sram clock pins at %0d edges)",
+                 CHAINS, longest, sent.size(), sram_pin.size(), shift_edges);
     end else begin
-        $display("SCAN_SHIFT FAIL (%0d bits wrong)", failures);
+        $display("SCAN_SHIFT FAIL (%0d bits wrong, %0d of %0d sram clock pins toggling)", failures, toggling,
+                 sram_pin.size());
         $error("scan shift");
     end
     $finish;
 end
 
 endmodule
+
+// ----------------------------------------------------------------------------
+// Probe of a macro clock pin
+// ----------------------------------------------------------------------------
+
+module scan_shift_clock_probe (
+    input wire clk
+);
+
+int index;
+
+// %m ends in .clock_probe, 12 characters, which the pin name replaces
+// with .clk.
+initial begin
+    automatic string scope = $sformatf("%m");
+    index = scan_shift_tb.sram_pin.size();
+    scan_shift_tb.sram_pin.push_back({scope.substr(0, scope.len() - 12), "clk"});
+    scan_shift_tb.sram_edges.push_back(0);
+end
+
+always @(posedge clk)
+    if (scan_shift_tb.sram_window && clk === 1'b1)
+        scan_shift_tb.sram_edges[index]++;
+
+endmodule
+
+bind fakeram_256x128 scan_shift_clock_probe clock_probe (.clk(clk));
+bind fakeram_256x64  scan_shift_clock_probe clock_probe (.clk(clk));
+bind fakeram7_256x32 scan_shift_clock_probe clock_probe (.clk(clk));

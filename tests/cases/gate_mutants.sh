@@ -17,11 +17,14 @@
 # ring, tags fills and reads the table, and nak_replay reads the replay
 # data and index back.
 #
-# Mutants that change no output of the block, and that no bench can catch:
+# Mutants that change no output of the block, so that no run of this
+# script can catch them:
 # - enable tied to 1: the macro is clocked in every cycle, as in release
 #   1.3, and with ce_in low it does nothing at an edge.
-# - test_enable tied to 0: the gate then closes in scan shift, which only
-#   the scan shift simulation (make scanshift) sees.
+# - test_enable tied to 0: the gate then follows ce_in in scan shift, and
+#   the macro clock pins miss most shift edges. The SRAM clock pin check of
+#   the scan shift simulation catches it on the layout netlist (make
+#   scanshift, and make scanshift-sram-case with every gate's SE tied low).
 # - read_done on the gated macro clock: read_done then stays high until
 #   the macro's next access, but the gated macro holds its output, so
 #   rd_out reloads the word it already has (all 12 bench runs agree).
