@@ -23,7 +23,7 @@ else ifneq ($(LEVEL),tpg)
 $(error LEVEL is tpg or tpg_tall)
 endif
 
-.PHONY: all ci check bench mutants coverage early layout-picture
+.PHONY: all ci check bench mutants coverage power-gen2 early layout-picture
 
 all: place
 
@@ -49,6 +49,13 @@ coverage:
 
 # -----------------------------------------------------------------------------
 # Constraints and taps on the placed design
+# Workload power with core_clk held on clk_g2
+POWER_GEN2_CONFIG ?= signoff/tpg_power_gen2.toml
+POWER_GEN2_OUT    ?= build/signoff/power_gen2
+
+power-gen2:
+	signoff run $(POWER_GEN2_CONFIG) --only power --out $(POWER_GEN2_OUT)
+
 # -----------------------------------------------------------------------------
 
 early: $(FLOW_STAMPS)/place.done

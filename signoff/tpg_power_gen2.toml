@@ -1,11 +1,14 @@
 # =============================================================================
 # tpg_power_gen2.toml   Workload power of the tpg level at Gen2
 # =============================================================================
-# The sign-off's power group in the gen2 mode, run with --only power. Everything else is that of signoff/tpg.toml.
+# Power of the release layout in the gen2 mode, run with --only power. The
+# workload is the bench's own, held at Gen2 by design_gen2.json: core_clk runs
+# from clk_g2 at 1 ns with CONTROL.gen3 and the Gen1 beat enable clear, so one
+# beat leaves in every cycle. Everything else is that of signoff/tpg.toml.
 
 include = "signoff/tpg.limits.toml"
 name    = "tpg"
-design  = "design.json"
+design  = "design_gen2.json"
 
 [power]
 mode = "gen2"
