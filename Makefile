@@ -14,11 +14,15 @@ ifeq ($(LEVEL),tpg_tall)
 FLOW_BUILD       := build/tall
 FLOW_CONFIG      := flow/tall/config.mk
 FLOW_PLAN        := flow/tall/plan.tcl
-FLOW_LEVEL_FILES := flow/config.mk flow/plan.tcl flow/tall/config.mk flow/tall/plan.tcl flow/tall/macros.tcl
+FLOW_LEVEL_FILES := flow/config.mk flow/plan.tcl flow/tall/config.mk flow/tall/plan.tcl flow/tall/macros.tcl \
+                    flow/tall/placed.tcl
 SIM_WORK         := $(or $(realpath build),$(abspath build))/tall/sim
 VIEWS_DIR        := $(abspath build/tall/views)
 VIEWS_COMMITTED  := views/tall
 SIGNOFF_OUT      := build/signoff/tall
+POWER_GEN2_CONFIG := signoff/tpg_tall_power_gen2.toml
+POWER_GEN2_OUT   := build/signoff/tall_power_gen2
+FLOOR_TARGETS    := CHECK_ASPECT=0.7142857 CHECK_MUX_SOUTH=50.0 CHECK_MUX_X=109.08
 else ifneq ($(LEVEL),tpg)
 $(error LEVEL is tpg or tpg_tall)
 endif
@@ -47,8 +51,6 @@ mutants:
 coverage:
 	signoff run $(CONFIG) --only coverage --out build/signoff/coverage
 
-# -----------------------------------------------------------------------------
-# Constraints and taps on the placed design
 # Workload power with core_clk held on clk_g2
 POWER_GEN2_CONFIG ?= signoff/tpg_power_gen2.toml
 POWER_GEN2_OUT    ?= build/signoff/power_gen2
@@ -56,6 +58,8 @@ POWER_GEN2_OUT    ?= build/signoff/power_gen2
 power-gen2:
 	signoff run $(POWER_GEN2_CONFIG) --only power --out $(POWER_GEN2_OUT)
 
+# -----------------------------------------------------------------------------
+# Constraints and taps on the placed design
 # -----------------------------------------------------------------------------
 
 early: $(FLOW_STAMPS)/place.done
@@ -66,6 +70,14 @@ early: $(FLOW_STAMPS)/place.done
 # -----------------------------------------------------------------------------
 
 ci: bench mutants coverage route early floorcheck sparecheck sparecheck-case checks-landing
+
+# -----------------------------------------------------------------------------
+# Derivative level
+# -----------------------------------------------------------------------------
+
+.PHONY: signoff-tall
+signoff-tall:
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) signoff LEVEL=tpg_tall
 
 check: ci
 

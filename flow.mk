@@ -322,9 +322,11 @@ unit-cells:
 # ----------------------------------------------------------------------------
 # Checks and pictures of the placed design
 # ----------------------------------------------------------------------------
+FLOOR_TARGETS    ?=
+
 floorcheck: $(FLOW_STAMPS)/place.done
 	CHECK_DEF=$(FLOW_DEFS)/3_place.def CHECK_LEFS='$(FLOW_LEFS)' CHECK_OUTLINE=$(FLOW_WORK)/outline.mk \
-	CHECK_CONFIG=flow/config.mk CHECK_LIMITS=signoff/tpg.limits.toml CHECK_NETLIST=$(FLOW_NETLIST) \
+	CHECK_CONFIG=flow/config.mk CHECK_LIMITS=signoff/$(LEVEL).limits.toml CHECK_NETLIST=$(FLOW_NETLIST) $(FLOOR_TARGETS) \
 	  $(PNR_EXE) -exit scripts/check_floorplan.tcl
 
 # The check must fail on the placed design with one SRAM turned.

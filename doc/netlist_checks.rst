@@ -28,8 +28,9 @@ Target          Check                                  Netlist            Run ti
                                                        layout stage
 ``rateswitch``  core_clk pulses of 280 ps or more      last layout stage  1 min        sign-off
                 across rate switches                   with SDF
-``scanshift``   pattern through every scan chain       last layout stage  5 min        sign-off
-                                                       with SDF
+``scanshift``   pattern through every scan chain, and  last layout stage  5 min        sign-off
+                every SRAM clock pin at each shift     with SDF
+                edge
 =============== ====================================== ================== ============ ==========
 
 ``checks-landing`` runs the first three and ``checks-signoff`` the other
@@ -183,6 +184,13 @@ leaving X at start-up. Violations at the two clock gates of the core clock
 mux do not count either. In shift their enables move with scan_clk while
 clk_g3 and clk_g2 run on, and the test multiplexer blocks their output.
 
+The same run counts the rising edges at the clock pin of every SRAM macro
+while scan_en is high. test_enable opens each macro's clock gate in shift,
+so each pin must rise at every shift edge, and the run fails and names
+any pin that misses one. A gate that follows ce_in alone still passes some
+edges, because ce_in decodes the shifting pattern, so a count below the
+shift clock's fails. The run must find 30 pins, and the netlist 30 macros.
+
 7 SRAM models
 =============
 
@@ -201,21 +209,23 @@ Each check has been seen to fail on a bad input, and the cases below keep
 that recipe. ``checks-cases`` runs them all, and each passes when its check
 fails in the way given.
 
-=================== ============================================ ========================================
-Target              Bad input                                    Outcome
-=================== ============================================ ========================================
-``equiv-case``      synthesized netlist with cap_out_data[5]     exit 1, difference at cap_out_data[5]
-                    inverted (``equiv_inverted_output.py``)      (80 s)
-``resetsim-case``   RTL with tx_sop left out of its reset        tx_sop X from reset on
-                    (``reset_x_unreset_sop.patch``)
-``capcheck-case``   bit 17 with its second stage made an         1 stage, and 3 stages
-                    inverter, and with a third stage in front
-                    (``cap_path_stages.py``)
-``rateswitch-case`` enable of the clk_g2 clock gate tied high    low phases of 51 ps at tx_clk and 68 ps
-                    (``rate_switch_open_gate.py``)               at the mux output, after the first switch
-``scanshift-case``  scan enable of capture bit 5's first stage   chain 0 shifts wrong bits
-                    tied low (``scan_shift_open_enable.py``)
-=================== ============================================ ========================================
+======================= ============================================ ========================================
+Target                  Bad input                                    Outcome
+======================= ============================================ ========================================
+``equiv-case``          synthesized netlist with cap_out_data[5]     exit 1, difference at cap_out_data[5]
+                        inverted (``equiv_inverted_output.py``)      (80 s)
+``resetsim-case``       RTL with tx_sop left out of its reset        tx_sop X from reset on
+                        (``reset_x_unreset_sop.patch``)
+``capcheck-case``       bit 17 with its second stage made an         1 stage, and 3 stages
+                        inverter, and with a third stage in front
+                        (``cap_path_stages.py``)
+``rateswitch-case``     enable of the clk_g2 clock gate tied high    low phases of 51 ps at tx_clk and 68 ps
+                        (``rate_switch_open_gate.py``)               at the mux output, after the first switch
+``scanshift-case``      scan enable of capture bit 5's first stage   chain 0 shifts wrong bits
+                        tied low (``scan_shift_open_enable.py``)
+``scanshift-sram-case`` test enable of every SRAM clock gate tied    0 of 30 SRAM clock pins at every shift
+                        low (``scan_shift_sram_test_enable.py``)     edge, while the chains shift correctly
+======================= ============================================ ========================================
 
 9 Not covered
 =============

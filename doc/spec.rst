@@ -1268,3 +1268,162 @@ less while disabled would give a smaller saving. The parts that do not
 depend on it fell by 0.33 mW. With every macro clock gated, what is left
 above the given 142 mW and the macros' leakage is the logic, of which the
 open lever of section 10.4 could take about 3 mW more.
+
+11 Derivative tpg_tall
+======================
+
+The derivative level tpg_tall is the block of release 2.0 in a tall
+outline, for a slot whose long side faces the link layer. The RTL,
+function, 18 streams, 30 SRAMs, clocks, modes, ports, constraints and
+every target of sections 1 to 10 are those of tpg, and the workload power
+must stay at or under 200 mW, as in release 2.0. It is signed off as its
+own level (signoff/tpg_tall.toml, with the limits of tpg under the
+derivative's name) and built by the same flow with its own plan, macro
+placement, two placement steps of its own and its own build folder
+(``make signoff-tall``, or any target with ``LEVEL=tpg_tall``). The
+layout of tpg does not change with it. Coordinates below are in um from
+the die origin unless they are marked as core coordinates.
+
+11.1 Outline
+------------
+
+The outline follows from the same starting utilization of 62% and the
+synthesized area of release 2.0 (11,269.0 um2 of cells and 29,143.0 um2 of
+macros), with a core of width to height 1:1.4. The table below gives the
+outline as the flow's outline step builds it.
+
+===================== ==========================================================
+Item                  tpg_tall
+===================== ==========================================================
+core area needed      (11,269.0 + 29,143.0) / 0.62 = 65,181 um2
+core                  216.0 x 302.4 um (65,318 um2), 1:1.400
+die                   220.32 x 306.72 um (67,577 um2, goal 69,100 um2), 1:1.392
+utilization           61.9% at the floorplan
+===================== ==========================================================
+
+The width snaps to 0.432 um and the height to steps of 2.16 um (eight
+rows), so both ratios lie within 0.6% of 1:1.4.
+
+11.2 Macro placement
+--------------------
+
+Data still flows from the stream engines to the transmit port on the west
+edge, but the core is now 216 um wide. The north row of five 256x128 pairs
+(214 um) no longer fits beside the replay wall (87 um), so the macros form
+two bands. The pattern store, which the crossbar reads in every beat of a
+payload, lies in a north band of four facing pairs over the middle band,
+where the crossbar is placed. The script store, read once for each
+descriptor and only by the script engine, moves to a south band. The
+replay wall stays against the west edge beside the transmit port, in the
+south-west corner. The table below gives the groups, in core coordinates.
+
+========================== ================= =============== ============ =========================================
+Group                      Macros            x               y            Orientation and reason
+========================== ================= =============== ============ =========================================
+replay wall                replay data, 16   12.96 to 99.84  0 to 171.6   four columns of four, two pairs facing a
+                                                                          10 um channel each (MY, R0), beside the
+                                                                          transmit port
+north band                 pattern P0 to P7  12.96 to 184.32 218.16 to    four pairs facing a 9.4 um channel each
+                                                             302.16       (MY, R0), over the crossbar
+south band                 script S0 to S3   130.72 to 216.0 0 to 84      two pairs facing a 9.2 um channel each,
+                                                                          flush with the east edge
+outstanding-request table  1                 114.0 to 130.72 0 to 42      R0, pins west toward the tag manager
+replay index               1                 122.36 to       43.2 to 85.2 R0, pins west toward the replay control,
+                                             130.72                       back to back with S0
+========================== ================= =============== ============ =========================================
+
+The outstanding-request table and the replay index stand back to back
+with the script store and face the wall across the index channel, 14.16 um
+wide, which opens north into the logic. The channel is wider than a facing
+pair's 10 um plus both halos because the macros' pins face a macro's back
+there, and the script pairs' channels give up 0.2 um each for it. The
+wall's channels open north into the middle band, 46.56 um between the
+wall and the north band. The wires that leave the wall's channels mostly
+turn east over the macros on M6, as in tpg.
+
+The logic takes the middle band and the region east of the wall and over
+the south band (116 x 134 um). Placement is left to the placer inside
+these regions, as in tpg. It put the crossbar, ECRC and the ring node in
+the middle band, the back end beside the wall, and the stream engines,
+arbiter and script engine in the east region (record R28). The west strip
+(12.96 um) holds the transmit and receive port registers, and the east
+strip (8.64 um) the second capture stage at the height of its pins.
+
+11.3 Pins
+---------
+
+Every interface stays on its edge of tpg, in the same order. The table
+below gives the edges.
+
+====== ============================================================ ===== =========== ================
+Edge   Ports                                                        Pins  Length (um) Span of the edge
+====== ============================================================ ===== =========== ================
+west   tx_* (182), rx_* (96), cap_clk, cap_in_data (272)             551   306.7       0.06 to 0.97
+east   cap_out_data                                                 272   306.7       0.72 to 0.97
+north  ring_in_*, ring_out_*, ring_clk, ring_rst_n                  36    220.3       0.86 to 0.97
+south  core_rst_n, scan_in, scan_en, test_mode, the three source    38    220.3       as below
+       clocks, scan_out
+====== ============================================================ ===== =========== ================
+
+The transmit group spans 0.06 to 0.32 of the west edge and the receive
+group 0.34 to 0.56, as in tpg. The capture bus enters and leaves at 0.72
+to 0.97 of its edges, level with the north band, so that its 272 wires
+cross over the pattern macros on M6 and leave the middle band to the
+logic. At the height of tpg's capture pins the first placement put 44
+gcell edges over capacity in the middle band (record R28). cap_clk stands
+at 0.70. The ring pins stand over the gap east of the north band. On the
+south edge the group of core_rst_n, scan_in, scan_en and test_mode spans
+0.04 to 0.20 and scan_out 0.80 to 0.96, as in tpg, and the source clock
+pins stand below the core clock mux (section 11.4). Some scan pins lie
+under the replay wall and the script store, where their wires pass over
+the macros on M5.
+
+11.4 Clocks
+-----------
+
+In tpg the core clock mux stands at the centroid of its sinks, 74 um north
+of its source pins. In the tall core the centroid lies 159 um north of the
+south edge, and the source wire up to the mux is one unbranched segment:
+with the mux there, the first layout's core_clk insertion was 428.7 ps at
+SS (placement estimate, against 392.0 ps for tpg at the same stage, record
+R28), over the 380 ps limit. The branched tree below the mux gains less
+than the source wire loses over the same distance, so the mux and the
+flip-flops of its two source domains are placed 50 um south of the
+centroid, over the index channel at x = 109.1 um, and the source pins
+stand below them, clear of the macros.
+
+In shift every register runs on scan_clk through the test multiplexer of
+its domain, and the flow buffers scan_clk as data, as in tpg. With the mux
+this near the scan_clk pin, the core registers were clocked in shift 95 ps
+before the first capture stage at FF (against 64 ps in tpg). Hold on
+scan_in[0], whose budget counts from the mean core_clk arrival, then
+needed more delay than its 625 ps bound leaves at SS in gen3. Three
+BUFx2 buffers on scan_clk ahead of the core, clk_g3 and clk_g2 test
+multiplexers delay the core registers in shift alone, and the repairs
+leave them in place. Moving the capture clock test multiplexer instead
+upset the balance of the ring and core trees in shift (record R28).
+
+The table below gives the split of section 6.3 for this outline, in ps
+at SS, from the tall layout's run (record R28).
+
+=========================================== ======== =======
+Segment                                     core_clk cap_clk
+=========================================== ======== =======
+source pin to mux, two buffered segments    30       25
+clock gate, OR and test multiplexer         55       20
+tree to flip-flops and macro clock pins     265      295
+margin                                      30       40
+total                                       380      380
+=========================================== ======== =======
+
+The skew limit, macro lead and pulse limits of section 6.3 are unchanged.
+
+11.5 Power grid, feed and spares
+--------------------------------
+
+The grid of section 6.5 is drawn from the same script, so its pitches,
+widths and the extra M6 pair at the north edge follow the new core. The
+chip feed pattern is derived for the tall outline in the same way as for
+tpg (integration notes, section 7.3). Spare clusters follow the rule of
+section 5.4 on the new placement, at 1 to 2% of the logic cells and
+within 30 um of every logic cell for each kind.

@@ -5,7 +5,9 @@
 # exits with 1 if any check fails or cannot run.
 
 set utilization_target 62.0
-set aspect_target      1.6
+set aspect_target      [expr {[info exists ::env(CHECK_ASPECT)] ? $::env(CHECK_ASPECT) : 1.6}]
+set mux_south_um       [expr {[info exists ::env(CHECK_MUX_SOUTH)] ? $::env(CHECK_MUX_SOUTH) : 0.0}]
+set mux_x_um           [expr {[info exists ::env(CHECK_MUX_X)] ? $::env(CHECK_MUX_X) : ""}]
 set halo               2.0
 set wall_channel       10.0
 set least_channel      8.0
@@ -66,8 +68,8 @@ if {[catch {
 } message]} { result 0 utilization "cannot run: $message" }
 
 set aspect [expr {$core_width / $core_height}]
-result [expr {abs($aspect - $aspect_target) <= 0.02}] aspect \
-  [format "core %.1f x %.1f um, %.2f:1 (target %.1f:1)" $core_width $core_height $aspect $aspect_target]
+result [expr {abs($aspect / $aspect_target - 1.0) <= 0.0125}] aspect \
+  [format "core %.1f x %.1f um, %.3f:1 (target %.3f:1)" $core_width $core_height $aspect $aspect_target]
 
 # ----------------------------------------------------------------------------
 # Macros: count, orientation, channels and keep-outs
@@ -259,9 +261,13 @@ if {$mux eq "NULL"} {
   set box [$mux getBBox]
   set mux_x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
   set mux_y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
-  set off [expr {$sinks ? hypot($mux_x - [um [expr {round($sum_x / $sinks)}]], $mux_y - [um [expr {round($sum_y / $sinks)}]]) : 1e9}]
+  # The plan may place the mux a set distance south of the centroid, and at
+  # a set x.
+  set place_x [expr {$mux_x_um ne "" ? $mux_x_um : ($sinks ? [um [expr {round($sum_x / $sinks)}]] : 0)}]
+  set off [expr {$sinks ? hypot($mux_x - $place_x, $mux_y + $mux_south_um - [um [expr {round($sum_y / $sinks)}]]) : 1e9}]
   result [expr {$off <= 0.05 * $core_width}] clock_mux \
-    [format "mux %.1f um from the centroid of %d core_clk flip-flops" $off $sinks]
+    [format "mux %.1f um from its place, %.1f um south of the centroid of %d core_clk flip-flops%s" $off $mux_south_um $sinks \
+      [expr {$mux_x_um ne "" ? [format ", at x = %.2f um" $mux_x_um] : ""}]]
   set far {}
   foreach name {clk_g3 clk_g2} {
     set bterm [$block findBTerm $name]

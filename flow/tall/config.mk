@@ -9,3 +9,4 @@ include $(TALL_DIR)/../config.mk
 
 export FLOW_PLAN            = $(TALL_DIR)/plan.tcl
 export MACRO_PLACEMENT_TCL  = $(TALL_DIR)/macros.tcl
+export POST_GLOBAL_PLACE_TCL = $(TALL_DIR)/placed.tcl

@@ -44,11 +44,13 @@ for {set bank 0} {$bank < 8} {incr bank} {
 # stream engines and the script engine. The outstanding-request table and,
 # above it, the replay index stand back to back with them and face the wall
 # across the index channel, toward the tag manager and the replay control.
-set script_x0 [expr {$core_x1 - 2 * (2 * [width_of [lindex $script_store 0]] + $north_channel)}]
+# The index, half as wide as the table, keeps to S0 so that no pocket is
+# left behind it.
+set script_x0 [expr {$core_x1 - 2 * (2 * [width_of [lindex $script_store 0]] + $script_channel)}]
 set south_x   $script_x0
 foreach {left right} $script_store {
   put $left  $south_x $core_y0 MY
-  set south_x [expr {$south_x + [width_of $left] + $north_channel}]
+  set south_x [expr {$south_x + [width_of $left] + $script_channel}]
   put $right $south_x $core_y0 R0
   set south_x [expr {$south_x + [width_of $right]}]
 }
@@ -56,11 +58,11 @@ foreach {left right} $script_store {
 set table [lindex $outstanding 0]
 set index [lindex $replay_index 0]
 set column_x [expr {$script_x0 - [width_of $table]}]
-if {$column_x - $wall_x1 < $channel} {
-  utl::error FLW 903 [format "macros.tcl: the index channel is %.2f um, under %.1f um" [expr {$column_x - $wall_x1}] $channel]
+if {$column_x - $wall_x1 < $channel + 4.0} {
+  utl::error FLW 903 [format "macros.tcl: the index channel is %.2f um, under %.1f um" [expr {$column_x - $wall_x1}] [expr {$channel + 4.0}]]
 }
 put $table $column_x $core_y0 R0
-put $index $column_x [expr {$core_y0 + [height_of $table]}] R0
+put $index [expr {$script_x0 - [width_of $index]}] [expr {$core_y0 + [height_of $table]}] R0
 
 # ----------------------------------------------------------------------------
 # North band
