@@ -15,7 +15,7 @@ FLOW_BUILD       := build/tall
 FLOW_CONFIG      := flow/tall/config.mk
 FLOW_PLAN        := flow/tall/plan.tcl
 FLOW_LEVEL_FILES := flow/config.mk flow/plan.tcl flow/tall/config.mk flow/tall/plan.tcl flow/tall/macros.tcl \
-                    flow/tall/placed.tcl
+                    flow/tall/placed.tcl flow/tall/clock_tree_setup.tcl
 SIM_WORK         := $(or $(realpath build),$(abspath build))/tall/sim
 VIEWS_DIR        := $(abspath build/tall/views)
 VIEWS_COMMITTED  := views/tall

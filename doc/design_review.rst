@@ -430,3 +430,70 @@ with what was done about them.
 |      | the netlist's mapping.                     |          | project's own check compare the routed   | equivalence check            |
 |      |                                            |          | netlist with the RTL directly.           |                              |
 +------+--------------------------------------------+----------+------------------------------------------+------------------------------+
+
+7 Derivative tpg_tall
+=====================
+
+7.1 Review of the tall plan
+---------------------------
+
+Section 11 of the specification was read against the requirements, the
+specification and the plan, with the first tall layout at hand (record
+R28, run 1), before the floorplan was settled. Each serious finding got a
+run on the layout; the minor findings are listed with what was done
+about them.
+
++------+--------------------------------------------+----------+------------------------------------------+------------------------------+
+| ID   | Failing case                               | Severity | Fix in this design                       | Covered by                   |
++======+============================================+==========+==========================================+==============================+
+| T1   | core_clk insertion 428.7 ps from clk_g3 at | serious  | The mux moves 50 um south of the         | own clock check in gen3 and  |
+|      | SS on the first tree (placement estimate;  |          | centroid, over the index channel, with   | gen2 at SS and FF on the     |
+|      | tpg 392.0 at the same stage). The source   |          | the source pins straight below it        | routed layout, record R30    |
+|      | segment took 112 ps to the gate against    |          | (11.4). The tree builder's latency then  |                              |
+|      | 66 ps in tpg.                              |          | matches tpg's (R28, run 6).              |                              |
++------+--------------------------------------------+----------+------------------------------------------+------------------------------+
+| T2   | In shift the core registers were clocked   | serious  | The ring test multiplexer stands beside  | sign-off hold in shift at SS |
+|      | 240 ps after the ring registers, because   |          | the core clock mux, so that scan_clk     | and FF, scan shift           |
+|      | scan_clk reached the core test multiplexer |          | reaches both at once, and three buffers  | simulation at SS and FF,     |
+|      | through a data-buffered detour at 384 ps;  |          | on scan_clk ahead of the core and ring   | record R30                   |
+|      | 2,700 more hold buffers stood round the    |          | test multiplexers keep hold on           |                              |
+|      | ring node.                                 |          | scan_in[0] within its bound (11.4, R28). |                              |
++------+--------------------------------------------+----------+------------------------------------------+------------------------------+
+| T3   | Setup missed at global route (-3.2 ps) on  | serious  | Settled with T2: global route of run 6   | sign-off slack, record R30   |
+|      | ring-to-core paths that carried the hold   |          | ends at +11.3 ps in gen3 and +4.8 ps in  |                              |
+|      | buffers of T2.                             |          | gen2 at SS.                              |                              |
++------+--------------------------------------------+----------+------------------------------------------+------------------------------+
+| T4   | 53 gcell edges over capacity in the middle | medium   | The capture pins stand level with the    | layout tool's global route,  |
+|      | band under P3 and P4, with capture-bus     |          | north band, so that the bus crosses over | guides, router faults,       |
+|      | nets among them.                           |          | its macros on M6 (11.3). Run 6 ends with | record R30                   |
+|      |                                            |          | 3 edges over.                            |                              |
++------+--------------------------------------------+----------+------------------------------------------+------------------------------+
+| T5   | The ring node and the tag manager are not  | medium   | The specification now gives the          | written down (11.2)          |
+|      | where section 11.2 placed them.            |          | placement as the placer makes it. No     |                              |
+|      |                                            |          | region is imposed, as in tpg.            |                              |
++------+--------------------------------------------+----------+------------------------------------------+------------------------------+
+| T6   | The source clock pins stood under the      | medium   | Settled with T1: the pins stand in the   | floorplan check (clock pins) |
+|      | outstanding-request table, and the root    |          | index channel below the mux.             |                              |
+|      | buffer drove 152 um alone.                 |          |                                          |                              |
++------+--------------------------------------------+----------+------------------------------------------+------------------------------+
+| T7   | Macro clock lead 14.0 ps on the first tree | minor    | Measured on the routed layout.           | own clock check, record R30  |
+|      | against 3.2 ps in tpg (limit 25).          |          |                                          |                              |
++------+--------------------------------------------+----------+------------------------------------------+------------------------------+
+| T8   | Some scan pins lie under the replay wall   | minor    | Kept in the pin order of tpg. Their      | sign-off drc and antenna,    |
+|      | and the script store.                      |          | wires pass over the macros on M5.        | scan shift simulation        |
++------+--------------------------------------------+----------+------------------------------------------+------------------------------+
+| T9   | A pocket of 8.36 x 43.2 um behind the      | minor    | The index stands back to back with S0,   | floorplan                    |
+|      | replay index took 360 cells.               |          | which removes the pocket (11.2).         |                              |
++------+--------------------------------------------+----------+------------------------------------------+------------------------------+
+| T10  | Figures of section 11 without a run, or    | minor    | Section 11 was rewritten from the runs   | specification section 11     |
+|      | wrong (centroid, rows, middle band).       |          | of record R28 and R30.                   |                              |
++------+--------------------------------------------+----------+------------------------------------------+------------------------------+
+| T11  | No static drop run or chip feed for the    | minor    | The sign-off's ir group runs on the tall | sign-off ir,                 |
+|      | tall outline.                              |          | layout, and signoff/tpg_tall_feed.toml   | signoff/tpg_tall_feed.toml,  |
+|      |                                            |          | gives the chip feed of the integration   | record R30                   |
+|      |                                            |          | notes.                                   |                              |
++------+--------------------------------------------+----------+------------------------------------------+------------------------------+
+| T12  | Changes made after the first run had no    | medium   | Runs 2 to 6 of record R28 judge each     | record R28                   |
+|      | run yet.                                   |          | change at the clock tree and global      |                              |
+|      |                                            |          | route.                                   |                              |
++------+--------------------------------------------+----------+------------------------------------------+------------------------------+

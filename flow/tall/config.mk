@@ -10,3 +10,4 @@ include $(TALL_DIR)/../config.mk
 export FLOW_PLAN            = $(TALL_DIR)/plan.tcl
 export MACRO_PLACEMENT_TCL  = $(TALL_DIR)/macros.tcl
 export POST_GLOBAL_PLACE_TCL = $(TALL_DIR)/placed.tcl
+export PRE_CTS_TCL          = $(TALL_DIR)/clock_tree_setup.tcl

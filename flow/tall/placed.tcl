@@ -38,7 +38,7 @@ set mux_cells {}
 foreach inst [$block getInsts] {
   foreach pattern {
     u_clkrst.u_g3_gate.* u_clkrst.u_g2_gate.* u_clkrst.u_core_or.* u_clkrst.u_core_test_mux.*
-    u_clkrst.u_g3_test_mux.* u_clkrst.u_g2_test_mux.*
+    u_clkrst.u_g3_test_mux.* u_clkrst.u_g2_test_mux.* u_clkrst.u_ring_test_mux.*
   } {
     if {[string match $pattern [$inst getName]]} { lappend mux_cells $inst }
   }
@@ -63,16 +63,24 @@ puts [format "placed.tcl: %d clock mux cells and the source clock pins to x = %.
   [llength $mux_cells] [ord::dbu_to_microns $mux_x] [ord::dbu_to_microns $mux_y] $mux_shift_south]
 
 # ----------------------------------------------------------------------------
-# Shift clock to the core clock mux
+# Shift clock
 # ----------------------------------------------------------------------------
-# In shift every register runs on scan_clk through the test multiplexers of
-# its domain, and the repairs buffer scan_clk as data. With the mux this
-# near the scan_clk pin, the core registers were clocked 95 ps before the
-# first capture stage at FF, and hold on scan_in[0], whose budget counts
-# from the mean core_clk arrival, needed more delay than its 625 ps bound
-# leaves at SS in gen3 (record R28). Three buffers on scan_clk ahead of the
-# core, clk_g3 and clk_g2 test multiplexers delay the core registers in
-# shift alone, and are kept from the repairs.
+# In shift every register runs on scan_clk through the test multiplexer of
+# its domain, and the repairs buffer scan_clk as data, so the ring and core
+# trees meet in shift only as well as that buffering happens to balance
+# them. In tpg the placer put the ring test multiplexer 30 um from the core
+# clock mux. Here it went 100 um away, and from one placement to the next
+# the ring registers were clocked up to 360 ps before the core registers in
+# shift, more than hold repair can add on the ring-to-core paths within
+# their 625 ps bound (record R28). The ring test multiplexer therefore
+# moves with the mux (above), and the tree step keeps both in place.
+#
+# The capture stages then still get scan_clk 95 ps after the mean core_clk
+# arrival at FF, and hold on scan_in[0], whose budget counts from that mean,
+# needs more delay than its 625 ps bound leaves at SS in gen3. Three
+# buffers on scan_clk ahead of the core, clk_g3, clk_g2 and ring test
+# multiplexers delay those registers in shift alone, and are kept from the
+# repairs.
 set scan_buffer BUFx2_ASAP7_75t_R
 set scan_stages 3
 proc from_scan_clk {net} {
@@ -86,7 +94,8 @@ proc from_scan_clk {net} {
   return 0
 }
 set scan_loads {}
-foreach name {u_clkrst.u_core_test_mux.u_mux u_clkrst.u_g3_test_mux.u_mux u_clkrst.u_g2_test_mux.u_mux} {
+foreach name {u_clkrst.u_core_test_mux.u_mux u_clkrst.u_g3_test_mux.u_mux u_clkrst.u_g2_test_mux.u_mux
+              u_clkrst.u_ring_test_mux.u_mux} {
   set inst [$block findInst $name]
   if {$inst eq "NULL"} continue
   foreach iterm [$inst getITerms] {
@@ -95,8 +104,8 @@ foreach name {u_clkrst.u_core_test_mux.u_mux u_clkrst.u_g3_test_mux.u_mux u_clkr
     }
   }
 }
-if {[llength $scan_loads] != 3} {
-  utl::error FLW 907 "placed.tcl: found [llength $scan_loads] core test multiplexer inputs on scan_clk, expected 3"
+if {[llength $scan_loads] != 4} {
+  utl::error FLW 907 "placed.tcl: found [llength $scan_loads] test multiplexer inputs on scan_clk, expected 4"
 }
 set location [list [ord::dbu_to_microns $mux_x] [ord::dbu_to_microns $mux_y]]
 set driven $scan_loads
@@ -111,4 +120,4 @@ foreach buffer $scan_delays {
   set_dont_touch $buffer
   set_dont_touch [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]
 }
-puts "placed.tcl: $scan_stages buffers on scan_clk ahead of the core test multiplexers"
+puts "placed.tcl: $scan_stages buffers on scan_clk ahead of the core and ring test multiplexers"
