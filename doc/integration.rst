@@ -577,3 +577,100 @@ The items below are open.
 * The 10 ns pause of a rate switch is reported, not checked. Stalls of
   tx_ready during a switch are not exercised, and metastability is not
   modelled.
+
+12 Derivative tpg_tall
+======================
+
+tpg_tall is the same block, with the same ports, function, constraints and
+views, laid out in a tall outline for a slot whose long side faces the
+link layer (Lakeshore-TPG Specification, section 11). Sections 1 to 11
+hold for it except where this section differs. Its figures were measured
+on the layout of the clean-checkout sign-off of release 2.1 (record R30),
+and its views are in ``views/tall/``.
+
+12.1 Outline
+------------
+
+The table below gives the outline.
+
+=================== =========================================================
+Item                tpg_tall
+=================== =========================================================
+die                 220.32 x 306.72 um (67,577 um2), 1:1.392
+core                2.16 to 218.16 um in x, 2.16 to 304.56 um in y
+                    (216.0 x 302.4 um), 1:1.400
+routing             M2 to M7 for signals, grid up to M7, pins on M4
+                    (west and east) and M5 (north and south)
+=================== =========================================================
+
+12.2 Pins
+---------
+
+Every group keeps its edge and its order of section 5, spread over the
+longer west edge. The table below gives the groups, with the pin centres
+in um from the lower end (west and east) or the western end (north and
+south), read from the committed abstract.
+
+====== ===== ============================================= ===== ================== =====
+Edge   Layer Group, in order                               Pins  Span (um)          Pitch
+====== ===== ============================================= ===== ================== =====
+west   M4    tx_valid, tx_clk, tx_data, tx_dw_valid,       181   19.404 to 97.164   0.432
+             tx_sop, tx_eop, tx_beat, tx_seq, tx_lcrc
+west   M4    tx_ready, rx_ph_limit, rx_nph_limit,          97    105.756 to 170.268 0.672
+             rx_cplh_limit, rx_pd_limit, rx_npd_limit,
+             rx_cpld_limit, rx_ack_valid, rx_ack_nak,
+             rx_ack_seq, rx_tag_valid, rx_tag0, rx_tag1,
+             rx_trigger
+west   M4    cap_clk                                       1     216.252
+west   M4    cap_in_data                                   272   226.668 to 291.708 0.240
+east   M4    cap_out_data                                  272   226.668 to 291.708 0.240
+north  M5    ring_in_data, ring_in_frame, ring_clk,        36    189.852 to 213.372 0.672
+             ring_rst_n, ring_out_frame, ring_out_data
+south  M5    core_rst_n, scan_in, scan_en, test_mode       19    10.044 to 42.876   1.824
+south  M5    clk_g2, clk_g3, scan_clk                      3     108.108 to 110.028 0.960
+south  M5    scan_out                                      16    177.660 to 210.060 2.160
+====== ===== ============================================= ===== ================== =====
+
+The capture bus enters and leaves level with the pattern-store band and
+crosses over its macros. The ring pins stand over the logic east of that
+band.
+
+12.3 Clock pins
+---------------
+
+clk_g3, clk_g2 and scan_clk stand on the south edge at x = 108.108 to
+110.028 um, in the channel between the replay wall and the
+outstanding-request table, below the core clock mux. The mux stands 50 um
+south of the centroid of its sinks, at (109.1, 107.6) um, beside the ring
+clock's test multiplexer, so that scan_clk reaches both at once in shift.
+The tree figures of section 2.4 are, for tpg_tall, those of the table
+below (own clock check, extracted parasitics).
+
+=============================================== ============= =============
+Figure                                          SS            FF
+=============================================== ============= =============
+core_clk insertion from clk_g3 / clk_g2         345.6 / 346.0 238.8 / 238.3
+core_clk skew over 13,156 sinks                 36.5          35.4
+macro clock lead                                12.7          12.2
+cap_clk insertion / skew                        217.8 / 19.2  148.5 / 15.7
+=============================================== ============= =============
+
+12.4 Power and feed
+-------------------
+
+The grid is that of section 7.1 on the tall core. In the committed
+abstract the VDD straps stand at x = 4.56 + 10.8 k um (k from 0 to 19),
+each VSS strap 0.672 um west of its VDD strap, and both run from
+y = 2.151 to 304.569 um. The extra M6 pair stands 1.2 um inside the
+core's north edge.
+
+The sign-off power of the workload (TT) is 167.6 mW at Gen3, of which the
+SRAMs take 148.3 mW, and 164.3 mW at Gen2 with core_clk held on clk_g2
+(record R30). Each rail therefore carries 167.6 mW / 0.7 V = 239.5 mA at
+the workload. With the default feed over every M7 strap the static drop is
+0.99% on VDD and 1.07% on VSS. Fed as section 7.3 requires of tpg, at
+every second M7 strap of each rail (21.6 um apart in x) in rows 21.6 um
+apart along the strap (140 points a rail, ``signoff/tpg_tall_feed.toml``),
+it is 2.03% on VDD and 2.20% on VSS. tpg_tall requires the same pattern of
+the chip grid. The drop in the chip's own M8, M9 and bumps adds to these
+figures.

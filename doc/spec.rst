@@ -1404,16 +1404,18 @@ leave them in place. Moving the capture clock test multiplexer instead
 upset the balance of the ring and core trees in shift (record R28).
 
 The table below gives the split of section 6.3 for this outline, in ps
-at SS, from the tall layout's run (record R28).
+at SS, as measured on the routed layout (record R30). The source segment
+is the clock arrival at the flip-flops of the clk_g2 domain beside the
+mux, and the mux figure is that of the plan.
 
 =========================================== ======== =======
 Segment                                     core_clk cap_clk
 =========================================== ======== =======
-source pin to mux, two buffered segments    30       25
+source pin to mux, buffered by the tree     100      25
 clock gate, OR and test multiplexer         55       20
-tree to flip-flops and macro clock pins     265      295
-margin                                      30       40
-total                                       380      380
+tree to flip-flops and macro clock pins     191      173
+total, latest sink                          345.6    217.8
+margin to 380 ps                            34.4     162.2
 =========================================== ======== =======
 
 The skew limit, macro lead and pulse limits of section 6.3 are unchanged.
@@ -1423,7 +1425,10 @@ The skew limit, macro lead and pulse limits of section 6.3 are unchanged.
 
 The grid of section 6.5 is drawn from the same script, so its pitches,
 widths and the extra M6 pair at the north edge follow the new core. The
-chip feed pattern is derived for the tall outline in the same way as for
-tpg (integration notes, section 7.3). Spare clusters follow the rule of
-section 5.4 on the new placement, at 1 to 2% of the logic cells and
-within 30 um of every logic cell for each kind.
+chip feed pattern of tpg, a feed point on every second M7 strap of each
+rail in rows 21.6 um apart, gives 2.03% on VDD and 2.20% on VSS on the
+tall layout (default feed 0.99% and 1.07%), and is required of the chip
+grid for tpg_tall too (integration notes, section 12.4). Spare clusters
+follow the rule of section 5.4 on the new placement: 1,648 spares in 103
+clusters, 1.88% of 87,589 logic cells, every logic cell within 30 um of
+each kind (record R30).
