@@ -33,15 +33,17 @@ tpg   release 2.0                              307.6-335.9 392.0       2,668   8
       to 0.97 (clock tree only)
 3     mux over the index channel, index        307.4-335.6 383.9       2,526   89,491   -22.8/-32.2 10
       beside S0
-4     run 3 with the capture clock test        316.1-345.2 --          5,052   --       --          --
-      multiplexer under the north band         (stopped: hold repair from -363.8 ps left -326.2 ps)
-5     run 3 with three buffers on scan_clk     318.2-340.8 --          --      --       --          --
-      to the core test multiplexers            (stopped: hold repair started at -273.9 ps)
+4     run 3 with the capture clock test        316.1-345.2 --          5,052   stopped  --          --
+      multiplexer under the north band
+5     run 3 with three buffers on scan_clk     318.2-340.8 --          --      stopped  --          --
+      to the core test multiplexers
 6     run 5 with the ring test multiplexer     307.3-334.1 --          3,155   89,404   +11.3/+4.8  3
       beside the core clock mux
 ===== ======================================== =========== =========== ======= ======== =========== ==============
 
-Runs 4 to 6 also have the script pairs' channels at 9.2 um, which widen
+Run 4 stopped after its hold repair, which started at -363.8 ps and left
+-326.2 ps, and run 5 when its hold repair started at -273.9 ps. Runs 4 to
+6 also have the script pairs' channels at 9.2 um, which widen
 the index channel to 14.16 um.
 
 2 Capture bus and middle band

@@ -40,6 +40,9 @@ R24   r24_change_e1            sign-off     +19.6    0       +5.8    0 (guides) 
 R25   r25_power_breakdown      power        +19.6    0       +5.8    0 (guides) 0      323.1 x 203.0
 R26   r26_sram_clock_gates     quick        +15.3    0       +4.7    0 (guides) 0      323.1 x 203.0
 R27   r27_release              sign-off     +14.5    0       +4.1    0 (guides) 0      323.1 x 203.0
+R28   r28_tall_floorplan       global route +11.3    0       --      53 to 3    --     216.0 x 302.4 (tall)
+R29   r29_gen2_power_scan      power, sim   --       --      --      --         --     323.1 x 203.0
+R30   r30_release_2_1          sign-off     +10.6    0       +5.5    0 (guides) 0      216.0 x 302.4 (tall)
 ===== ======================== ============ ======== ======= ======= ========== ====== =====================
 
 R04's first tree, before the repairs in every mode, missed setup by 99.3 ps

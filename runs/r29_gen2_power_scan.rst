@@ -1,5 +1,5 @@
 .. ===========================================================================
-.. r29_gen2_power_scan_gates.rst   Gen2 power, SRAM gates in shift, tpg rebuild
+.. r29_gen2_power_scan.rst   Gen2 power, SRAM gates in shift, tpg rebuild
 .. ===========================================================================
 
 Gen2 power, SRAM gates in shift and the tpg rebuild

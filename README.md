@@ -6,8 +6,10 @@ stream engines. Each granted TLP is assembled with its 3-DW or 4-DW header,
 protected by ECRC and LCRC, checked against flow-control credits, sent to the
 link layer one 128-bit beat per core_clk cycle and kept in a 32 KB replay
 buffer until it is acknowledged. The block is implemented flat in ASAP7, at
-1.6 GHz (Gen3) and 1.0 GHz (Gen2), with 30 SRAM macros, and is signed off as
-one level, `tpg`, with the top module `tpg_top`.
+1.6 GHz (Gen3) and 1.0 GHz (Gen2), with 30 SRAM macros and the top module
+`tpg_top`. It is signed off as two levels of the same design: `tpg`, in a
+wide outline (1.6:1), and the derivative `tpg_tall`, in a tall outline
+(1:1.4) for a slot whose long side faces the link layer.
 
 ![Routed layout: SRAMs and clock nets](doc/images/tpg_layout.png)
 
@@ -16,42 +18,47 @@ the replay wall of 16 SRAMs in the west, the north row of pattern and
 script stores, the last pattern pair, the replay index and the
 outstanding-request table on the south edge, with a white square on each
 spare-cell cluster. It is the layout of commit 0105ec5 (views 3524a9d). `make
-layout-picture` draws it from the routed DEF.
+layout-picture` draws it from the routed DEF, and `make layout-picture
+LEVEL=tpg_tall` draws that of tpg_tall
+([doc/images/tpg_tall_layout.png](doc/images/tpg_tall_layout.png)).
 
 ## Targets and results
 
-The table gives each target of the specification against the figure of
-release 2.0, measured on its layout in the clean-checkout run of commit
-0105ec5 (record R27) unless a row names another source. The figures of
-release 1.3 (record R24) are in brackets where they moved.
+The table gives each target of the specification against the figures of
+both levels. tpg is the layout of release 2.0, measured in its
+clean-checkout run of commit 0105ec5 (record R27), with release 1.3's
+figures in brackets where they moved. tpg_tall is the layout of commit
+0acd514, measured in the clean-checkout run of release 2.1 (record R30).
+A row that names another source was measured there on the same layout.
 
-| Target (specification) | Limit | Measured | Source |
-|---|---|---|---|
-| Power, sustained workload (gen3, TT) | <= 200 mW | 168.01 mW (270.3); SRAM clock pins 2.41 mW (104.36) | sign-off `power`, `scripts/power_breakdown.py` |
-| Setup, every mode at SS with 5% OCV | >= 0 | +14.5 ps gen3 (+19.6), +15.4 ps gen2 (+24.2) | sign-off `slack` |
-| Hold, every mode at SS and FF | >= 0 | +4.1 ps (+5.8) | sign-off `slack` |
-| Uncertainty setup / hold | 3% / 10 ps | as limited | sign-off `sdc` |
-| core_clk insertion from clk_g3 / clk_g2 (SS) | < 380 ps | 355.9 / 355.1 ps (327.2 / 323.9) | own clock check |
-| core_clk skew, every sink incl. gated flip-flops, gated SRAM clock pins and spare flip-flops, both rate modes | < 60 ps | 46.3 ps at SS (44.3), 39.8 ps at FF (36.3) | own clock check |
-| Macro clock lead | <= 25 ps | 8.3 ps (10.6) | own clock check |
-| cap_clk insertion / skew (SS) | < 380 / < 60 ps | 236.4 / 18.3 ps (221.7 / 10.0) | own clock check |
-| Die area (goal) | <= 69,100 um2 | 67,901 um2, core 323.1 x 203.0 um (1.59:1) | sign-off `goals`, flow outline step |
-| Utilization | 62% at the start | 62.2% at the floorplan, 64.7% routed | `scripts/utilization.py` |
-| Routing layers | to M7 | signals M2 to M7, grid to M7 | sign-off `routing`, floorplan check |
-| SLVT share | <= 28% | 14.7% of 89,285 cells (15.4%) | own SLVT check |
-| Static IR drop per rail | < 3% | 1.11% VDD, 1.12% VSS with the default feed (1.72%, 1.24%); 1.93% on each rail with the chip feed of the integration notes, relaxed to rows of 21.6 um (1.77%, 1.59% with the old rows of 10.8 um) | sign-off `ir`, `signoff/tpg_feed*.toml` |
-| Inject trigger to first beat | <= 10 cycles | 9 | bench `inject` |
-| 256-byte write | 17 cycles | 17 | bench `workload` |
-| core_clk and tx_clk pulse | >= 280 ps | shortest 304 ps at the mux output and 289 ps at tx_clk (SS), 310 and 299 ps (FF), 321 ps at a gated SRAM clock pin, over 100 or more switches each way with core resets, no beat lost or repeated | `make rateswitch` |
-| Size | about 80,000 cells, 30 SRAMs | 71,579 synthesized cells at 18 streams, 30 SRAMs (see below) | sign-off `size` |
-| Spare cells | 1 to 2% of the logic cells, every logic cell within 30 um of each kind | 1,536 spares (1.76% of 87,442 logic cells) in 96 clusters, 28.2 um at worst, none in use | `make sparecheck` |
-| DRC, LVS, router faults | 0, pass, 0 | 0, pass, 0 | sign-off, `make route` |
-| Coverage, lines / branches | 90% | 99.3% / 99.0% | sign-off `coverage` |
-| Mutants, all / control | 85% / 70% | 96.7% / 95%; `make gate-mutants` 18 of 18 of the SRAM clock gates | sign-off `mutants` |
-| Equivalence | proved | layout = synthesis of the RTL (sign-off `equiv`, 6 of 6); layout = RTL (own check) | sign-off `equiv`, `rtl`; `make equiv` |
-| Liberty views against flat timing | within 2% of the period | 1.59% worst (rx_tag0[5] hold, gen3 SS) (1.83%) | `make viewcheck` |
-| Scan shift, 16 chains | every chain flushes | longest 1,093 flip-flops, at SS and FF | `make scanshift` |
-| Global route, edges over the adjusted capacity | 0 | 0 in the guides that the detailed route follows; the layout tool's own global route reports 15 (record R26) | `make route` |
+| Target (specification) | Limit | tpg (release 2.0 layout) | tpg_tall | Source |
+|---|---|---|---|---|
+| Power, sustained workload (TT), gen3 / gen2 | <= 200 mW | 168.01 mW (270.3) / 164.77 mW | 167.65 / 164.34 mW | sign-off `power`; gen2 by `make power-gen2` (record R29) |
+| Setup, every mode at SS with 5% OCV | >= 0 | +14.5 ps gen3 (+19.6), +15.4 ps gen2 (+24.2) | +10.6 ps gen3, +15.8 ps gen2 | sign-off `slack` |
+| Hold, every mode at SS and FF | >= 0 | +4.1 ps (+5.8) | +5.5 ps | sign-off `slack` |
+| Uncertainty setup / hold | 3% / 10 ps | as limited | as limited | sign-off `sdc` |
+| core_clk insertion from clk_g3 / clk_g2 (SS) | < 380 ps | 355.9 / 355.1 ps (327.2 / 323.9) | 345.6 / 346.0 ps | own clock check |
+| core_clk skew, every sink incl. gated flip-flops, gated SRAM clock pins and spare flip-flops, both rate modes | < 60 ps | 46.3 ps at SS (44.3), 39.8 ps at FF (36.3) | 36.5 ps at SS, 35.4 ps at FF | own clock check |
+| Macro clock lead | <= 25 ps | 8.3 ps (10.6) | 12.7 ps | own clock check |
+| cap_clk insertion / skew (SS) | < 380 / < 60 ps | 236.4 / 18.3 ps (221.7 / 10.0) | 217.8 / 19.2 ps | own clock check |
+| Die area (goal), outline | <= 69,100 um2 | 67,901 um2, core 323.1 x 203.0 um (1.59:1) | 67,577 um2, die 220.32 x 306.72 um (1:1.392), core 216.0 x 302.4 um (1:1.400) | sign-off `goals`, floorplan check |
+| Utilization | 62% at the start | 62.2% at the floorplan, 64.7% routed | 61.9% of the synthesized area, 62.5% with taps at the floorplan, 65.2% routed | `scripts/utilization.py` |
+| Routing layers | to M7 | signals M2 to M7, grid to M7 | the same | sign-off `routing`, floorplan check |
+| SLVT share | <= 28% | 14.7% of 89,285 cells (15.4%) | 20.2% of 89,565 cells | own SLVT check |
+| Static IR drop per rail | < 3% | 1.11% VDD, 1.12% VSS default feed (1.72%, 1.24%); 1.93% each with the chip feed of the integration notes | 0.99% VDD, 1.07% VSS default feed; 2.03% VDD, 2.20% VSS with the same chip-feed pattern | sign-off `ir`, `signoff/tpg*_feed*.toml` |
+| Inject trigger to first beat | <= 10 cycles | 9 | 9 | bench `inject` |
+| 256-byte write | 17 cycles | 17 | 17 | bench `workload` |
+| core_clk and tx_clk pulse | >= 280 ps | shortest 304 ps at the mux output and 289 ps at tx_clk (SS), 310 and 299 ps (FF), 321 ps at a gated SRAM clock pin, over 100 or more switches each way with core resets, no beat lost or repeated | pass at SS and FF, two seeds each (record R30) | `make rateswitch` |
+| Size | about 80,000 cells, 30 SRAMs | 71,579 synthesized cells at 18 streams, 30 SRAMs (see below) | the same netlist | sign-off `size` |
+| Spare cells | 1 to 2% of the logic cells, every logic cell within 30 um of each kind | 1,536 spares (1.76% of 87,442 logic cells) in 96 clusters, 28.2 um at worst, none in use | 1,648 spares (1.88% of 87,589) in 103 clusters, none in use | `make sparecheck` |
+| DRC, LVS, router faults | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 | sign-off, `make route` |
+| Coverage, lines / branches | 90% | 99.3% / 99.0% | 99.3% / 99.0% | sign-off `coverage` |
+| Mutants, all / control | 85% / 70% | 96.7% / 95%; `make gate-mutants` 18 of 18 of the SRAM clock gates | 96.7% / 95% | sign-off `mutants` |
+| Equivalence | proved | layout = synthesis of the RTL (sign-off `equiv`, 6 of 6); layout = RTL (own check) | the same on its layout | sign-off `equiv`, `rtl`; `make equiv` |
+| Liberty views against flat timing | within 2% of the period | 1.59% worst (rx_tag0[5] hold, gen3 SS) (1.83%) | 1.15% worst (cap_in_data[240] setup, gen3 SS) | `make viewcheck` |
+| Scan shift, 16 chains, and every SRAM clock pin at each shift edge | every chain flushes | longest 1,093 flip-flops, at SS and FF; 30 of 30 SRAM clock pins (record R29) | longest 1,094 flip-flops, 30 of 30 SRAM clock pins, at SS and FF | `make scanshift` |
+| Reset from X, capture path | known outputs, two stages a bit | pass | pass on its netlist | `make resetsim`, `make capcheck` |
+| Global route, edges over the adjusted capacity | 0 | 0 in the guides that the detailed route follows; the layout tool's own global route reports 15 (record R26) | 0 in the guides; the layout tool's own reports 3 (record R30) | `make route` |
 
 The size lies under the requirement's estimate of about 80,000 cells
 because the clock-gated groups lost their hold multiplexers (record R16).
@@ -63,13 +70,15 @@ A fresh clone holds no tags. The table gives the commit of each release and
 the commit whose files built its layout; `git tag v2.0 COMMIT` (and so on)
 tags one locally.
 
-| Release | Commit | Layout commit | Record | What it adds |
-|---|---|---|---|---|
-| 2.0 | fb6951a | 0105ec5 (views 3524a9d) | R25 to R27 | SRAM clock gating, workload power 270.3 to 168.01 mW; change E1 in the RTL; new layout |
-| 1.3 | 5f3e3a3 | 5d1b130 (views a07fd33) | R24 | change E1 in metal only: STATUS bit 7, replay-number rollover |
-| 1.2 | cf3cee4 | a87269e (views c5dee57) | R23 | spare cells, north-edge M6 pair, size and outline as built |
-| 1.1 | 0dd4056 | 2753045 | R19 | global-route guides without overflow |
-| 1.0 | cfeac1f | dd9a626 | R18 | first signed-off layout |
+| Release | Level | Commit | Layout commit | Record | What it adds |
+|---|---|---|---|---|---|
+| 2.1 (open) | tpg_tall | not released | 0acd514 | R28 to R30 | first release of the tall derivative |
+| 2.1 (open) | tpg | not released | 0105ec5 (views 3524a9d), unchanged | R29, R30 | Gen2 workload power, SRAM gate check in scan shift |
+| 2.0 | tpg | fb6951a | 0105ec5 (views 3524a9d) | R25 to R27 | SRAM clock gating, workload power 270.3 to 168.01 mW; change E1 in the RTL; new layout |
+| 1.3 | tpg | 5f3e3a3 | 5d1b130 (views a07fd33) | R24 | change E1 in metal only: STATUS bit 7, replay-number rollover |
+| 1.2 | tpg | cf3cee4 | a87269e (views c5dee57) | R23 | spare cells, north-edge M6 pair, size and outline as built |
+| 1.1 | tpg | 0dd4056 | 2753045 | R19 | global-route guides without overflow |
+| 1.0 | tpg | cfeac1f | dd9a626 | R18 | first signed-off layout |
 
 Each release before 2.0 rebuilds from its own commit: `git checkout
 5f3e3a3 && make signoff` builds release 1.3, the release 1.2 database and
@@ -83,6 +92,59 @@ fails there (`signoff lock`: 2 of 3 locked files changed), and a whole
 sign-off of that commit would end in SIGNOFF FAIL for that reason, though the
 bench that it runs is the patched copy. The other groups were not run
 again in full.
+
+## Release 2.1: the tall derivative tpg_tall
+
+Release 2.1 keeps the layout of `tpg` from release 2.0 unchanged and adds
+its first derivative, `tpg_tall`: the same RTL, netlist, constraints,
+targets and testbench, laid out in a core of 216.0 x 302.4 um (1:1.4)
+inside the same die-area goal. Specification section 11 gives the plan,
+record R28 the six layouts that led to the floorplan, the design review
+section 7 the review of the plan, and the integration notes section 12
+what chip integration needs.
+
+![tpg_tall routed layout: SRAMs and clock nets](doc/images/tpg_tall_layout.png)
+
+What differs from `tpg`:
+
+- Floorplan: two macro bands instead of one row. The eight pattern-store
+  macros stand as four facing pairs along the north edge over the
+  crossbar, the four script-store macros as two pairs in the south-east
+  corner under the stream engines, and the replay wall of 16 macros in
+  the south-west corner beside the transmit port. The outstanding-request
+  table and the replay index stand back to back with the script store and
+  face the wall across a 14.16 um channel.
+- Pins: every interface on its edge of `tpg`, in the same order. The
+  capture bus enters and leaves level with the pattern band (0.72 to 0.97
+  of the east and west edges), so that it crosses over those macros; at
+  tpg's height it overflowed 53 gcell edges in the middle band. The ring
+  pins stand over the logic east of the pattern band.
+- Clock: the core clock mux stands 50 um south of the centroid of its
+  sinks, over the index channel, with the source pins below it, and the
+  ring clock's test multiplexer beside it. At the centroid the source wire
+  was 159 um and insertion 428.7 ps on the tree's estimate; now 345.6 ps
+  routed. Three buffers on scan_clk ahead of the core and ring test
+  multiplexers balance the capture stages against the core in shift.
+- Grid: the same script on the tall core, 20 M7 straps a rail. The chip
+  feed of `tpg` (every second strap, rows 21.6 um) gives 2.03% / 2.20%.
+- Worst paths: gen3 setup is set by tx_ready into the transmit output
+  register (+10.6 ps; in `tpg` the worst input path was rx_cpld_limit at
+  +18.7 ps), register paths by the tag manager's expiry scan (+17.8 ps),
+  and hold by a replay data input at FF (+5.5 ps). Record R30 gives every
+  class beside release 2.0's.
+
+The flow scripts of both levels are shared: each level has a plan file
+(aspect ratio, pin interfaces, least core) and `tpg_tall` its own macro
+placement and two placement steps under `flow/tall/`. After the shared
+scripts changed, the `tpg` layout rebuilt with the same SHA-256 of its
+final DEF and database as release 2.0, in the working build and again in
+a clean checkout (record R29).
+
+Also in this release, for both levels: a Gen2 workload bench outside the
+locked testbench (`tests/power/`, `design_gen2.json`, `make power-gen2`),
+which gives 164.77 mW for `tpg` and 164.34 mW for `tpg_tall`; and a check
+in the scan shift simulation that every SRAM clock pin follows the shift
+clock, which catches the clock gates' test_enable tied to 0 (record R29).
 
 ## Release 2.0: SRAM clock gating
 
@@ -163,21 +225,28 @@ keeps its patches and change script at commit 5f3e3a3.
 
 ## Status
 
-Release 2.0 is signed off from a clean checkout. The layout is that of
-commit 0105ec5, with the views of 3524a9d: a clean checkout of 0105ec5
-built it, byte for byte as the working build, and was moved to 3524a9d,
-which adds only the rebuilt views and a document, before the sign-off
-read anything. There `make signoff SIGNOFF_ARGS="-j 8 --record"` gave
-`SIGNOFF PASS tpg: 29 passed` (frozen, antenna, levels and faults not
-applicable, record written), and every project check passed on the same
-layout (record R27). The same checkout, moved to commit fb6951a with the
-recorded figures, gave `SIGNOFF PASS tpg: 30 passed` with `signoff run
-signoff/tpg.toml --release` (record 17 of 17, rebuilt views 10 of
-10, bench, coverage 99.3% / 99.0%, mutants 29 of 30 and 19 of 20 control).
-Release 2.0 is commit fb6951a with the documents of the commit after it,
-which change no file that the layout or the sign-off reads.
+Release 2.1 is not yet released: its sign-off runs stand as below, on the
+commits named. Release 2.0 of `tpg` (commit fb6951a) stays signed off.
 
-Nothing is open in `signoff/pending`.
+- `tpg_tall`, clean checkout of commit 0acd514, `make signoff-tall
+  SIGNOFF_ARGS="-j 8 --record"`: `SIGNOFF PASS tpg_tall: 29 passed`
+  (frozen, antenna, levels, faults not applicable), and every project
+  check passed on its layout (clock, SLVT and spare checks, SRAM models,
+  equivalence, reset from X, capture path, rate switch and scan shift at
+  SS and FF, view check). Its flow rebuilt the working build's layout byte
+  for byte. The figures are recorded (commit 64edb98).
+- `tpg`, clean checkout of commit f153546, `make signoff
+  SIGNOFF_ARGS="-j 8 --record"`: the flow rebuilt release 2.0's layout
+  with the same SHA-256, and every project check passed, but the sign-off
+  command was stopped by the machine's memory limit after 22 groups had
+  passed (drc, clocks, mutants and the record not reached), while other
+  runs shared the machine. Its rerun on commit c4f4643 had passed every
+  group up to routing when this commit was made, and did not finish.
+- `signoff run --release` of both levels was started and had not
+  finished when this commit was made, so neither level has a release
+  verdict for 2.1 yet.
+
+Nothing is in `signoff/pending`: no check fails on either level.
 
 Notes:
 
@@ -195,16 +264,20 @@ Notes:
 
 Weaknesses that pass but are noted:
 
-- Setup and hold are met but thin, and every figure that involves the
-  SRAMs rests on their typical-only views, the power of their clock pins
-  included.
+- Setup and hold are met but thin on both levels (tpg_tall +10.6 ps and
+  +5.5 ps), and every figure that involves the SRAMs rests on their
+  typical-only views, the power of their clock pins included.
+- In tpg_tall, shift-mode balance rests on the placement of the ring
+  test multiplexer beside the core clock mux and on three fixed buffers,
+  while scan_clk itself is still buffered as data (record R28).
 - The workload sends posted writes only and keeps the pipeline busy in
   about 27% of its cycles, so traffic with reads or back-to-back beats
   draws more than 168.01 mW (specification section 10.1).
-- The sign-off's power group takes its activity from the bench's
-  workload run, which switches core_clk to Gen3 during bring-up in every
-  mode; the locked bench has no plusarg that keeps Gen2, so no Gen2
-  workload power can be measured (record R26).
+- The Gen2 power comes from a bench that holds the locked testbench's
+  rate request at Gen2 by changing its queued ring words; it relies on
+  the testbench's variable names, and one of its own checks (a CONTROL
+  write reaching the ring with its data) was not seen to fail (record
+  R29).
 - Open power lever: the 3,714 flip-flops on the free-running clock take
   6.4 mW while the pipeline idles in 73% of the workload's cycles; gating
   them would take about 3 mW more (specification section 10.4).
@@ -223,8 +296,8 @@ Weaknesses that pass but are noted:
   at 1 (control) and one bit of be_npd_avail inverted; no port can show
   them (test plan). Of the SRAM clock gates, the mutants that change no
   output (enable tied to 1, read_done on the gated clock) cannot be caught
-  by a bench, and test_enable tied to 0, which closes the gates in scan
-  shift only, is seen by no check of the project.
+  by a bench; test_enable tied to 0 is now caught by the scan shift
+  simulation (record R29).
 - The held-tag check of core_reset reads the map 221 cycles after the
   release, 35 cycles inside the 256-cycle hold, and that margin depends on
   ring timing.
@@ -263,6 +336,8 @@ versions in [tools/README.rst](tools/README.rst).
 | `make unit-cells` | the cells of each unit, from a synthesis that keeps the units apart |
 | `make ci` | what CI runs on every landing (`.ci/run` calls it) |
 | `make signoff` | rebuilds the layout to GDS and runs the whole sign-off and the project's own checks |
+| `make signoff-tall` | the same for the derivative `tpg_tall`; any target takes `LEVEL=tpg_tall` for it (build in `build/tall/`) |
+| `make power-gen2` | the sign-off's power group with core_clk held at Gen2 (`LEVEL=tpg_tall` for the derivative) |
 
 The test command of this project is `make ci`.
 
