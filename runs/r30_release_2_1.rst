@@ -109,8 +109,10 @@ power, ir, lvs, routing and gatesim among them, while four other runs
 shared the machine; drc, clocks, mutants and the record were not reached.
 The same checkout, moved to commit c4f4643 (documents only), ran the
 sign-off command again with ``--record`` and, beside it, with
-``--release``. Neither had finished when this record was written, so tpg
-has no SIGNOFF verdict for release 2.1 yet, and release 2.0's
+``--release``. When this record was last written, the first had passed
+22 groups (to gatesim) and the second 18 (to corners), none failed, and
+neither had finished, so tpg has no SIGNOFF verdict for release 2.1 yet,
+and release 2.0's
 (``SIGNOFF PASS tpg: 30 passed`` with ``--release``, record R27) is the
 latest.
 
@@ -118,8 +120,11 @@ latest.
 =========================
 
 * ``signoff run signoff/tpg_tall.toml --release`` on commit 64edb98 was
-  started and had passed lock, design, bench, coverage, crossings and
-  equiv when this record was written; it did not finish.
+  started and had passed 19 groups, none failed, when this record was
+  last written (lock, rebuilt, size, placement, structure, design, bench,
+  grid, coverage, crossings, equiv, lvs, rtl, parasitics, electrical,
+  slack, corners, macros, routing); power, ir, drc, clocks, mutants,
+  record and the rest were still to run, so it has no verdict.
 * The sign-off runs of tpg above did not finish.
 * The tall level's view check of the TT views and a routed top that uses
   its abstract were not run, as for tpg.

@@ -243,8 +243,10 @@ commits named. Release 2.0 of `tpg` (commit fb6951a) stays signed off.
   runs shared the machine. Its rerun on commit c4f4643 had passed every
   group up to routing when this commit was made, and did not finish.
 - `signoff run --release` of both levels was started and had not
-  finished when this commit was made, so neither level has a release
-  verdict for 2.1 yet.
+  finished when this commit was made (tpg_tall: 19 groups passed, none
+  failed, up to routing; tpg: 18 passed, up to corners), so neither level
+  has a release verdict for 2.1 yet. These runs are what remains to
+  release 2.1, with the tpg record run (22 groups passed, up to gatesim).
 
 Nothing is in `signoff/pending`: no check fails on either level.
 
