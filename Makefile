@@ -42,14 +42,18 @@ include views.mk
 # Function checks of the sign-off command
 # -----------------------------------------------------------------------------
 
+BENCH_COMMAND    = signoff run $(CONFIG) --only lock,design,bench --out build/signoff/bench
+MUTANTS_COMMAND  = signoff run $(CONFIG) --only mutants -j $(1) --out build/signoff/mutants
+COVERAGE_COMMAND = signoff run $(CONFIG) --only coverage --out build/signoff/coverage
+
 bench:
-	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/bench
+	$(BENCH_COMMAND)
 
 mutants:
-	signoff run $(CONFIG) --only mutants -j $(THREADS) --out build/signoff/mutants
+	$(call MUTANTS_COMMAND,$(THREADS))
 
 coverage:
-	signoff run $(CONFIG) --only coverage --out build/signoff/coverage
+	$(COVERAGE_COMMAND)
 
 # Workload power with core_clk held on clk_g2
 POWER_GEN2_CONFIG ?= signoff/tpg_power_gen2.toml
@@ -58,18 +62,65 @@ POWER_GEN2_OUT    ?= build/signoff/power_gen2
 power-gen2:
 	signoff run $(POWER_GEN2_CONFIG) --only power --out $(POWER_GEN2_OUT)
 
+# The Gen2 bench's CONTROL check on a bad input: a copy of the bench drops
+# the data word of each CONTROL write from the transmit queue before the
+# check reads it. The RTL run must end with BENCH FAIL on that check.
+GEN2_CASE_WORK := build/gen2_case
+
+.PHONY: power-gen2-case
+power-gen2-case:
+	@rm -rf $(GEN2_CASE_WORK) && mkdir -p $(GEN2_CASE_WORK)
+	sed '/request_address == REG_CONTROL) begin/a\        bench.ring_transmit.delete(1);  // bad input: data word missing' \
+	  tests/power/tpg_gen2_tb.sv > $(GEN2_CASE_WORK)/tpg_gen2_tb.sv
+	grep -q 'bad input: data word missing' $(GEN2_CASE_WORK)/tpg_gen2_tb.sv
+	sed 's|"tests/power/tpg_gen2_tb.sv"|"$(GEN2_CASE_WORK)/tpg_gen2_tb.sv"|' design_gen2.json > $(GEN2_CASE_WORK)/design.json
+	grep -q '$(GEN2_CASE_WORK)/tpg_gen2_tb.sv' $(GEN2_CASE_WORK)/design.json
+	sed 's|^design *=.*|design  = "$(GEN2_CASE_WORK)/design.json"|' signoff/tpg_power_gen2.toml > $(GEN2_CASE_WORK)/case.toml
+	signoff run $(GEN2_CASE_WORK)/case.toml --only design,bench --out build/signoff/gen2_case > $(GEN2_CASE_WORK)/signoff.log 2>&1 || true
+	@if grep -q 'BENCH FAIL Gen2 hold: CONTROL write without its data word' build/signoff/gen2_case/bench/run.test=workload.log; then \
+	  echo "power-gen2-case: PASS (the CONTROL check failed the bad bench)"; \
+	else echo "power-gen2-case: FAIL (the CONTROL check did not fire)"; tail -5 $(GEN2_CASE_WORK)/signoff.log; exit 1; fi
+
 # -----------------------------------------------------------------------------
 # Constraints and taps on the placed design
 # -----------------------------------------------------------------------------
 
+EARLY_COMMAND = signoff run $(CONFIG) --early $(FLOW_DEFS)/3_place.def --out build/signoff/early
+
 early: $(FLOW_STAMPS)/place.done
-	signoff run $(CONFIG) --early $(FLOW_DEFS)/3_place.def --out build/signoff/early
+	$(EARLY_COMMAND)
 
 # -----------------------------------------------------------------------------
 # Continuous integration
 # -----------------------------------------------------------------------------
 
-ci: bench mutants coverage route early floorcheck sparecheck sparecheck-case checks-landing
+# Two lines side by side, so that CI takes about half an hour: the RTL
+# checks of the sign-off (bench, mutants at four threads, coverage, the Gen2
+# bench's case), and the layout at the flow's eight threads with the checks
+# on it. The early sign-off of the placed DEF runs beside routing. Only the
+# layout line has make build flow stages, since two makes building stages in
+# one build would race on their stamps; the Gen2 case builds none. Every
+# part runs to its end, and any failure fails CI.
+CI_MUTANT_THREADS := 4
+CI_LOGS           := build/ci
+CI_MAKE            = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+
+ci:
+	@mkdir -p $(CI_LOGS)
+	@{ status=0; \
+	  $(BENCH_COMMAND) || status=1; \
+	  $(call MUTANTS_COMMAND,$(CI_MUTANT_THREADS)) || status=1; \
+	  $(COVERAGE_COMMAND) || status=1; \
+	  $(CI_MAKE) power-gen2-case || status=1; \
+	  exit $$status; } > $(CI_LOGS)/rtl.log 2>&1 & rtl=$$!; \
+	status=0; early=; \
+	if $(CI_MAKE) place floorcheck; then \
+	  $(EARLY_COMMAND) > $(CI_LOGS)/early.log 2>&1 & early=$$!; \
+	  $(CI_MAKE) -k route sparecheck sparecheck-case checks-landing || status=1; \
+	else status=1; fi; \
+	if [ -n "$$early" ]; then wait $$early || status=1; cat $(CI_LOGS)/early.log; else echo "ci: early sign-off not run: placement failed"; status=1; fi; \
+	wait $$rtl || status=1; cat $(CI_LOGS)/rtl.log; \
+	echo "ci: $$( [ $$status = 0 ] && echo PASS || echo FAIL )"; exit $$status
 
 # -----------------------------------------------------------------------------
 # Derivative level

@@ -59,7 +59,12 @@ module tpg_gen2_tb;
       request_command = int'(bench.ring_in_data[11:8]);
       request_address = (bench.ring_transmit.size() > 0) ? 16'(bench.ring_transmit[0]) : 16'hFFFF;
       if (request_command == RING_REG_WRITE && request_address == REG_CONTROL) begin
-        if (bench.ring_transmit.size() < 2) hold_fail("CONTROL write without its data word");
+        // The data word follows the address, and an idle cycle (-1) or the
+        // end of the queue follows the data word.
+        if (bench.ring_transmit.size() < 2 || bench.ring_transmit[1] < 0 ||
+            (bench.ring_transmit.size() > 2 && bench.ring_transmit[2] >= 0)) begin
+          hold_fail("CONTROL write without its data word");
+        end
         written                 = 16'(bench.ring_transmit[1]);
         data                    = written;
         data[CONTROL_GEN3]      = 1'b0;

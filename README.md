@@ -336,10 +336,11 @@ versions in [tools/README.rst](tools/README.rst).
 | `make rollover-mutants` | twelve mutants of change E1's logic against the nak_replay run (`ROLLOVER_OPTIONS=--equivalent` sees it fail); both take the bench of `make bench` |
 | `make access-count` | the SRAM accesses of the bench's workload run against the macros' clock edges |
 | `make unit-cells` | the cells of each unit, from a synthesis that keeps the units apart |
-| `make ci` | what CI runs on every landing (`.ci/run` calls it) |
+| `make ci` | what CI runs on every landing (`.ci/run` calls it): bench, mutants, coverage and the Gen2 case beside the layout to routing, the early sign-off, floorcheck, sparecheck and checks-landing |
 | `make signoff` | rebuilds the layout to GDS and runs the whole sign-off and the project's own checks |
 | `make signoff-tall` | the same for the derivative `tpg_tall`; any target takes `LEVEL=tpg_tall` for it (build in `build/tall/`) |
 | `make power-gen2` | the sign-off's power group with core_clk held at Gen2 (`LEVEL=tpg_tall` for the derivative) |
+| `make power-gen2-case` | the Gen2 bench's CONTROL check on a copy of the bench that drops each CONTROL data word (must end in BENCH FAIL) |
 
 The test command of this project is `make ci`.
 
