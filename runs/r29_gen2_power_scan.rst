@@ -55,7 +55,8 @@ the gen3 figure is a blend too. The forced request leaves untested at
 Gen2 only what the workload does not do (a CONTROL read-back, Gen3 and
 Gen1 traffic and rate switches), which the testbench's other runs cover.
 The check that a CONTROL write reaches the ring with its data word queued
-was not seen to fail on a bad input.
+was not seen to fail on a bad input in this record; record R30 section 4
+made it stricter and gives its failing case.
 
 2 SRAM clock gates in shift
 ===========================

@@ -104,27 +104,90 @@ SIGNOFF_ARGS="-j 8 --record"``. Its flow rebuilt release 2.0's layout
 with the same SHA-256 of 6_final.def and 6_final.odb as in record R29, and
 every project check passed on it, the scan shift with 30 of 30 SRAM clock
 pins. The sign-off command itself was stopped by the machine's memory
-limit (out of memory, 8.7 GB resident) after 22 groups had passed, slack,
-power, ir, lvs, routing and gatesim among them, while four other runs
-shared the machine; drc, clocks, mutants and the record were not reached.
-The same checkout, moved to commit c4f4643 (documents only), ran the
-sign-off command again with ``--record`` and, beside it, with
-``--release``. When this record was last written, the first had passed
-22 groups (to gatesim) and the second 18 (to corners), none failed, and
-neither had finished, so tpg has no SIGNOFF verdict for release 2.1 yet,
-and release 2.0's
-(``SIGNOFF PASS tpg: 30 passed`` with ``--release``, record R27) is the
-latest.
+limit (out of memory, 8.7 GB resident) after 22 groups had passed, while
+four other runs shared the machine. Its rerun on commit c4f4643 was ended
+by a stop of the session.
 
-3 Not run or not finished
+The same checkout, moved to commit d8e264c (documents only since
+f153546; the build's stamps and layout unchanged), ran the sign-off
+command alone with ``--record`` at 5 jobs, beside the release run of
+tpg_tall::
+
+    PASS  slack        66 of 66 items passed, 2754 s
+    PASS  drc          3 of 3 items passed, 4732 s
+    PASS  mutants      2 of 2 items passed, 4930 s
+    PASS  clocks       30 of 30 items passed, 6621 s
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    figures: ... die_area_um2=67901 power_mw=168.01 setup_slack_ns=0.014502 hold_slack_ns=0.004124
+    SIGNOFF PASS tpg: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+The 15 figures that it wrote into ``runs/signoff.csv`` equal release
+2.0's to the last digit: the file was unchanged after the run.
+
+A release run of tpg (``--release``) started beside these two was killed
+by the machine's out-of-memory killer after 8 groups (three sign-off runs
+of about 8 GB each, with their simulators and timers); it was run again
+alone beside the CI trial below:
+
+TPG_RELEASE
+
+3 tpg_tall release
+==================
+
+``signoff run signoff/tpg_tall.toml --release -j 5`` on the clean
+checkout of tpg_tall moved to commit d8e264c (documents only since
+0acd514; layout, views and stamps unchanged)::
+
+    PASS  slack        66 of 66 items passed
+    PASS  gatesim      24 of 24 items passed, 3670 s
+    PASS  drc          3 of 3 items passed, 4896 s
+    PASS  mutants      2 of 2 items passed, 4981 s
+    PASS  record       17 of 17 items passed, 0 s
+    figures: ... die_area_um2=67577 power_mw=167.65 setup_slack_ns=0.010619 hold_slack_ns=0.005532
+    SIGNOFF PASS tpg_tall: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The record group compared the 17 figures with the row set of commit
+64edb98 and passed. The drc group ran the deck on 143 of the die's 713
+windows, the sign-off's default draw. The mutants group left the same two
+survivors as on tpg (test plan).
+
+4 Gen2 bench check and CI
 =========================
 
-* ``signoff run signoff/tpg_tall.toml --release`` on commit 64edb98 was
-  started and had passed 19 groups, none failed, when this record was
-  last written (lock, rebuilt, size, placement, structure, design, bench,
-  grid, coverage, crossings, equiv, lvs, rtl, parasitics, electrical,
-  slack, corners, macros, routing); power, ir, drc, clocks, mutants,
-  record and the rest were still to run, so it has no verdict.
-* The sign-off runs of tpg above did not finish.
+The Gen2 bench's CONTROL check (record R29) looked only at the length of
+the bench's transmit queue. ``make power-gen2-case`` runs a copy of the
+bench that drops the data word of each CONTROL write from the queue. On
+the first form of the check the copy ran on: the idle word behind the
+dropped data word kept the queue long enough, gen3 was cleared in the idle
+word instead, and the run failed later in the bench's own STATUS poll
+(``STATUS bit 1 (gen3) did not become 1`` at 4630.913 ns). The check now
+wants a word, not an idle cycle, after the address, and an idle cycle or
+the end of the queue after that word. The copy then stopped at the first
+CONTROL write::
+
+    [2284.913 ns] BENCH FAIL Gen2 hold: CONTROL write without its data word
+
+and the bench itself still passed in the sign-off's bench group on the RTL
+(``signoff run signoff/tpg_power_gen2.toml --only design,bench``:
+8 of 8 items, the three CONTROL writes and the Gen2 hold printed as in
+record R29, ``BENCH PASS``). The power figures of record R29 were made
+with the first form of the check, which did not fire in those runs; the
+stricter check reads the same queues and changes no stimulus.
+
+CI took 3,092 s at the last landing, against about 30 minutes wanted.
+``make ci`` now runs two lines side by side: the sign-off's RTL checks
+(bench, mutants at 4 jobs, coverage, and the Gen2 case), and the layout to
+routing at the flow's 8 threads with the checks on it, the early sign-off
+of the placed DEF running beside routing. A trial of ``.ci/run`` on a clean
+checkout of commit 0b9240e, with an empty HOME and build/ empty, ended
+``ci: PASS`` in 30 min 45 s (``real 30m45.222s``), while the release run
+of tpg shared the machine: every part ran, the early sign-off (sdc,
+constrained, exceptions, 514 s) beside routing, and the Gen2 case passed.
+
+5 Not run or not finished
+=========================
+
 * The tall level's view check of the TT views and a routed top that uses
   its abstract were not run, as for tpg.
+* The Gen2 power of both levels was not measured again with the stricter
+  CONTROL check (section 4).

@@ -277,9 +277,9 @@ Weaknesses that pass but are noted:
   draws more than 168.01 mW (specification section 10.1).
 - The Gen2 power comes from a bench that holds the locked testbench's
   rate request at Gen2 by changing its queued ring words; it relies on
-  the testbench's variable names, and one of its own checks (a CONTROL
-  write reaching the ring with its data) was not seen to fail (record
-  R29).
+  the testbench's variable names and on two habits of its queue handling
+  (record R29). Its CONTROL check missed a dropped data word in its first
+  form; the stricter form fails on it (`make power-gen2-case`, record R30).
 - Open power lever: the 3,714 flip-flops on the free-running clock take
   6.4 mW while the pipeline idles in 73% of the workload's cycles; gating
   them would take about 3 mW more (specification section 10.4).
