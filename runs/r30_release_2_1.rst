@@ -171,8 +171,10 @@ and the bench itself still passed in the sign-off's bench group on the RTL
 (``signoff run signoff/tpg_power_gen2.toml --only design,bench``:
 8 of 8 items, the three CONTROL writes and the Gen2 hold printed as in
 record R29, ``BENCH PASS``). The power figures of record R29 were made
-with the first form of the check, which did not fire in those runs; the
-stricter check reads the same queues and changes no stimulus.
+with the first form of the check. ``make power-gen2`` and ``make
+power-gen2 LEVEL=tpg_tall`` with the stricter check (commit 0b9240e, on
+the layouts of release 2.1) gave the same figures, 164.77 mW for tpg and
+164.34 mW for tpg_tall, each run ending in ``BENCH PASS``.
 
 CI took 3,092 s at the last landing, against about 30 minutes wanted.
 ``make ci`` now runs two lines side by side: the sign-off's RTL checks
@@ -189,5 +191,3 @@ constrained, exceptions, 514 s) beside routing, and the Gen2 case passed.
 
 * The tall level's view check of the TT views and a routed top that uses
   its abstract were not run, as for tpg.
-* The Gen2 power of both levels was not measured again with the stricter
-  CONTROL check (section 4).
