@@ -129,7 +129,19 @@ by the machine's out-of-memory killer after 8 groups (three sign-off runs
 of about 8 GB each, with their simulators and timers); it was run again
 alone beside the CI trial below:
 
-TPG_RELEASE
+``signoff run signoff/tpg.toml --release -j 6`` on commit d8e264c::
+
+    PASS  slack        66 of 66 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  sdc          36 of 36 items passed, 6828 s
+    PASS  record       17 of 17 items passed, 0 s
+    figures: ... die_area_um2=67901 power_mw=168.01 setup_slack_ns=0.014502 hold_slack_ns=0.004124
+    SIGNOFF PASS tpg: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The record group compared the 17 figures with release 2.0's row set and
+passed. With this run and section 3, both levels of release 2.1 (commit
+d8e264c) are signed off with ``--release``, nothing pending.
 
 3 tpg_tall release
 ==================
@@ -186,8 +198,8 @@ checkout of commit 0b9240e, with an empty HOME and build/ empty, ended
 of tpg shared the machine: every part ran, the early sign-off (sdc,
 constrained, exceptions, 514 s) beside routing, and the Gen2 case passed.
 
-5 Not run or not finished
-=========================
+5 Not run
+=========
 
 * The tall level's view check of the TT views and a routed top that uses
   its abstract were not run, as for tpg.

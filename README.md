@@ -72,8 +72,8 @@ tags one locally.
 
 | Release | Level | Commit | Layout commit | Record | What it adds |
 |---|---|---|---|---|---|
-| 2.1 (open) | tpg_tall | not released | 0acd514 | R28 to R30 | first release of the tall derivative |
-| 2.1 (open) | tpg | not released | 0105ec5 (views 3524a9d), unchanged | R29, R30 | Gen2 workload power, SRAM gate check in scan shift |
+| 2.1 | tpg_tall | d8e264c | 0acd514 | R28 to R30 | first release of the tall derivative |
+| 2.1 | tpg | d8e264c | 0105ec5 (views 3524a9d), unchanged | R29, R30 | Gen2 workload power, SRAM gate check in scan shift |
 | 2.0 | tpg | fb6951a | 0105ec5 (views 3524a9d) | R25 to R27 | SRAM clock gating, workload power 270.3 to 168.01 mW; change E1 in the RTL; new layout |
 | 1.3 | tpg | 5f3e3a3 | 5d1b130 (views a07fd33) | R24 | change E1 in metal only: STATUS bit 7, replay-number rollover |
 | 1.2 | tpg | cf3cee4 | a87269e (views c5dee57) | R23 | spare cells, north-edge M6 pair, size and outline as built |
@@ -225,28 +225,25 @@ keeps its patches and change script at commit 5f3e3a3.
 
 ## Status
 
-Release 2.1 is not yet released: its sign-off runs stand as below, on the
-commits named. Release 2.0 of `tpg` (commit fb6951a) stays signed off.
+Release 2.1 is commit d8e264c: the layout of `tpg` from release 2.0,
+unchanged, and the first layout of `tpg_tall`. Its four sign-off runs, on
+clean checkouts with an empty HOME (record R30):
 
-- `tpg_tall`, clean checkout of commit 0acd514, `make signoff-tall
-  SIGNOFF_ARGS="-j 8 --record"`: `SIGNOFF PASS tpg_tall: 29 passed`
-  (frozen, antenna, levels, faults not applicable), and every project
-  check passed on its layout (clock, SLVT and spare checks, SRAM models,
-  equivalence, reset from X, capture path, rate switch and scan shift at
-  SS and FF, view check). Its flow rebuilt the working build's layout byte
-  for byte. The figures are recorded (commit 64edb98).
-- `tpg`, clean checkout of commit f153546, `make signoff
-  SIGNOFF_ARGS="-j 8 --record"`: the flow rebuilt release 2.0's layout
-  with the same SHA-256, and every project check passed, but the sign-off
-  command was stopped by the machine's memory limit after 22 groups had
-  passed (drc, clocks, mutants and the record not reached), while other
-  runs shared the machine. Its rerun on commit c4f4643 had passed every
-  group up to routing when this commit was made, and did not finish.
-- `signoff run --release` of both levels was started and had not
-  finished when this commit was made (tpg_tall: 19 groups passed, none
-  failed, up to routing; tpg: 18 passed, up to corners), so neither level
-  has a release verdict for 2.1 yet. These runs are what remains to
-  release 2.1, with the tpg record run (22 groups passed, up to gatesim).
+| Level | Run | Commit | Verdict |
+|---|---|---|---|
+| tpg_tall | `make signoff-tall SIGNOFF_ARGS="-j 8 --record"` | 0acd514 | `SIGNOFF PASS tpg_tall: 29 passed`, every project check passed |
+| tpg_tall | `signoff run signoff/tpg_tall.toml --release` | d8e264c | `SIGNOFF PASS tpg_tall: 30 passed` (record compared, 17 of 17) |
+| tpg | `make signoff` (project checks, layout rebuilt byte for byte) and `signoff run signoff/tpg.toml --record` | f153546, d8e264c | every project check passed (f153546); `SIGNOFF PASS tpg: 29 passed` (d8e264c), figures equal to release 2.0's |
+| tpg | `signoff run signoff/tpg.toml --release` | d8e264c | `SIGNOFF PASS tpg: 30 passed` |
+
+Not applicable in every run: frozen, antenna, levels and faults (the
+record group too in a `--record` run). The commits after d8e264c change
+no layout, view or sign-off input of either level: they make the Gen2
+bench's CONTROL check stricter with its failing case, run CI in two lines
+(30 min 45 s in its trial), and update these documents. The `tpg` run of
+`make signoff` that first ran the project checks was stopped by the
+machine's memory limit in its sign-off step; the verdict of `tpg` comes
+from the sign-off command run on its own on the same build.
 
 Nothing is in `signoff/pending`: no check fails on either level.
 
