@@ -192,8 +192,10 @@ Term             Rule
 first bit        The stream's next TLP against the free counts less the reservations of
                  every grant made at least two cycles earlier: credits of its class, free
                  tags for a non-posted TLP, index entries and data beats.
-second bit       The same check with a margin of two in every count. It is used whenever
-                 a grant was made in either of the last two cycles.
+second bit       The same check with margins of two. Index entries and beats take the
+                 margin whenever a grant was made in either of the last two cycles, and
+                 the header credits, data credits and tags of a class only when one of
+                 those grants was of that class.
 link ready       CONTROL.link_ready low blocks every grant.
 trigger          An armed stream is eligible only after its trigger has released it.
 ================ ============================================================================
@@ -206,6 +208,10 @@ and one tag. A TLP with the larger of its 3-DW and 4-DW beat counts is
 reserved, so a stream that crosses the 4 GB boundary never reserves too
 little. The separate replay-space term of the plan, which after any grant
 also takes off the largest need of any class, is covered by the same margin.
+A grant of one class uses no header credit, data credit or tag of another,
+so a stream never waits on a count that the recent grants cannot have used.
+The first and second bits are therefore kept apart for the shared counts
+and for the class counts, and each half is chosen on its own.
 
 Among eligible streams, those released by a trigger are granted first and
 the others in round-robin order. Each stream computes its fields one TLP
@@ -271,9 +277,11 @@ script store              script engine reads      ring reads and writes The rin
                                                                          stalls for one cycle.
 pattern store             stage 4 reads            ring reads and writes As for the script store, with stage 4
                                                                          stalling for one cycle.
-outstanding-request table writes at tag allocation ring reads, timeout   A read that has waited 16 cycles takes
-                                                   scan                  the port, and tag allocation pauses for
-                                                                         one cycle.
+outstanding-request table writes at tag allocation ring reads, timeout   A read takes a cycle without an
+                                                   scan                  allocation. A read that has waited 16
+                                                                         cycles takes the port, and allocation
+                                                                         pauses for one cycle. The ring read
+                                                                         goes first.
 replay data               writes of new TLPs       replay reads          Never in one cycle, because a replay
                                                                          stops new TLPs.
 replay index              writes, two entries at   Ack purge and replay  The port is free at least every second
@@ -285,7 +293,15 @@ response words, which is 76 core_clk cycles at Gen3, so ring loads cost at
 most one beat in 76. The sustained throughput is measured without them.
 
 Returned tags clear their bitmap bits directly, two a cycle, with no table
-read. After a core reset every tag is held in use until it is returned, the
+read. The completion timeout scan reads only the entries of tags in use
+that were taken before the running epoch. An epoch lasts CPL_TIMEOUT + 1
+units of 256 cycles, so a tag taken in the running epoch cannot have
+expired yet. The scan steps to the next such tag after each read, and
+costs allocation at most one cycle in 17, only while such tags exist. With
+C of them, each is read at least once in 17 x C cycles. While tags are
+taken in every cycle and returned soon, C is the number of lost or slow
+completions, so a lost one is found soon after it expires (Lakeshore-TPG
+Interface, section 5.3). After a core reset every tag is held in use until it is returned, the
 completion timeout has run once or the ring releases it (Lakeshore-TPG
 Interface, section 5.3), because completions of reads sent before the reset
 can still arrive.

@@ -289,12 +289,19 @@ module tpg_arb #(
     // Eligibility
     // ------------------------------------------------------------------------
 
-    // The first bit is exact for every grant up to two cycles before its
-    // use, and the second allows for the grants of those two cycles.
-    reg  [NUM_STREAMS-1:0] fit_a;
-    reg  [NUM_STREAMS-1:0] fit_b;
-    wire [NUM_STREAMS-1:0] next_fit_a;
-    wire [NUM_STREAMS-1:0] next_fit_b;
+    // The a bits are exact for every grant up to two cycles before their
+    // use, and the b bits allow for the grants of those two cycles. Index
+    // entries and beats are shared by every class, while the header, data
+    // and tag counts of a class need the margin only after a grant of that
+    // class, so the two groups are kept apart.
+    reg  [NUM_STREAMS-1:0] share_fit_a;
+    reg  [NUM_STREAMS-1:0] share_fit_b;
+    reg  [NUM_STREAMS-1:0] class_fit_a;
+    reg  [NUM_STREAMS-1:0] class_fit_b;
+    wire [NUM_STREAMS-1:0] next_share_a;
+    wire [NUM_STREAMS-1:0] next_share_b;
+    wire [NUM_STREAMS-1:0] next_class_a;
+    wire [NUM_STREAMS-1:0] next_class_b;
 
     genvar s;
 
@@ -306,17 +313,21 @@ module tpg_arb #(
             wire        data_legal  = is_cpl[s] ? legal_cpld : legal_pd;
             wire        data_fit_a  = data_free | (data_legal & at_least(is_cpl[s] ? room_cpld_a : room_pd_a, data_need));
             wire        data_fit_b  = data_free | (data_legal & at_least(is_cpl[s] ? room_cpld_b : room_pd_b, data_need));
-            wire        class_fit_a = is_np[s] ? (head_fit_a[1] & tag_fit_a) : is_cpl[s] ? head_fit_a[2] : head_fit_a[0];
-            wire        class_fit_b = is_np[s] ? (head_fit_b[1] & tag_fit_b) : is_cpl[s] ? head_fit_b[2] : head_fit_b[0];
+            wire        head_tag_a  = is_np[s] ? (head_fit_a[1] & tag_fit_a) : is_cpl[s] ? head_fit_a[2] : head_fit_a[0];
+            wire        head_tag_b  = is_np[s] ? (head_fit_b[1] & tag_fit_b) : is_cpl[s] ? head_fit_b[2] : head_fit_b[0];
 
-            assign next_fit_a[s] = class_fit_a & data_fit_a & entry_fit_a & at_least(room_beats_a, beat_need);
-            assign next_fit_b[s] = class_fit_b & data_fit_b & entry_fit_b & at_least(room_beats_b, beat_need);
+            assign next_class_a[s] = head_tag_a & data_fit_a;
+            assign next_class_b[s] = head_tag_b & data_fit_b;
+            assign next_share_a[s] = entry_fit_a & at_least(room_beats_a, beat_need);
+            assign next_share_b[s] = entry_fit_b & at_least(room_beats_b, beat_need);
         end
     endgenerate
 
     always @(posedge clk) begin
-        fit_a <= next_fit_a;
-        fit_b <= next_fit_b;
+        share_fit_a <= next_share_a;
+        share_fit_b <= next_share_b;
+        class_fit_a <= next_class_a;
+        class_fit_b <= next_class_b;
     end
 
     // ------------------------------------------------------------------------
@@ -338,13 +349,20 @@ module tpg_arb #(
 
     reg  [NUM_STREAMS-1:0] mask_q;
     reg                    recent;
+    reg                    recent_p;
+    reg                    recent_np;
+    reg                    recent_cpl;
 
     // Streams released by a trigger go first. Each group is served round
     // robin from the stream after the last grant, so four vectors are
     // searched at once and the first one that is not empty wins. A stream
     // granted in the last cycle already presents its next TLP.
-    wire [NUM_STREAMS-1:0] request   = (grant_own & stream_more) | (~grant_own & stream_req);
-    wire [NUM_STREAMS-1:0] candidate = request & (recent ? fit_b : fit_a);
+    wire [NUM_STREAMS-1:0] request    = (grant_own & stream_more) | (~grant_own & stream_req);
+    wire [NUM_STREAMS-1:0] recent_own = (is_p & {NUM_STREAMS{recent_p}}) | (is_np & {NUM_STREAMS{recent_np}}) |
+                                        (is_cpl & {NUM_STREAMS{recent_cpl}});
+    wire [NUM_STREAMS-1:0] share_fit  = recent ? share_fit_b : share_fit_a;
+    wire [NUM_STREAMS-1:0] class_fit  = (recent_own & class_fit_b) | (~recent_own & class_fit_a);
+    wire [NUM_STREAMS-1:0] candidate  = request & share_fit & class_fit;
     wire [NUM_STREAMS-1:0] triggered = candidate & stream_armed;
 
     wire [NUM_STREAMS-1:0] vector_0 = triggered & mask_q;
@@ -377,6 +395,10 @@ module tpg_arb #(
     wire grant  = enable & (|candidate);
     wire hold   = grant_valid & ~take;
 
+    wire win_p   = |(winner & is_p);
+    wire win_np  = |(winner & is_np);
+    wire win_cpl = |(winner & is_cpl);
+
     always @(posedge clk) begin
         if (rst) begin
             grant_q       <= {NUM_STREAMS{1'b0}};
@@ -386,6 +408,9 @@ module tpg_arb #(
             grant_valid   <= 1'b0;
             new_grant     <= 1'b0;
             recent        <= 1'b0;
+            recent_p      <= 1'b0;
+            recent_np     <= 1'b0;
+            recent_cpl    <= 1'b0;
             mask_q        <= {NUM_STREAMS{1'b0}};
         end else begin
             if (~hold) begin
@@ -396,7 +421,10 @@ module tpg_arb #(
             end
             new_grant <= grant;
             grant_new <= winner & {NUM_STREAMS{grant}};
-            recent    <= grant | new_grant;
+            recent     <= grant | new_grant;
+            recent_p   <= (grant & win_p) | add_p;
+            recent_np  <= (grant & win_np) | add_np;
+            recent_cpl <= (grant & win_cpl) | add_cpl;
             if (grant)
                 mask_q <= after;
         end

@@ -244,12 +244,13 @@ module tpg_tags (
     // Outstanding-request table
     // ------------------------------------------------------------------------
 
-    // Allocation writes first. A ring read takes a free cycle, or after
-    // waiting 16 cycles pauses allocation for one. The timeout scan reads in
-    // the cycles left over.
+    // Allocation writes first. A ring read or a timeout scan read takes a
+    // free cycle, or after waiting 16 cycles pauses allocation for one, the
+    // ring read ahead of the scan.
     reg        ring_pending;
     reg  [3:0] ring_wait;
     reg        ring_read;
+    reg  [3:0] scan_wait;
     reg  [7:0] scan_ptr;
     reg        scan_valid_1;
     reg        scan_valid_2;
@@ -257,9 +258,10 @@ module tpg_tags (
     reg  [7:0] scan_tag_2;
 
     wire [63:0] table_data;
-    wire        tags_in_use = ({1'b0, free_tags} + {1'b0, held_count}) != 10'd256;
+    wire        scan_want;
+    wire        old_any;
     wire        ring_go     = ring_pending & ~tag_alloc;
-    wire        scan_go     = ~tag_alloc & ~ring_go & tags_in_use;
+    wire        scan_go     = ~tag_alloc & ~ring_go & scan_want;
     wire        table_ce    = tag_alloc | ring_go | scan_go;
     wire [7:0]  table_addr  = tag_alloc ? tag_value : ring_go ? store_index[7:0] : scan_ptr;
     wire [63:0] table_entry = {now, 1'b0, alloc_stream, alloc_length, alloc_addr};
@@ -283,15 +285,20 @@ module tpg_tags (
             ring_pending <= 1'b0;
     end
 
+    wire ring_force = ring_pending & ~ring_go & (ring_wait == 4'd15);
+    wire scan_force = scan_want & ~scan_go & (scan_wait == 4'd15);
+
     always @(posedge clk) begin
         if (rst) begin
             ring_wait   <= 4'd0;
+            scan_wait   <= 4'd0;
             table_force <= 1'b0;
             ring_read   <= 1'b0;
             table_done  <= 1'b0;
         end else begin
             ring_wait   <= (ring_pending & ~ring_go) ? ring_wait + 4'd1 : 4'd0;
-            table_force <= ring_pending & ~ring_go & (ring_wait == 4'd15);
+            scan_wait   <= scan_go ? 4'd0 : (scan_wait == 4'd15) ? scan_wait : scan_wait + {3'd0, old_any};
+            table_force <= ring_force | scan_force;
             ring_read   <= ring_go;
             table_done  <= ring_read;
         end
@@ -300,6 +307,61 @@ module tpg_tags (
     // ------------------------------------------------------------------------
     // Completion timeout scan
     // ------------------------------------------------------------------------
+
+    // Epochs last CPL_TIMEOUT + 1 units, so a tag taken in the running epoch
+    // cannot have expired yet. The scan reads only the tags in use that were
+    // taken before it, which keeps it short while a tag is taken in every
+    // cycle. A tag taken in the cycle that starts an epoch counts as old,
+    // because its time stamp is that of the unit before.
+    reg  [255:0] young_map;
+    reg  [15:0]  epoch_units;
+    reg          epoch_end;
+
+    always @(posedge time_clk) begin
+        if (rst | epoch_end)
+            epoch_units <= 16'd0;
+        else
+            epoch_units <= epoch_units + 16'd1;
+    end
+
+    always @(posedge clk) begin
+        if (rst)
+            epoch_end <= 1'b0;
+        else
+            epoch_end <= (tick == 8'hfe) & (epoch_units >= reg_cpl_timeout);
+    end
+
+    wire epoch_start = tick_full & epoch_end;
+
+    always @(posedge clk) begin
+        if (rst | epoch_start)
+            young_map <= {256{1'b0}};
+        else
+            young_map <= young_map | alloc_map;
+    end
+
+    // The pointer stays on an old tag in use until it is read. From any
+    // other tag it moves on without a read, to the next old tag of its group
+    // of 16, or else to the start of the next group that holds one.
+    wire [255:0] old_map = ~free_map & ~held_map & ~young_map;
+    reg  [15:0]  group_old;
+
+    always @* begin
+        for (g = 0; g < 16; g = g + 1)
+            group_old[g] = |old_map[16*g +: 16];
+    end
+
+    wire [3:0]  scan_group   = scan_ptr[7:4];
+    wire [3:0]  scan_bit     = scan_ptr[3:0];
+    wire [15:0] group_bits   = old_map[16*scan_group +: 16];
+    wire [15:0] bits_after   = group_bits & ({{15{1'b1}}, 1'b0} << scan_bit);
+    wire [15:0] groups_after = group_old & ({{15{1'b1}}, 1'b0} << scan_group);
+    wire [15:0] bit_next     = first_one(bits_after);
+    wire [15:0] group_next   = first_one((|groups_after) ? groups_after : group_old);
+    wire [7:0]  scan_next    = (|bits_after) ? {scan_group, encode16(bit_next)} : {encode16(group_next), 4'd0};
+
+    assign scan_want = group_bits[scan_bit];
+    assign old_any   = |group_old;
 
     // An entry read back is stale if its tag was allocated again meanwhile.
     // A tag allocated in the cycle of the decision is free until its end,
@@ -315,8 +377,8 @@ module tpg_tags (
             scan_valid_2 <= 1'b0;
             scan_valid_3 <= 1'b0;
         end else begin
-            if (scan_go)
-                scan_ptr <= scan_ptr + 8'd1;
+            if ((scan_go | ~scan_want) & old_any)
+                scan_ptr <= scan_next;
             scan_valid_1 <= scan_go;
             scan_valid_2 <= scan_valid_1 & ~hit_1;
             scan_valid_3 <= scan_valid_2 & ~hit_2 & (age > reg_cpl_timeout);

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module tpg_top #(
-    parameter NUM_STREAMS = 18
+    parameter NUM_STREAMS = 16
 ) (
     // link layer
     output wire         tx_clk,
