@@ -150,8 +150,10 @@ lag the mean flip-flop by up to 21.2 ps at SS, which the skew covers.
 ========
 
 Both reset ports are active low. Each is asserted asynchronously and
-released through a synchronizer in its own domain, so neither needs a
-minimum width. The table below gives what each does when asserted alone.
+released through a synchronizer in its own domain. core_rst_n must be held
+low for at least 16 clk_g2 cycles, because its release waits until clk_g2
+drives core_clk, and ring_rst_n needs no minimum width. The table below
+gives what each does when asserted alone.
 
 .. list-table::
    :header-rows: 1

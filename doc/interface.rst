@@ -131,7 +131,8 @@ core_rst_n   tx_valid falls at once, asynchronously. core_clk moves to clk_g2
              and the sequence numbers return to their reset values. All 256
              tags are held in use (section 5.3). rx_* inputs are ignored.
              Ring requests that reach the node get an error response. The
-             ring node and the capture path are not affected.
+             script and pattern stores keep their contents. The ring node
+             and the capture path are not affected.
 ring_rst_n   ring_out_frame falls at the first ring_clk edge and a partly
              received frame is discarded.
              A request already passed to the core completes there, but its
@@ -146,10 +147,10 @@ asserted, because the flip-flops that close the Gen3 branch of the
 multiplexer are clocked by clk_g3 and have no asynchronous reset. After
 that clk_g3 may stop, and in general it may stop only while clk_g2 is
 selected (STATUS.gen3 low). Core reset ends with clk_g2 selected, Gen1 on
-and CONTROL.link_ready low. Neither reset needs a minimum width, because
-each release waits for its own synchronizer, and core reset is not
-released before clk_g2 drives core_clk. Both resets must be asserted at
-power-up.
+and CONTROL.link_ready low. core_rst_n must be held low for at least 16
+clk_g2 cycles, because its release waits until clk_g2 drives core_clk.
+ring_rst_n needs no minimum width, because its release waits for its own
+synchronizer. Both resets must be asserted at power-up.
 
 No port accepts a transfer while the logic behind it is in reset. The
 release of each reset passes two synchronizer stages and one register in
@@ -177,8 +178,10 @@ lost or repeated. tx_beat is high in every cycle at Gen3 and Gen2. At Gen1
 cycle only, so a beat that is held across a cycle with tx_beat low is
 transferred once.
 
-Beats of one TLP follow each other without a gap while tx_ready is high
-and no stall is pending, but a receiver must accept tx_valid low between
+Beats of one TLP follow each other without a gap while tx_ready has been
+high for the last 12 cycles, except for one idle cycle after the first beat
+of a TLP granted under an INF_CREDIT bit that was cleared before the TLP
+reached the credit gate. A receiver must still accept tx_valid low between
 the beats of a TLP. A 256-byte memory write with a 3-DW or 4-DW header and
 no digest takes 17 beats, and back-to-back such writes take 17 cycles each
 at Gen3 with tx_ready high.
@@ -301,8 +304,8 @@ another stream.
 -----------------------
 
 The replay buffer keeps every sent TLP until it is acknowledged. It holds
-at most 511 TLPs and 2,048 beats, and a stream whose next TLP would not fit
-waits. An Ack or Nak (rx_ack_valid) with sequence number n is valid when n
+at most 511 TLPs and 2,048 beats, and a stream whose next TLP would not
+fit, counted with the larger of its 3-DW and 4-DW beat counts, waits. An Ack or Nak (rx_ack_valid) with sequence number n is valid when n
 is the last acknowledged number or one of the unacknowledged numbers. The
 last acknowledged number is 4095 after core reset. Other Acks and Naks are
 ignored and counted in IGNORED_ACKS.
@@ -313,10 +316,13 @@ ignored and counted in IGNORED_ACKS.
 * The replay timer runs while unacknowledged TLPs exist and no replay
   runs. It restarts from zero whenever an Ack or Nak frees at least one
   TLP, and it is held at zero while a replay runs. When it reaches
-  REPLAY_TIMEOUT cycles, every unacknowledged TLP is replayed.
+  REPLAY_TIMEOUT cycles, every unacknowledged TLP is replayed. A new
+  REPLAY_TIMEOUT applies to the running timer at once.
 
 While a replay runs no new TLP is sent. An Ack during a replay frees TLPs
-as usual, and a TLP freed before its turn is not replayed. A Nak during a
+as usual. A TLP whose first beat leaves within 6 cycles after the Ack,
+counting only cycles in which a beat can move, can still be sent once, and
+the receiver discards it. A TLP freed earlier is not replayed. A Nak during a
 replay is taken once the TLP being sent has ended, and the replay then
 starts again from the oldest unacknowledged TLP. Every replay counts in
 REPLAY_COUNT.
@@ -362,10 +368,13 @@ while no tag is free. The tag's entry in the outstanding-request table
 After core reset every tag is held in use, because completions of reads
 sent before the reset can still arrive. A held tag is freed when it is
 returned, when COMMAND.release_tags is written, or when the completion
-timeout (CPL_TIMEOUT) has expired once after the end of reset. A tag that
+timeout, with the CPL_TIMEOUT value of the moment, has expired once after
+the end of reset. Tags released this way are not counted in CPL_TIMEOUTS. A tag that
 stays in use longer than CPL_TIMEOUT units of 256 cycles after it was
-taken is freed and counted in CPL_TIMEOUTS. It is freed within two more
-units when the ring does not read the outstanding-request table. Tags held
+taken is freed and counted in CPL_TIMEOUTS. While the ring does not read
+the outstanding-request table, it is freed within two more units when at
+most nine other tags stay in use longer than 64 cycles meanwhile, and
+within 19 more units at any load. Tags held
 since core reset are released CPL_TIMEOUT + 1 units after the end of reset
 at the latest.
 
@@ -375,7 +384,10 @@ at the latest.
 A stream started by a descriptor with armed set waits, before each of its
 TLPs, for a cycle in which rx_trigger[trigger] is high. One such cycle
 releases one TLP of every stream armed on that trigger and waiting. A
-stream released by a trigger is granted ahead of the others.
+stream released by a trigger is granted ahead of the others. A trigger
+cycle is not kept for a stream that does not wait in it. A released stream
+waits again once its TLP is granted, two cycles after the trigger cycle
+when no other stream competes.
 
 The trigger latency counts core_clk cycles. Cycle 0 is the cycle in which
 rx_trigger is first high at the port, so the rising edge that ends it
@@ -488,21 +500,29 @@ Address Name               Access Reset   Contents
 0Fh     NEXT_SEQ           RO     0       [11:0] next sequence number
 10h     ACKD_SEQ           RO     0FFFh   [11:0] last acknowledged sequence number
 11h     FREE_TAGS          RO     0       [8:0] free tags
-12h     SCRIPT_PC          RO     0       [9:0] descriptor being executed
+12h     SCRIPT_PC          RO     0       [9:0] descriptor being executed, or once
+                                          the engine has stopped, the descriptor it
+                                          executed last
 13h     STREAM_BUSY        RO     0       [15:0] busy streams 0 to 15
 14h     STREAM_BUSY_HI     RO     0       [3:0] busy streams 16 to 19
 ======= ================== ====== ======= ============================================
 
 Writing CONTROL.run from 0 to 1 starts the script engine at
 SCRIPT_START. Writing it to 0 stops the engine after the descriptor being
-executed. COMMAND.stop ends every stream after the TLP that it is
-building, and leaves the script engine running. clear_counts zeroes the
-five counters and STATUS bit 7. A stream counts as idle (STREAM_BUSY, WAIT and STATUS bit
-6) once the crossbar has taken its last TLP, which can be a few cycles
-before that TLP leaves the block. The counters wrap
-modulo 2^16. COMMAND reads as 0. A read of an address
-not in the map, or a write to a read-only register, gets an error
-response.
+executed. A 0-to-1 write before the engine has stopped starts it again at
+SCRIPT_START once the descriptor being executed is finished.
+
+COMMAND.stop acts before its write is acknowledged. No TLP of a stream is
+granted after that, and the TLPs granted before are still sent. These are
+at most 8 beats when every TLP is one beat long, and otherwise at most 7
+beats and one whole TLP. The script engine keeps running.
+
+clear_counts zeroes the five counters and STATUS bit 7. An event in the
+cycle in which clear_counts acts is not counted. The counters wrap modulo
+2^16. A stream counts as idle (STREAM_BUSY, WAIT and STATUS bit 6) once the
+crossbar has taken its last TLP, which can be a few cycles before that TLP
+leaves the block. COMMAND reads as 0. A read of an address not in the map,
+or a write to a read-only register, gets an error response.
 
 7.2 STATUS
 ----------
@@ -529,7 +549,8 @@ earlier releases.
 ---------------
 
 The script store holds 1,024 descriptors of 128 bits. The engine executes
-them in order from SCRIPT_START. Bits 3:0 hold the opcode.
+them in order from SCRIPT_START, and entry 0 follows entry 1023. Bits 3:0
+hold the opcode.
 
 ====== ======== ===============================================================
 Opcode Name     Action
@@ -580,7 +601,8 @@ Bits      Field
 31:0      address[31:0] of the read
 41:32     length
 46:42     stream
-63:48     time the tag was taken, in units of 256 core_clk cycles
+63:48     time the tag was taken, in units of 256 core_clk cycles since
+          the end of core reset, modulo 2^16
 ========= ===========================================================
 
 8 Requests that meet
@@ -618,8 +640,8 @@ address or resource, or states that their order is free.
        REPLAY_COUNT, and counts. A Nak that frees nothing, taken while the
        count is 3, sets STATUS bit 7 when the restart begins.
    * - Ack during a replay
-     - Frees TLPs at once, and a freed TLP is not replayed. An Ack that
-       frees TLPs returns the replay count to 0, and the replay that runs
+     - Frees TLPs at once. Which freed TLPs can still be sent is given in
+       section 5.2. An Ack that frees TLPs returns the replay count to 0, and the replay that runs
        goes on without counting again.
    * - Nak that frees TLPs and so starts a replay
      - The count returns to 0. The replay starts later, at the earliest two
