@@ -54,7 +54,7 @@ CTS_INPUTS       := flow/clock_tree_setup.tcl flow/clock_tree.tcl flow/modes.tcl
 GRT_INPUTS       := flow/global_route_setup.tcl flow/global_route_layers.tcl flow/global_routed.tcl flow/port_buffers.tcl flow/modes.tcl flow/clock_report.tcl \
                     flow/global_route_open.tcl
 ROUTE_INPUTS     := flow/detail_route_setup.tcl flow/routed.tcl flow/modes.tcl flow/clock_report.tcl flow/hold_eco_find.tcl flow/hold_eco.tcl \
-                    flow/eco_report.tcl flow/global_route_layers.tcl
+                    flow/eco_report.tcl flow/global_route_layers.tcl flow/setup_eco.tcl
 GDS_INPUTS       := flow/gds_pins.py
 
 # A stage runs again only when the content of its inputs changes: its stamp
@@ -163,8 +163,11 @@ $(FLOW_STAMPS)/grt.done: $(FLOW_STAMPS)/grt.hash
 	grep -E "^Total |global_route_open.tcl:" $(FLOW_WORK)/global_route_open.log
 	@touch $@
 
+ROUTE_FAULT_REPORTS = $(FLOW_REPORTS)/5_route_drc.rpt $(FLOW_REPORTS)/eco_drc.rpt \
+                      $(foreach pass,$(SETUP_ECO_PASSES),$(FLOW_REPORTS)/setup_eco$(pass).rpt)
+
 route: $(FLOW_STAMPS)/route.done
-	tclsh scripts/check_route.tcl '$(FLOW_REPORTS)/5_route_drc.rpt $(FLOW_REPORTS)/eco_drc.rpt' $(FLOW_REPORTS)/5_route_timing.rpt
+	tclsh scripts/check_route.tcl '$(ROUTE_FAULT_REPORTS)' $(FLOW_REPORTS)/5_route_timing.rpt
 $(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/route.hash
 	rm -f $(FLOW_STAMPS)/gds.done
 	$(FLOW_MAKE) do-5_2_route do-5_3_fillcell do-5_route.sdc
@@ -187,7 +190,8 @@ routecheck-case: $(FLOW_STAMPS)/route.done
 # is timed at each corner in a session of its own on the extracted
 # parasitics, and every endpoint under the margin gets buffers ahead of its
 # pin (flow/hold_eco.tcl). The ECO reads the filled database and writes
-# 5_route.odb, which the final report and the GDS start from. Rerouting the
+# 5_4_hold.odb. The setup ECO below then writes 5_route.odb, which the final
+# report and the GDS start from. Rerouting the
 # changed nets costs a neighbour up to about 1.5 ps (record R20), so the
 # margin is 7 ps to keep 5.7 ps at sign-off.
 ECO_MARGIN       := 7.0
@@ -199,9 +203,17 @@ ECO_CASES        := gen3.FF gen2.FF shift.FF gen3.SS gen2.SS shift.SS
 ECO_WORK         := $(FLOW_WORK)/eco
 ECO_FILL_CELLS   := $(foreach vt,R L SL,$(addsuffix $(vt),FILLERxp5_ASAP7_75t_ FILLER_ASAP7_75t_ \
                       DECAPx1_ASAP7_75t_ DECAPx2_ASAP7_75t_ DECAPx4_ASAP7_75t_ DECAPx6_ASAP7_75t_ DECAPx10_ASAP7_75t_))
+# Setup ECO after the hold ECO (flow/setup_eco.tcl): hold buffers come off
+# the paths under the target while every path through them keeps the hold
+# ECO's margin and 3 ps for the routing. The target leaves room for the
+# wire of a joined net, which is only estimated until the next pass routes
+# it.
+SETUP_ECO_TARGET := 10.0
+SETUP_ECO_MARGIN := 10.0
+SETUP_ECO_PASSES := 1 2
 # The layers of flow/config.mk, for the global route of the changed nets
 ECO_LAYERS       := MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M5
-ECO_SETTINGS      = $(ECO_LAYERS) $(ECO_MARGIN) $(ECO_PORT_MARGIN) $(ECO_PORT_CLOCKS) $(ECO_STEP) $(ECO_BUFFER) $(ECO_CASES) $(FLOW_THREADS)
+ECO_SETTINGS      = $(ECO_LAYERS) $(SETUP_ECO_TARGET) $(SETUP_ECO_MARGIN) $(SETUP_ECO_PASSES) $(ECO_MARGIN) $(ECO_PORT_MARGIN) $(ECO_PORT_CLOCKS) $(ECO_STEP) $(ECO_BUFFER) $(ECO_CASES) $(FLOW_THREADS)
 
 # Run inside a loop over ECO_CASES, with mode, corner and libs set
 eco_find = ECO_LEFS='$(FLOW_LEFS)' ECO_LIBS="$$libs" ECO_DEF=$(FLOW_DEFS)/5_3_fillcell.def \
@@ -217,13 +229,26 @@ define eco_commands
 	  ( $(eco_find) ) & done; \
 	  for case in $(ECO_CASES); do wait -n || status=1; done; \
 	  grep -h "hold_eco_find.tcl:" $(ECO_WORK)/*.log; exit $$status
-	ECO_DB=$(FLOW_RESULTS)/5_3_fillcell.odb ECO_OUT=$(FLOW_RESULTS)/5_route.odb \
+	ECO_DB=$(FLOW_RESULTS)/5_3_fillcell.odb ECO_OUT=$(FLOW_RESULTS)/5_4_hold.odb \
 	ECO_LIBS='$(call flow_corner_libs,FF)' ECO_LISTS='$(foreach case,$(ECO_CASES),$(ECO_WORK)/$(case).list)' \
 	ECO_BUFFER=$(ECO_BUFFER) ECO_STEP=$(ECO_STEP) ECO_THREADS=$(FLOW_THREADS) \
 	ECO_DRC=$(FLOW_REPORTS)/eco_drc.rpt FILL_CELLS='$(ECO_FILL_CELLS)' FLOW_SCRIPTS=$(abspath flow) \
 	FASTROUTE_TCL=$(FLOW_HOME)/platforms/asap7/fastroute.tcl $(ECO_LAYERS) \
 	  $(PNR_EXE) -exit flow/hold_eco.tcl > $(ECO_WORK)/hold_eco.log 2>&1 || { tail -20 $(ECO_WORK)/hold_eco.log; exit 1; }
 	grep "hold_eco.tcl:" $(ECO_WORK)/hold_eco.log
+	for pass in $(SETUP_ECO_PASSES); do \
+	  ECO_DB=$(FLOW_RESULTS)/$$( [ $$pass = 1 ] && echo 5_4_hold || echo 5_5_setup$$((pass - 1)) ).odb \
+	  ECO_OUT=$(FLOW_RESULTS)/5_5_setup$$pass.odb ECO_SPEF=$(ECO_WORK)/setup$$pass.spef \
+	  SLOW_LIB_FILES='$(call flow_corner_libs,SS)' FAST_LIB_FILES='$(call flow_corner_libs,FF)' \
+	  SET_RC_TCL=$(FLOW_HOME)/platforms/asap7/setRC.tcl RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+	  SETUP_ECO_TARGET=$(SETUP_ECO_TARGET) SETUP_ECO_MARGIN=$(SETUP_ECO_MARGIN) ECO_THREADS=$(FLOW_THREADS) \
+	  ECO_DRC=$(FLOW_REPORTS)/setup_eco$$pass.rpt FILL_CELLS='$(ECO_FILL_CELLS)' FLOW_SCRIPTS=$(abspath flow) \
+	  PROJECT_ROOT=$(CURDIR) FASTROUTE_TCL=$(FLOW_HOME)/platforms/asap7/fastroute.tcl $(ECO_LAYERS) \
+	    $(PNR_EXE) -exit flow/setup_eco.tcl > $(ECO_WORK)/setup_eco$$pass.log 2>&1 \
+	    || { tail -20 $(ECO_WORK)/setup_eco$$pass.log; exit 1; }; \
+	  grep "setup_eco.tcl:" $(ECO_WORK)/setup_eco$$pass.log; \
+	done
+	cp $(FLOW_RESULTS)/5_5_setup$(lastword $(SETUP_ECO_PASSES)).odb $(FLOW_RESULTS)/5_route.odb
 	ECO_OUT=$(FLOW_RESULTS)/5_route.odb SLOW_LIB_FILES='$(call flow_corner_libs,SS)' FAST_LIB_FILES='$(call flow_corner_libs,FF)' \
 	SET_RC_TCL=$(FLOW_HOME)/platforms/asap7/setRC.tcl RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
 	RESULTS_DIR=$(FLOW_RESULTS) REPORTS_DIR=$(FLOW_REPORTS) FLOW_SCRIPTS=$(abspath flow) PROJECT_ROOT=$(CURDIR) \
