@@ -22,6 +22,7 @@ VIEWS_COMMITTED  := views/tall
 SIGNOFF_OUT      := build/signoff/tall
 POWER_GEN2_CONFIG := signoff/tpg_tall_power_gen2.toml
 POWER_GEN2_OUT   := build/signoff/tall_power_gen2
+EARLY_OUT        := build/signoff/tall_early
 FLOOR_TARGETS    := CHECK_ASPECT=0.7142857 CHECK_MUX_SOUTH=50.0 CHECK_MUX_X=109.08
 else ifneq ($(LEVEL),tpg)
 $(error LEVEL is tpg or tpg_tall)
@@ -85,7 +86,8 @@ power-gen2-case:
 # Constraints and taps on the placed design
 # -----------------------------------------------------------------------------
 
-EARLY_COMMAND = signoff run $(CONFIG) --early $(FLOW_DEFS)/3_place.def --out build/signoff/early
+EARLY_OUT    ?= build/signoff/early
+EARLY_COMMAND = signoff run $(CONFIG) --early $(FLOW_DEFS)/3_place.def --out $(EARLY_OUT)
 
 early: $(FLOW_STAMPS)/place.done
 	$(EARLY_COMMAND)
@@ -94,17 +96,19 @@ early: $(FLOW_STAMPS)/place.done
 # Continuous integration
 # -----------------------------------------------------------------------------
 
-# Two lines side by side, so that CI takes about half an hour: the RTL
+# Three lines side by side, so that CI takes about half an hour: the RTL
 # checks of the sign-off (bench, mutants at four threads, coverage, the Gen2
-# bench's case), and the layout at the flow's eight threads with the checks
-# on it. The early sign-off of the placed DEF runs beside routing. Only the
-# layout line has make build flow stages, since two makes building stages in
-# one build would race on their stamps; the Gen2 case builds none. Every
-# part runs to its end, and any failure fails CI.
+# bench's case), and the layout of each level at the flow's eight threads
+# with the checks on it. In each layout line the early sign-off of the
+# placed DEF runs beside routing. Each level has a build of its own, and the
+# Gen2 case builds no flow stage, so no two makes race on a stamp. The tall
+# level's netlist checks are pinned to other cores than the tpg level's.
+# Every part runs to its end, and any failure fails CI.
 CI_MUTANT_THREADS := 4
 CI_LOGS           := build/ci
 CI_MAKE            = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
+.PHONY: ci-layout
 ci:
 	@mkdir -p $(CI_LOGS)
 	@{ status=0; \
@@ -113,14 +117,24 @@ ci:
 	  $(COVERAGE_COMMAND) || status=1; \
 	  $(CI_MAKE) power-gen2-case || status=1; \
 	  exit $$status; } > $(CI_LOGS)/rtl.log 2>&1 & rtl=$$!; \
-	status=0; early=; \
-	if $(CI_MAKE) place floorcheck; then \
-	  $(EARLY_COMMAND) > $(CI_LOGS)/early.log 2>&1 & early=$$!; \
-	  $(CI_MAKE) -k route sparecheck sparecheck-case checks-landing || status=1; \
-	else status=1; fi; \
-	if [ -n "$$early" ]; then wait $$early || status=1; cat $(CI_LOGS)/early.log; else echo "ci: early sign-off not run: placement failed"; status=1; fi; \
+	$(CI_MAKE) ci-layout LEVEL=tpg_tall CHECK_CPUS=4-7 > $(CI_LOGS)/tpg_tall.log 2>&1 & tall=$$!; \
+	status=0; \
+	$(CI_MAKE) ci-layout LEVEL=tpg || status=1; \
+	wait $$tall || status=1; cat $(CI_LOGS)/tpg_tall.log; \
 	wait $$rtl || status=1; cat $(CI_LOGS)/rtl.log; \
 	echo "ci: $$( [ $$status = 0 ] && echo PASS || echo FAIL )"; exit $$status
+
+# The layout line of one level
+ci-layout:
+	@mkdir -p $(CI_LOGS)
+	@status=0; early=; \
+	if $(CI_MAKE) place floorcheck; then \
+	  $(EARLY_COMMAND) > $(CI_LOGS)/early_$(LEVEL).log 2>&1 & early=$$!; \
+	  $(CI_MAKE) -k route sparecheck sparecheck-case checks-landing || status=1; \
+	else status=1; fi; \
+	if [ -n "$$early" ]; then wait $$early || status=1; cat $(CI_LOGS)/early_$(LEVEL).log; \
+	else echo "ci-layout $(LEVEL): early sign-off not run: placement failed"; status=1; fi; \
+	echo "ci-layout $(LEVEL): $$( [ $$status = 0 ] && echo PASS || echo FAIL )"; exit $$status
 
 # -----------------------------------------------------------------------------
 # Derivative level
