@@ -22,8 +22,7 @@ meet are given in the Lakeshore-TPG Interface.
 ====================
 
 The RTL is divided into the units below. The stream count is the parameter
-NUM_STREAMS of tpg_top and tpg_frontend (4 to 20 accepted, 18 built, record
-R01).
+NUM_STREAMS of tpg_top and tpg_frontend (4 to 20 accepted, 16 built).
 
 ================== ==================== ============ ================================================
 Unit               Instance             Module       Function
@@ -62,49 +61,43 @@ tpg_clock_gate, tpg_clock_mux2, tpg_clock_or, tpg_sync, tpg_reset_sync).
 --------
 
 The plan estimated about 80,000 cells at 16 streams. The table below gives
-the synthesized size at 18 streams with clock gating, the RTL of release
-1.2 (record R22). The flow's netlist is flat, and its cells lose their unit
-once synthesis optimizes across the borders, so each unit is measured in a
-synthesis of the same RTL, script and constraints that keeps the units
-apart (``make unit-cells``). Cells count without the SRAM macros, and a
-unit's wrappers count in it.
+the synthesized size at 16 streams with clock gating (record R31). The
+flow's netlist is flat, and its cells lose their unit once synthesis
+optimizes across the borders, so each unit is measured in a synthesis of
+the same RTL, script and constraints that keeps the units apart (``make
+unit-cells``). Cells count without the SRAM macros, and a unit's wrappers
+count in it.
 
 ========================= ============ ====== ========== ======= =========
 Unit                      Module       Places Cells each SRAMs   Cells all
 ========================= ============ ====== ========== ======= =========
 clocks and resets         tpg_clkrst        1         67                67
-ring node                 tpg_ring          1      2,752             2,752
+ring node                 tpg_ring          1      2,754             2,754
 capture path              tpg_capture       1      1,088             1,088
-front end, between units  tpg_frontend      1         86                86
-script engine             tpg_script        1      2,331       4     2,331
-stream engine             tpg_stream       18      1,853            33,354
-arbiter                   tpg_arb           1      4,540             4,540
-crossbar                  tpg_xbar          1      9,104       8     9,104
-tag manager               tpg_tags          1      6,571       1     6,571
-back end, between units   tpg_backend       1      2,125             2,125
-ECRC                      tpg_ecrc          1      2,847             2,847
+front end, between units  tpg_frontend      1         81                81
+script engine             tpg_script        1      2,300       4     2,300
+stream engine             tpg_stream       16      1,852            29,632
+arbiter                   tpg_arb           1      4,299             4,299
+crossbar                  tpg_xbar          1      8,860       8     8,860
+tag manager               tpg_tags          1      9,835       1     9,835
+back end, between units   tpg_backend       1      2,127             2,127
+ECRC                      tpg_ecrc          1      2,816             2,816
 LCRC                      tpg_lcrc          1      3,413             3,413
-credit gate               tpg_credit        1      1,495             1,495
-replay buffer             tpg_replay        1      3,671      17     3,671
+credit gate               tpg_credit        1      1,486             1,486
+replay buffer             tpg_replay        1      3,698      17     3,698
 transmit port             tpg_txport        1      1,114             1,114
 top, between units        tpg_top           1         18                18
-all units                                                     30    74,576
-flat netlist              tpg_top                                   71,362
+all units                                                     30    73,362
+flat netlist              tpg_top                                   70,957
 ========================= ============ ====== ========== ======= =========
 
-The flat netlist that the flow lays out has 71,362 cells and 30 SRAMs,
-4.3% fewer than the units apart. This is the planned size from release
-1.2 on. It lies 10.8% below the estimate of about 80,000: record R01 chose
-18 streams to come nearest it (78,529 cells), and the clock gating of
-section 4.5 then took the hold multiplexers out of the gated groups
-(78,251 to 70,705 cells, record R16). The
-layout adds the repair and hold buffers, the clock trees, the taps and the
-spare cells of section 5.4 (89,158 cells and 11,354 taps; record R22).
-
-Change E1 added no cell in release 1.3 (section 9). Release 2.0 synthesizes
-it with the rest and adds the 30 SRAM clock gates of section 10, which gives
-a flat netlist of 71,579 cells (record R26). The unit table above is that
-of release 1.2.
+The flat netlist that the flow lays out has 70,957 cells and 30 SRAMs,
+3.3% fewer than the units apart. It lies 11% below the estimate of about
+80,000, because the clock gating of section 4.5 took the hold multiplexers
+out of the gated groups (record R16). The tag manager's 256-bit map of the
+tags taken in the running epoch and its pointer search (section 3.2) take
+about 3,300 of its cells. The layout adds the repair and hold buffers, the
+clock trees, the taps and the spare cells of section 5.4 (record R31).
 
 The limits of the sign-off give the block's size as 160,000 cells. That
 figure is a ceiling, not the estimate: it is twice the estimate of about
@@ -444,8 +437,8 @@ from registers, and the flip-flops are counted in the synthesized netlist.
 ================ ============================ ================================== ====== ========== =========
 Module           Registers                    Gate enable                        Levels Flip-flops Instances
 ================ ============================ ================================== ====== ========== =========
-tpg_stream       descriptor fields            load                               0      87         18
-tpg_stream       TLP count, address, beats,   load, the stream's grant_q bit,    2      220        18
+tpg_stream       descriptor fields            load                               0      87         16
+tpg_stream       TLP count, address, beats,   load, the stream's grant_q bit,    2      220        16
                  payload seed                 seed steps left (skip not 0)
 tpg_script       descriptor registers         state LATCH                        1      213        1
 tpg_script       loop and delay counts        state EXEC or DELAY                1      32         1
@@ -470,12 +463,12 @@ tpg_sram_256x32  read data register           read_done                         
 tpg_sram_*       macro clock pin              ce_in, a leaf gate (section 10.2)  --     --         30
 ================ ============================ ================================== ====== ========== =========
 
-In the synthesized netlist the 77 gates clock 9,657 of the 12,920 core_clk
-flip-flops, a gated share of 74.7%. Registers that load in most cycles
+In the synthesized netlist the 73 gates clock 9,057 of the 12,576 core_clk
+flip-flops, a gated share of 72.0%. Registers that load in most cycles
 (pipeline stages, eligibility, CRC state, the free-tag map and the port
 input registers) stay on the free-running clock, as do the capture path,
 the ring_clk side of the ring node and the core clock mux. The 30 macro
-clock gates of section 10.2 come on top of these 77 and clock no
+clock gates of section 10.2 come on top of these 73 and clock no
 flip-flop.
 
 The test enable of every gate is driven by scan_en, so each scan flip-flop
@@ -1290,7 +1283,7 @@ open lever of section 10.4 could take about 3 mW more.
 
 The derivative level tpg_tall is the block of release 2.0 in a tall
 outline, for a slot whose long side faces the link layer. The RTL,
-function, 18 streams, 30 SRAMs, clocks, modes, ports, constraints and
+function, 16 streams, 30 SRAMs, clocks, modes, ports, constraints and
 every target of sections 1 to 10 are those of tpg, and the workload power
 must stay at or under 200 mW, as in release 2.0. It is signed off as its
 own level (signoff/tpg_tall.toml, with the limits of tpg under the
