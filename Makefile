@@ -23,6 +23,7 @@ SIGNOFF_OUT      := build/signoff/tall
 POWER_GEN2_CONFIG := signoff/tpg_tall_power_gen2.toml
 POWER_GEN2_OUT   := build/signoff/tall_power_gen2
 EARLY_OUT        := build/signoff/tall_early
+SPARE_LIST       := doc/tpg_tall_spares.txt
 FLOOR_TARGETS    := CHECK_ASPECT=0.7142857 CHECK_MUX_SOUTH=50.0 CHECK_MUX_X=109.08
 else ifneq ($(LEVEL),tpg)
 $(error LEVEL is tpg or tpg_tall)

@@ -1,22 +1,27 @@
 # ============================================================================
 # eco.mk   Metal-only changes on the signed-off layout
 # ============================================================================
-# The base of a metal-only change is the routed database of release 2.0,
-# build/flow/results/asap7/tpg/base/5_route.odb, which a clean build makes
-# again byte for byte at the pinned thread count. A change takes spares into
-# use by a script on that database and routes only the nets whose pins
-# change; the sign-off's frozen group then compares the changed DEF with the
-# routed one (signoff/tpg_eco_trial.toml shows the entry), 'make sparecheck'
-# judges the spares with the list of those in use, and 'make masks' names
-# the masks that differ between two GDS. 'make eco-trial' (flow.mk) runs the
-# whole machinery on a trial change that is never released.
+# The base of a metal-only change is the routed database of the released
+# layout, build/flow/results/asap7/tpg/base/5_route.odb, which a clean build
+# makes again byte for byte at the pinned thread count. A change takes
+# spares into use by a script on that database and routes only the nets
+# whose pins change; the sign-off's frozen group then compares the changed
+# DEF with the routed one (signoff/tpg_eco_trial.toml shows the entry),
+# 'make sparecheck' judges the spares with the list of those in use, and
+# 'make masks' names the masks that differ between two GDS. 'make
+# eco-trial' (flow.mk) runs the whole machinery on a trial change that is
+# never released. None of these is part of the build or of CI, and they
+# were last run at commit d8e264c, on the release 2.0 layout (README,
+# Releases).
 #
 # Change E1 of release 1.3 was made so on the release 1.2 layout: its RTL and
 # testbench patches, change script and spare list stand at the commit of
-# release 1.3 (README, Releases). Release 2.0 carries E1 in rtl/ and tb/.
+# release 1.3 (README, Releases). The RTL and testbench carry E1 since
+# release 2.0.
 
 # Spares in use: a file with one instance name and its function a line,
-# which 'make sparecheck' takes with SPARE_USED=FILE. Release 2.0 uses none.
+# which 'make sparecheck' takes with SPARE_USED=FILE. The released layouts use
+# none.
 SPARE_USED       ?=
 
 # ----------------------------------------------------------------------------

@@ -285,12 +285,12 @@ signoff: $(FLOW_STAMPS)/gds.done
 # Spare cells
 # ----------------------------------------------------------------------------
 # Clusters, ties, clock and test pins and reach on the routed layout, with
-# the spares in use (eco.mk; none in release 2.0). Lakeshore-TPG
+# the spares in use (eco.mk; none in the released layouts). Lakeshore-TPG
 # Specification, section 5.4. The case must see the check fail on a lost
 # cluster, on an open input and on a spare in use that the list leaves out.
 SPARE_DEF        ?= $(FLOW_DEFS)/5_route.def
 SPARE_OPTIONS    := --unit-clock ring=u_clkrst.u_ring_test_mux.u_mux/Y $(if $(SPARE_USED),--used $(SPARE_USED))
-SPARE_LIST       := doc/tpg_spares.txt
+SPARE_LIST       ?= doc/tpg_spares.txt
 
 .PHONY: sparecheck sparecheck-case spare-list
 sparecheck: $(FLOW_STAMPS)/route.done

@@ -7,6 +7,7 @@
 # record R31). On every path under the setup target, the hold buffers are
 # taken out, the slowest first, while each path through a buffer keeps the
 # hold margin in every mode at both corners without that buffer's delay.
+# Where none is left, logic cells of the path take their SLVT twins.
 # Only the nets of the removed buffers are routed again. The timing of a
 # joined net is only estimated until it is routed, so the flow runs this
 # step twice, each on the routed result of the one before.
@@ -55,11 +56,70 @@ proc hold_left {name} {
   return $worst
 }
 
+# Where no hold buffer is left on the path, the slowest RVT or LVT logic
+# cell of the path takes its SLVT twin, which has the same footprint and
+# pins, so no wire changes. The hold test takes half the cell's delay off,
+# more than the twin gains (about a third at SS).
+proc swap_faster {path endpoint slack} {
+  set block [ord::get_db_block]
+  set best ""
+  set best_delay 0.0
+  foreach point [get_property $path points] {
+    set pin [get_full_name [get_property $point pin]]
+    if {![regexp {^(.*)/Y$} $pin -> name] || [dict exists $::tried $name]} continue
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [$inst isDoNotTouch]} continue
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*)_ASAP7_75t_(R|L)$} $master -> base] || [regexp {^(SDF|DFF|ICG|TIE)} $base]} continue
+    set delay [stage_delay_any $path $name]
+    if {$delay ne "" && $delay > $best_delay} { set best $name; set best_delay $delay; set best_base $base }
+  }
+  if {$best eq ""} { return 0 }
+  dict set ::tried $best 1
+  set left [hold_left_any $best]
+  if {$left eq "" || $left < $::margin} {
+    puts [format "setup_eco.tcl: %-16s kept, hold would leave %s ps" $best [expr {$left eq "" ? "?" : [format %.2f $left]}]]
+    return 1
+  }
+  replace_cell $best ${best_base}_ASAP7_75t_SL
+  lappend ::swapped $best
+  puts [format "setup_eco.tcl: %-16s to SLVT, %6.2f ps on %s at %.2f ps, hold keeps %.2f ps" \
+    $best $best_delay $endpoint $slack $left]
+  return 1
+}
+
+# As stage_delay and hold_left, from the latest input pin of any cell
+proc stage_delay_any {path name} {
+  set input ""
+  foreach point [get_property $path points] {
+    set pin [get_full_name [get_property $point pin]]
+    if {[string first "$name/" $pin] == 0 && $pin ne "$name/Y"} { set input [get_property $point arrival] }
+    if {$pin eq "$name/Y" && $input ne ""} { return [expr {[get_property $point arrival] - $input}] }
+  }
+  return ""
+}
+
+proc hold_left_any {name} {
+  set worst ""
+  foreach scene $::hold_scenes {
+    set paths [find_timing_paths -through [get_pins $name/Y] -path_delay min -scenes $scene \
+                 -group_path_count 1 -endpoint_path_count 1]
+    if {![llength $paths]} continue
+    set path [lindex $paths 0]
+    set delay [stage_delay_any $path $name]
+    if {$delay eq ""} { return "" }
+    set left [expr {[get_property $path slack] - 0.5 * $delay}]
+    if {$worst eq "" || $left < $worst} { set worst $left }
+  }
+  return $worst
+}
+
 # ----------------------------------------------------------------------------
 # Buffers
 # ----------------------------------------------------------------------------
 set block   [ord::get_db_block]
 set removed {}
+set swapped {}
 set nets    {}
 set tried   [dict create]
 
@@ -85,9 +145,10 @@ global_route -start_incremental
 # that the first search holds.
 set endpoints [lmap path $paths { get_full_name [get_property $path endpoint] }]
 foreach endpoint $endpoints {
+  set to [get_pins -quiet $endpoint]
+  if {![llength $to]} { set to [get_ports $endpoint] }
   while {1} {
-    set path [lindex [find_timing_paths -to [get_pins $endpoint] -path_delay max -scenes $setup_scenes \
-                        -group_path_count 1] 0]
+    set path [lindex [find_timing_paths -to $to -path_delay max -scenes $setup_scenes -group_path_count 1] 0]
     set slack [get_property $path slack]
     if {$slack >= $target} break
     set best ""
@@ -100,7 +161,10 @@ foreach endpoint $endpoints {
       set delay [stage_delay $path $name]
       if {$delay ne "" && $delay > $best_delay} { set best $name; set best_delay $delay }
     }
-    if {$best eq ""} break
+    if {$best eq ""} {
+      if {![swap_faster $path $endpoint $slack]} break
+      continue
+    }
     dict set tried $best 1
     set left [hold_left $best]
     if {$left eq "" || $left < $margin} {
@@ -143,4 +207,5 @@ filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
 write_db $::env(ECO_OUT)
-puts [format "setup_eco.tcl: %d buffers removed, %d nets routed again" [llength $removed] $routed]
+puts [format "setup_eco.tcl: %d buffers removed, %d nets routed again, %d cells to SLVT" [llength $removed] $routed \
+  [llength $swapped]]

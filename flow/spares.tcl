@@ -82,10 +82,10 @@ foreach inst [$block getInsts] {
 }
 if {![llength $cells]} { utl::error FLW 963 "spares.tcl: no logic cell" }
 
-proc spare_in_macro {x y} {
+proc spare_in_macro {x y {grow 0.0}} {
   foreach box $::spare_macros {
     lassign $box a b c d
-    if {$x >= $a && $x <= $c && $y >= $b && $y <= $d} { return 1 }
+    if {$x >= $a - $grow && $x <= $c + $grow && $y >= $b - $grow && $y <= $d + $grow} { return 1 }
   }
   return 0
 }
@@ -140,9 +140,21 @@ foreach {unit prefix} $spare_units {
 }
 
 # More where a logic cell lies beyond the reach of every point: a point at
-# the farthest such cell, until none is left.
+# the farthest such cell, until none is left. A level that sets
+# SPARE_FREE_ROWS counts a point every 3 um of standard-cell area too, up
+# to the macro edges, because the repairs after placement put buffers into
+# rows that were empty here, and on the tall outline those ended up to
+# 32 um from the nearest cluster.
+set targets $cells
+if {[info exists ::env(SPARE_FREE_ROWS)] && $::env(SPARE_FREE_ROWS)} {
+  for {set y [expr {$cy0 + 1.5}]} {$y < $cy1} {set y [expr {$y + 3.0}]} {
+    for {set x [expr {$cx0 + 1.5}]} {$x < $cx1} {set x [expr {$x + 3.0}]} {
+      if {![spare_in_macro $x $y -$spare_halo]} { lappend targets [list free $x $y] }
+    }
+  }
+}
 set near {}
-foreach cell $cells {
+foreach cell $targets {
   lassign $cell name x y
   set d Inf
   foreach p $points {
@@ -160,10 +172,10 @@ while 1 {
     incr k
   }
   if {$far_d <= $spare_reach} break
-  lassign [lindex $cells $far] name px py
+  lassign [lindex $targets $far] name px py
   lappend points [list $px $py fill]
   set k 0
-  foreach cell $cells d $near {
+  foreach cell $targets d $near {
     set e [expr {abs([lindex $cell 1] - $px) + abs([lindex $cell 2] - $py)}]
     if {$e < $d} { lset near $k $e }
     incr k
