@@ -1,19 +1,19 @@
 name,figure,value
 tpg,bench_inject_cycles,9
 tpg,bench_write256_cycles,17
-tpg,cell_area_um2,12944.4
-tpg,core_area_um2,65609.5
-tpg,die_area_um2,67901.3
-tpg,excepted_endpoints,1770
+tpg,cell_area_um2,12853.1
+tpg,core_area_um2,65521.8
+tpg,die_area_um2,67811.7
+tpg,excepted_endpoints,1762
 tpg,exceptions,21
-tpg,hold_slack_ns,0.004124
+tpg,hold_slack_ns,0.005329
 tpg,max_delays_ns,0.625
 tpg,period_ns,0.625
-tpg,power_mw,168.006
-tpg,setup_slack_ns,0.014502
-tpg,synth_cells,71579
-tpg,timed_endpoints,108435
-tpg,wire_length_um,1.15174e+06
+tpg,power_mw,168.655
+tpg,setup_slack_ns,0.007956
+tpg,synth_cells,70957
+tpg,timed_endpoints,105986
+tpg,wire_length_um,1.13159e+06
 tpg_tall,bench_inject_cycles,9
 tpg_tall,bench_write256_cycles,17
 tpg_tall,cell_area_um2,13102
