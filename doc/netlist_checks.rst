@@ -161,7 +161,9 @@ The path may pass buffers and inverters only, and must reach exactly two
 flip-flops on their data pins and then cap_out_data of the same bit, with
 an even number of inversions. Each flip-flop's clock must trace back
 through buffers, inverters and the capture clock test multiplexer to the
-cap_clk port without inversion. Loads on scan inputs and the scan_out ports
+cap_clk port without inversion. A copy of the multiplexer that the
+layout's repairs made counts as the multiplexer when it is the same cell
+with every input on the same net. Loads on scan inputs and the scan_out ports
 are left out, because the chains only observe the stages while scan_en is
 low.
 
@@ -216,8 +218,11 @@ Target                  Bad input                                    Outcome
                         inverted (``equiv_inverted_output.py``)      (80 s)
 ``resetsim-case``       RTL with tx_sop left out of its reset        tx_sop X from reset on
                         (``reset_x_unreset_sop.patch``)
-``capcheck-case``       bit 17 with its second stage made an         1 stage, and 3 stages
-                        inverter, and with a third stage in front
+``capcheck-case``       bit 17 with its second stage made an         1 stage, and 3 stages; the copy with
+                        inverter, and with a third stage in front;   another input fails as a clock through
+                        its first stage clocked through a copy of    an unknown cell, the faithful copy
+                        the clock multiplexer with one input         passes
+                        changed, and through a faithful copy
                         (``cap_path_stages.py``)
 ``rateswitch-case``     enable of the clk_g2 clock gate tied high    low phases of 51 ps at tx_clk and 68 ps
                         (``rate_switch_open_gate.py``)               at the mux output, after the first switch

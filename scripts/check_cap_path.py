@@ -38,7 +38,22 @@ def is_repeater(cell):
 # Clock of a register
 # -----------------------------------------------------------------------------
 # Back from the clock pin through buffers and inverters to the capture clock
-# test multiplexer, and from its functional input to the port.
+# test multiplexer, and from its functional input to the port. A copy that
+# the layout's repairs made of the multiplexer counts as the multiplexer if
+# it is the same cell with every input on the same net.
+clock_mux = instances.get(arguments.clock_mux)
+
+
+def is_clock_mux(name, instance):
+    if name == arguments.clock_mux:
+        return True
+    if clock_mux is None or instance.cell != clock_mux.cell:
+        return False
+    inputs = [pin for pin in clock_mux.pins if pin != "Y"]
+    return all(pin in instance.pins and netlist.resolve(instance.pins[pin][0]) == netlist.resolve(clock_mux.pins[pin][0])
+               for pin in inputs)
+
+
 def clock_source(net):
     inverted = False
     for _ in range(200):
@@ -52,7 +67,7 @@ def clock_source(net):
         if is_repeater(instance.cell):
             inverted ^= bool(INVERTER_CELL.match(instance.cell))
             net = netlist.resolve(instance.pins["A"][0])
-        elif name == arguments.clock_mux:
+        elif is_clock_mux(name, instance):
             net = netlist.resolve(instance.pins["A1"][0])
         else:
             return None, f"clock passes {name} ({instance.cell})"
