@@ -16,16 +16,16 @@ tpg,timed_endpoints,105986
 tpg,wire_length_um,1.13159e+06
 tpg_tall,bench_inject_cycles,9
 tpg_tall,bench_write256_cycles,17
-tpg_tall,cell_area_um2,13102
+tpg_tall,cell_area_um2,12871.9
 tpg_tall,core_area_um2,65318.4
 tpg_tall,die_area_um2,67576.6
-tpg_tall,excepted_endpoints,1770
+tpg_tall,excepted_endpoints,1762
 tpg_tall,exceptions,21
-tpg_tall,hold_slack_ns,0.005532
+tpg_tall,hold_slack_ns,0.006539
 tpg_tall,max_delays_ns,0.625
 tpg_tall,period_ns,0.625
-tpg_tall,power_mw,167.648
-tpg_tall,setup_slack_ns,0.010619
-tpg_tall,synth_cells,71579
-tpg_tall,timed_endpoints,108498
-tpg_tall,wire_length_um,1.11439e+06
+tpg_tall,power_mw,168.846
+tpg_tall,setup_slack_ns,0.009659
+tpg_tall,synth_cells,70957
+tpg_tall,timed_endpoints,105995
+tpg_tall,wire_length_um,1.12955e+06
