@@ -8,17 +8,17 @@ Lakeshore-TPG Integration Notes
 
 Lakeshore-TPG is the transmit traffic generator and TLP builder of a PCIe
 Gen3 x16 exerciser. It is delivered as a hard block in ASAP7 with the top
-module tpg_top, built flat with 18 stream engines and 30 SRAM macros. The
+module tpg_top, built flat with 16 stream engines and 30 SRAM macros. The
 link layer meets it on the west edge and the register ring on the north
 edge, and the capture bus passes through it from west to east. Ports,
 formats and registers are given in the Lakeshore-TPG Interface, and the
 derivations of floorplan and budgets in the Lakeshore-TPG Specification.
 
-Unless a figure names another record, it was measured on the layout of the
-clean-checkout sign-off of release 1.3 (commit a07fd33, record R24), which
-is the layout of release 1.2 (record R23) with change E1 made in metal
-only. It has 71,362 synthesized cells in release 1.2 and 89,244 cells after
-routing, 1,552 spare cells among them, 28 of which change E1 uses.
+Unless a figure names another record, it was measured on the layout of
+tpg in the clean-checkout sign-off of release 3.0 (commit f3f2b67, record
+R31), which later commits rebuild byte for byte. It has 70,957 synthesized
+cells and 89,727 cells after routing, 1,552 spare cells among them, none
+in use. Section 12 gives the figures of the tall derivative.
 
 1 Outline and layers
 ====================
@@ -30,8 +30,8 @@ lower left corner of the die. The table below gives outline and layers.
 =================== =========================================================
 Item                Value
 =================== =========================================================
-die                 327.456 x 207.36 um, 67,901 um2 (goal 69,100 um2)
-core                inset 2.16 um on every side, 323.136 x 203.04 um
+die                 327.024 x 207.36 um, 67,812 um2 (goal 69,100 um2)
+core                inset 2.16 um on every side, 322.704 x 203.04 um
 signal routing      M2 to M7
 abstract blockage   M1 to M7 over the whole die
 signal pins         897, on M4 (west and east edges) and M5 (north and south)
@@ -86,20 +86,20 @@ no asynchronous reset, so the source clocks must follow the rules below
 Core reset ends with clk_g2 selected, Gen1 on and CONTROL.link_ready low.
 A switch stops core_clk and tx_clk for a few cycles of each source, and
 the Lakeshore-TPG Interface allows a pause of less than 10 ns. The longest
-tx_clk period measured was 4.39 ns at SS and 4.22 ns at FF (record R23).
+tx_clk period measured was 4.35 ns at SS and 4.20 ns at FF.
 
 The rate switch was simulated on the routed netlist with layout delays,
 in two runs at each corner, each with at least 100 switches each way at
 random phase, core resets at random phase and a stream of 256-byte writes.
-Every run checked 22,981 to 23,801 beats and none was lost or repeated
-(record R23). The table below gives the
-shortest high or low phase in ps, against the limit of 280 ps.
+Every run checked 22,994 to 23,805 beats and none was lost or repeated.
+The table below gives the shortest high or low phase in ps, against the
+limit of 280 ps.
 
 ====== ====================== ====================
 Corner Core clock mux output  tx_clk at the port
 ====== ====================== ====================
-SS     300                    293
-FF     310                    304
+SS     304                    295
+FF     311                    304
 ====== ====================== ====================
 
 2.3 Forwarded clock
@@ -125,26 +125,24 @@ The trees are built from SLVT buffers of the BUFx12 class with trunks on
 M5 to M7, and one tree below the mux serves both rates. Each SRAM's clock
 pin sits behind its own clock gate and a buffer, which the tree builder
 taps early so that the pin keeps its place among the registers. The table
-below gives the project's clock check in ps (record R26). The core_clk
-skew covers all 13,142 sinks (gated and free flip-flops, the 190 spare
-flip-flops on core_clk and the 30 gated SRAM clock pins) in both rate
-modes.
+below gives the project's clock check in ps. The core_clk skew covers all
+12,796 sinks (gated and free flip-flops, the spare flip-flops on core_clk
+and the 30 gated SRAM clock pins) in both rate modes.
 
 =================================== ======== ======== ==========
 Figure                              SS       FF       Limit
 =================================== ======== ======== ==========
-core_clk insertion from clk_g3      355.9    236.2    < 380
-core_clk insertion from clk_g2      355.1    236.2    < 380
-core_clk skew, every sink           46.3     39.8     < 60
-macro clock lead                    8.3      6.1      <= 25
-cap_clk insertion                   236.4    165.4    < 380
-cap_clk skew                        18.3     19.4     < 60
+core_clk insertion from clk_g3      330.2    215.6    < 380
+core_clk insertion from clk_g2      328.5    214.7    < 380
+core_clk skew, every sink           41.0     33.9     < 60
+macro clock lead                    19.9     14.9     <= 25
+cap_clk insertion                   237.7    161.6    < 380
+cap_clk skew                        16.1     13.1     < 60
 =================================== ======== ======== ==========
 
-The SRAM clock gates added about 29 ps of insertion against release 1.3
-(327.2 ps from clk_g3), because the tree is balanced to the gated macro
-pins, whose gate and buffer take about 55 ps at SS. The SRAM clock pins
-lag the mean flip-flop by up to 21.2 ps at SS, which the skew covers.
+The tree is balanced to the gated macro pins, whose gate and buffer take
+about 55 ps at SS. The SRAM clock pins lead the mean flip-flop by 19.9 ps
+and lag it by up to 21.1 ps at SS, which the skew covers.
 
 3 Resets
 ========
@@ -188,7 +186,7 @@ frame word for ring_rst_n) are taken. No TLP is sent after core reset
 until CONTROL.link_ready is set over the ring. core_rst_n reaches tx_valid
 through a gate, and that path is bounded at 625 ps together with the
 output budget of tx_valid, which leaves 175 ps inside the block in gen2
-(record R04). Its worst slack is +32.5 ps at SS in gen2 (record R23).
+(record R04). Its worst slack is +23.5 ps at SS in gen2.
 
 test_mode and scan_en must be low in functional operation. While
 test_mode is high the reset synchronizers are bypassed, so the two reset
@@ -232,9 +230,9 @@ Every input is driven by BUFx4_ASAP7_75t_R and every output is loaded with
 
 A link output meets hold when it changes no earlier than tx_clk at the pin,
 and an input when its path is longer than the lead of tx_clk over its
-register clock. The thinnest paths are the tx_ready input into the
-transmit output register (+19.8 ps setup, gen3 at SS) and the capture
-input cap_in_data[97] in shift (+10.9 ps hold at FF).
+register clock. The thinnest paths are the rx_cpld_limit[11] input into
+the credit gate (+8.0 ps setup, gen3 at SS) and the capture input
+cap_in_data[219] in shift (+12.9 ps hold at FF).
 
 5 Pins
 ======
@@ -324,14 +322,15 @@ to 205.209 um.
 7.2 Current
 -----------
 
-The sign-off power of the sustained workload (gen3, TT) is 168.0 mW, of
-which the SRAMs take 148.3 mW: the specification's 142 mW, 2.4 mW at their
-gated clock pins and 3.9 mW of Liberty leakage (records R26 and R27). It
-was 270.3 mW before the SRAM clocks were gated. The SRAMs' share rests on
+The sign-off power of the sustained workload (gen3, TT) is 168.7 mW. On
+the release 2.0 layout it was 168.0 mW, of which the SRAMs took 148.3 mW:
+the specification's 142 mW, 2.4 mW at their gated clock pins and 3.9 mW of
+Liberty leakage (records R26 and R27), and 270.3 mW before the SRAM clocks
+were gated. The SRAMs' share rests on
 their typical-only views and the specification's macro power, so it is an
 estimate. The kit's typical supply is 0.7 V, the nominal voltage of its TT
 libraries, and the IR figures use the same supply. Each rail therefore
-carries 168.0 mW / 0.7 V = 240.0 mA at the workload, into the block on VDD
+carries 168.7 mW / 0.7 V = 240.9 mA at the workload, into the block on VDD
 and back on VSS, of which 211.9 mA is the SRAMs' share. Traffic that
 accesses the SRAMs more often than the workload draws more, up to about
 4.3 mW more for each SRAM clocked in every cycle at 1.6 GHz.
@@ -363,7 +362,9 @@ every strap, rows 10.8 um              2.00/1.43%  --          570
 
 On release 2.0 both fed patterns peak on VDD at a clock buffer in the
 replay wall's first channel (38.9, 72.6 um). The drop fell with the
-current, from 386.1 to 240.0 mA a rail.
+current, from 386.1 to 240.0 mA a rail. On the release 3.0 layout only the
+sign-off's feed was run: 1.03% on VDD and 1.30% on VSS at 240.9 mA a rail.
+The fed patterns were not run again on it.
 
 The block therefore now requires of the chip grid a feed point on every
 second M7 strap of each rail (21.6 um apart in x), in rows at most 21.6 um
@@ -388,13 +389,12 @@ the other four hold the flip-flops of cap_clk, ring_clk and the core clock
 mux. Chains of one domain are cut to about equal length. The table below
 gives the chains of the release layout, as the stitching step counts them.
 They include the 194 spare flip-flops of section 10, 190 on core_clk and
-four on ring_clk. The scan shift simulation of record R24 shifts through
-all of them.
+four on ring_clk. The scan shift simulation shifts through all of them.
 
 ==================== ====== ==========================
 Domain               Chains Flip-flops in each chain
 ==================== ====== ==========================
-core_clk             12     1,092 or 1,093
+core_clk             12     1,063 or 1,064
 cap_clk              1      544
 ring_clk             1      355
 clk_g2 (mux)         1      11
@@ -423,7 +423,7 @@ The hand-off for test is
 therefore the scan netlist, the 16 chains with their order, length and
 polarity (the SCANCHAINS file and the chain walk), the scan ports and the
 shift constraints, from which the chip team generates the patterns. Since
-release 2.0 is a new layout, patterns of earlier releases do not apply.
+release 3.0 is a new layout, patterns of earlier releases do not apply.
 
 9 Hand-off views
 ================
@@ -474,26 +474,26 @@ setup and hold slack through the Liberty view and the hand-off SDC, timed
 in OpenSTA, with flat timing of the routed netlist and its SPEF. Each
 difference must stay within 2% of the period of the clock that times the
 port. Clock ports and ports held by case analysis are left out. The table
-below gives the worst port of each case on the release layout (record
-R23), and all six pass.
+below gives the worst port of each case on the release layout, and all
+six pass.
 
 ====== ====== ===== ================ ===== ========== ====== =======
 Mode   Corner Ports Worst port       Check Difference Share  Period
                                            (ps)       (%)    (ps)
 ====== ====== ===== ================ ===== ========== ====== =======
-gen3   SS       889 rx_nph_limit[3]  hold       11.43   1.83     625
-gen3   FF       889 rx_nph_limit[3]  hold        7.44   1.19     625
-gen2   SS       889 rx_nph_limit[3]  hold       12.21   1.22    1000
-gen2   FF       889 rx_nph_limit[3]  hold        7.59   0.76    1000
-shift  SS       890 tx_data[118]     setup      23.41   0.23   10000
-shift  FF       890 tx_data[41]      setup      12.43   0.12   10000
+gen3   SS       889 scan_out[2]      setup       9.12   1.46     625
+gen3   FF       889 rx_ack_seq[11]   hold        5.80   0.93     625
+gen2   SS       889 cap_in_data[193] setup      15.45   1.24    1250
+gen2   FF       889 rx_trigger[1]    hold        6.01   0.60    1000
+shift  SS       890 scan_out[8]      setup      25.25   0.25   10000
+shift  FF       890 scan_out[3]      setup      10.29   0.10   10000
 ====== ====== ===== ================ ===== ========== ====== =======
 
-The difference is largest on the link-layer inputs. In flat timing the
-port's driver sees the wire to the input buffer, and in the view only the
-pin's capacitance, so the view gives up to 12.2 ps more hold slack (11.4 ps,
-1.83% of the period, in gen3). A top should keep a hold margin of 2% of the
-period on tx_ready and rx_*.
+The difference comes mostly from the wire between a port and its first
+cell. In flat timing the port's driver sees that wire, and in the view
+only the pin's capacitance. On earlier layouts the link-layer inputs
+showed up to 1.83% of the period in hold (record R23), so a top should
+keep a hold margin of 2% of the period on tx_ready and rx_*.
 
 10 Spare cells and metal-only changes
 =====================================
@@ -527,7 +527,7 @@ The release layout has 1,552 spares and 291 tie cells: 47 clusters on a
 27 um grid over the standard-cell area, two in each of the ring node,
 credit gate, arbiter, tag manager and replay control, and 40 more in the
 channels between macros, so that every logic cell lies within 30 um of a
-spare of every kind (28.4 um at worst, record R20). ``doc/tpg_spares.txt``
+spare of every kind (29.7 um at worst). ``doc/tpg_spares.txt``
 lists each cluster with its position and kinds; the routed picture of the
 README marks them. The spare flip-flops count in the scan chains of
 section 8 and in the clock figures of section 2.4.
@@ -543,11 +543,11 @@ section 5.4 of the specification lists.
 Change E1, the replay-number rollover in STATUS bit 7 (Lakeshore-TPG
 Interface, sections 5.2 and 7.2), was made in metal only on 28 spares of
 the release 1.2 layout for release 1.3 (record R24). Release 2.0 carries
-it in the RTL, laid out with the rest, so no spare is in use and every
-cluster is whole again. A later metal-only change starts from the routed
-database of release 2.0, which the flow rebuilds exactly, and names the
-masks that it changes by ``make masks``, a flattened layer-by-layer
-comparison of two GDS.
+it in the RTL, laid out with the rest, so no spare is in use in the
+released layouts. A later metal-only change starts from the routed
+database of the released layout, which the flow rebuilds exactly, and
+names the masks that it changes by ``make masks``, a flattened
+layer-by-layer comparison of two GDS.
 
 11 Estimates and open items
 ===========================
@@ -564,11 +564,12 @@ The items below are open.
 * The chip-grid feed of section 7.3 is not a locked check. Only static
   drop was analysed.
 * Setup and hold are met but thin (section 4).
-* No test patterns are made for release 2.0, and capture in scan mode is
+* No test patterns are made for release 3.0, and capture in scan mode is
   outside the project's checks (section 8).
 * The detailed route follows guides of a global route with no gcell edge
   over the adjusted capacity. The layout tool's own global route, which
-  times the repairs of that stage, reports 15 such edges (record R26), so
+  times the repairs of that stage, reports 30 such edges on tpg and 32 on
+  tpg_tall (record R31), so
   an ECO that relies on that router's global route sees them again.
 * The power of section 7.2 is that of a posted-write workload that keeps
   the pipeline busy in about 27% of its cycles. Traffic with reads or
@@ -587,8 +588,8 @@ tpg_tall is the same block, with the same ports, function, constraints and
 views, laid out in a tall outline for a slot whose long side faces the
 link layer (Lakeshore-TPG Specification, section 11). Sections 1 to 11
 hold for it except where this section differs. Its figures were measured
-on the layout of the clean-checkout sign-off of release 2.1 (record R30),
-and its views are in ``views/tall/``.
+on the layout of the clean-checkout sign-off of release 3.0 (commit
+6a0cbe9, record R31), and its views are in ``views/tall/``.
 
 12.1 Outline
 ------------
@@ -651,10 +652,10 @@ below (own clock check, extracted parasitics).
 =============================================== ============= =============
 Figure                                          SS            FF
 =============================================== ============= =============
-core_clk insertion from clk_g3 / clk_g2         345.6 / 346.0 238.8 / 238.3
-core_clk skew over 13,156 sinks                 36.5          35.4
-macro clock lead                                12.7          12.2
-cap_clk insertion / skew                        217.8 / 19.2  148.5 / 15.7
+core_clk insertion from clk_g3 / clk_g2         354.1 / 354.0 240.3 / 238.8
+core_clk skew over 12,798 sinks                 38.6          33.1
+macro clock lead                                10.9          9.3
+cap_clk insertion / skew                        229.5 / 14.7  156.9 / 14.7
 =============================================== ============= =============
 
 12.4 Power and feed
@@ -666,13 +667,26 @@ each VSS strap 0.672 um west of its VDD strap, and both run from
 y = 2.151 to 304.569 um. The extra M6 pair stands 1.2 um inside the
 core's north edge.
 
-The sign-off power of the workload (TT) is 167.6 mW at Gen3, of which the
-SRAMs take 148.3 mW, and 164.3 mW at Gen2 with core_clk held on clk_g2
-(record R30). Each rail therefore carries 167.6 mW / 0.7 V = 239.5 mA at
-the workload. With the default feed over every M7 strap the static drop is
-0.99% on VDD and 1.07% on VSS. Fed as section 7.3 requires of tpg, at
-every second M7 strap of each rail (21.6 um apart in x) in rows 21.6 um
-apart along the strap (140 points a rail, ``signoff/tpg_tall_feed.toml``),
-it is 2.03% on VDD and 2.20% on VSS. tpg_tall requires the same pattern of
-the chip grid. The drop in the chip's own M8, M9 and bumps adds to these
-figures.
+The sign-off power of the workload (TT) is 168.9 mW at Gen3 and
+165.3 mW at Gen2 with core_clk held on clk_g2. Each rail therefore carries
+168.85 mW / 0.7 V = 241.2 mA at the workload. With the default feed over every M7 strap the
+static drop is 1.32% on VDD and 1.35% on VSS. Fed as section 7.3 requires
+of tpg, at every second M7 strap of each rail (21.6 um apart in x) in rows
+21.6 um apart along the strap (140 points a rail,
+``signoff/tpg_tall_feed.toml``), the release 2.1 layout gave 2.03% on VDD
+and 2.20% on VSS (record R30); that pattern was not run again on release
+3.0. tpg_tall requires the same pattern of the chip grid. The drop in the
+chip's own M8, M9 and bumps adds to these figures.
+
+12.5 Spare cells
+----------------
+
+The clusters of section 10 stand on tpg_tall's own grid and channels, and
+their planning also counts the free rows, because the repairs after
+placement put buffers into rows that were empty when the clusters were
+planned. The layout has 98 clusters (58 on the grid, 10 in the units, 30
+added for reach) with 1,568 spares and 294 tie cells, 1.78% of its 88,147
+logic cells, and every logic cell lies within 30 um of a spare of every
+kind (27.4 um at worst). ``doc/tpg_tall_spares.txt`` lists them, and no
+spare is in use.
+

@@ -506,26 +506,25 @@ as below.
 
 The core is 326 x 204 um (66,504 um2), and the same rule is applied again
 to the synthesized area by the flow's outline step. The table below gives
-the outline as built in release 1.2 (record R22), measured by
+the outline as built in release 3.0 (record R31), measured by
 ``scripts/utilization.py`` on the DEF of each stage. Utilization counts
 cells, taps and macros over the core; fill and decap cells are left out.
 
 ============================ ===================================================
-Item                         Release 1.2
+Item                         Release 3.0
 ============================ ===================================================
-synthesized cell area        11,234.7 um2 with the scan flip-flops, 71,362 cells
-core                         323.136 x 203.04 um, 65,609 um2, 1.59:1
-die                          327.456 x 207.36 um, 67,901 um2 (goal 69,100 um2)
-utilization, floorplan       62.1% (macros 44.4%, cells 17.1%, taps 0.5%)
-utilization, placed          63.5%, with 1,843 spare and tie cells (0.35%)
-utilization, routed          64.6% (cells 19.3%, spares 0.35%, taps 0.5%)
-standard cells outside the   31.7% at the floorplan, 36.3% routed
+synthesized cell area        11,048.6 um2 with the scan flip-flops, 70,957 cells
+core                         322.704 x 203.04 um, 65,522 um2, 1.59:1
+die                          327.024 x 207.36 um, 67,812 um2 (goal 69,100 um2)
+utilization, floorplan       61.9%
+utilization, placed          63.3%, with the spare and tie cells
+utilization, routed          64.6%
+standard cells outside the   31.3% at the floorplan, 36.2% routed
 macros
 ============================ ===================================================
 
-Release 2.0 keeps the core and die. Its synthesized cell area is
-11,269.0 um2, and its utilization is 62.2% at the floorplan, 63.6% placed
-and 64.7% routed (record R26).
+Releases 1.2 to 2.1 had a core of 323.136 x 203.04 um, from 71,362 and
+71,579 synthesized cells at 18 streams (records R22 and R26).
 
 Macros cover 44% of the core. The standard cells fill 36% of the rest
 after the clock trees, repairs and hold buffers, which leaves room for
@@ -634,9 +633,9 @@ icg     ICGx2_ASAP7_75t_SL   1     the clock gate of tpg_clock_gate, for a gated
 ======= ==================== ===== =====================================================
 
 Sixteen spares and three TIELOx1 tie cells make a cluster, 2.4 um2 and 8.9
-um of row. The layout of release 1.2 has 97 clusters (47 on the grid, 10 in
-the units, 40 added for reach): 1,552 spares and 291 tie cells, 1.8% of
-its 87,315 logic cells and 0.35% of the core (record R20). Each tie cell holds about ten of the cluster's 29 tied inputs.
+um of row. The tpg layout of release 3.0 has 97 clusters (47 on the grid,
+10 in the units, 40 added for reach): 1,552 spares and 291 tie cells,
+1.77% of its 87,863 logic cells (record R31). Each tie cell holds about ten of the cluster's 29 tied inputs.
 The kinds, counts and pins are kept in flow/spare_mix.txt, which the flow
 and the spare check both read.
 
@@ -1014,9 +1013,11 @@ A change after release 1.2 is numbered. Change E1 was made in metal only
 on the spare cells of section 5.4 for release 1.3, on the routed database
 of release 1.2 (record R24). Release 2.0 carries it in the RTL, so every
 stage reads rtl/ and tb/ again, the layout is new and every spare is free.
-A later metal-only change starts from the routed database of release 2.0,
-takes spares into use by a script on it, and is judged by the sign-off's
-frozen group against that database.
+A later metal-only change starts from the routed database of the
+released layout, takes spares into use by a script on it, and is judged by
+the sign-off's frozen group against that database. Release 3.0 is a new
+layout of both levels, for the repairs of the completion timeout and of
+the eligibility margin and for the stream count of 16 (record R31).
 
 9.1 Change E1: replay-number rollover
 -------------------------------------
@@ -1276,16 +1277,17 @@ macros' views, which does not depend on ce_in. A macro whose view charged
 less while disabled would give a smaller saving. The parts that do not
 depend on it fell by 0.33 mW. With every macro clock gated, what is left
 above the given 142 mW and the macros' leakage is the logic, of which the
-open lever of section 10.4 could take about 3 mW more.
+open lever of section 10.4 could take about 3 mW more. The new layout of
+release 3.0 draws 168.66 mW in the same workload (record R31).
 
 11 Derivative tpg_tall
 ======================
 
-The derivative level tpg_tall is the block of release 2.0 in a tall
+The derivative level tpg_tall is the block of tpg in a tall
 outline, for a slot whose long side faces the link layer. The RTL,
 function, 16 streams, 30 SRAMs, clocks, modes, ports, constraints and
 every target of sections 1 to 10 are those of tpg, and the workload power
-must stay at or under 200 mW, as in release 2.0. It is signed off as its
+must stay at or under 200 mW, as for tpg. It is signed off as its
 own level (signoff/tpg_tall.toml, with the limits of tpg under the
 derivative's name) and built by the same flow with its own plan, macro
 placement, two placement steps of its own and its own build folder
@@ -1298,7 +1300,9 @@ the die origin unless they are marked as core coordinates.
 
 The outline follows from the same starting utilization of 62% and the
 synthesized area of release 2.0 (11,269.0 um2 of cells and 29,143.0 um2 of
-macros), with a core of width to height 1:1.4. The table below gives the
+macros), with a core of width to height 1:1.4. Release 3.0's netlist
+(11,048.6 um2 of cells) gets the same core from the outline step, whose
+macro plan needs 215.8 x 297.0 um of it. The table below gives the
 outline as the flow's outline step builds it.
 
 ===================== ==========================================================
@@ -1307,7 +1311,7 @@ Item                  tpg_tall
 core area needed      (11,269.0 + 29,143.0) / 0.62 = 65,181 um2
 core                  216.0 x 302.4 um (65,318 um2), 1:1.400
 die                   220.32 x 306.72 um (67,577 um2, goal 69,100 um2), 1:1.392
-utilization           61.9% at the floorplan
+utilization           62.1% at the floorplan (61.9% in release 2.1)
 ===================== ==========================================================
 
 The width snaps to 0.432 um and the height to steps of 2.16 um (eight
@@ -1413,7 +1417,9 @@ leave them in place. Moving the capture clock test multiplexer instead
 upset the balance of the ring and core trees in shift (record R28).
 
 The table below gives the split of section 6.3 for this outline, in ps
-at SS, as measured on the routed layout (record R30). The source segment
+at SS, as measured on the routed layout of release 2.1 (record R30). On
+release 3.0 the latest sinks are at 354.1 ps (core_clk) and 229.5 ps
+(cap_clk), 25.9 ps inside the limit (record R31). The source segment
 is the clock arrival at the flip-flops of the clk_g2 domain beside the
 mux, and the mux figure is that of the plan.
 
@@ -1435,9 +1441,12 @@ The skew limit, macro lead and pulse limits of section 6.3 are unchanged.
 The grid of section 6.5 is drawn from the same script, so its pitches,
 widths and the extra M6 pair at the north edge follow the new core. The
 chip feed pattern of tpg, a feed point on every second M7 strap of each
-rail in rows 21.6 um apart, gives 2.03% on VDD and 2.20% on VSS on the
-tall layout (default feed 0.99% and 1.07%), and is required of the chip
-grid for tpg_tall too (integration notes, section 12.4). Spare clusters
-follow the rule of section 5.4 on the new placement: 1,648 spares in 103
-clusters, 1.88% of 87,589 logic cells, every logic cell within 30 um of
-each kind (record R30).
+rail in rows 21.6 um apart, gave 2.03% on VDD and 2.20% on VSS on the
+tall layout of release 2.1, and is required of the chip grid for tpg_tall
+too (integration notes, section 12.4). On release 3.0 the default feed
+gives 1.32% and 1.35%; the chip feed was not run again. Spare clusters
+follow the rule of section 5.4, and the plan also counts a point every
+3 um of free standard-cell area, because the repairs after placement put
+buffers into rows that were empty when the clusters were planned: 1,568
+spares in 98 clusters, 1.78% of 88,147 logic cells, every logic cell
+within 30 um of each kind (record R31).

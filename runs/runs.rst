@@ -43,6 +43,8 @@ R27   r27_release              sign-off     +14.5    0       +4.1    0 (guides) 
 R28   r28_tall_floorplan       global route +11.3    0       --      53 to 3    --     216.0 x 302.4 (tall)
 R29   r29_gen2_power_scan      power, sim   --       --      --      --         --     323.1 x 203.0
 R30   r30_release_2_1          sign-off     +10.6    0       +5.5    0 (guides) 0      216.0 x 302.4 (tall)
+R31   r31_release_3_0          sign-off     +8.0     0       +5.3    0 (guides) 0      322.7 x 203.0
+R31t  r31_release_3_0          sign-off     +9.7     0       +6.5    0 (guides) 0      216.0 x 302.4 (tall)
 ===== ======================== ============ ======== ======= ======= ========== ====== =====================
 
 R04's first tree, before the repairs in every mode, missed setup by 99.3 ps
@@ -57,6 +59,9 @@ R18 that of commit dd9a626, the layout of release 1.0, R19 that of release
 release 2.0. R25 is the rebuild of release 1.3 for its power breakdown,
 and R26's figures are those of its second layout, before the port
 buffers of the release layout.
+R31 holds the release 3.0 runs of both levels: its tpg row is the
+clean-checkout run of commit f3f2b67 and its R31t row that of tpg_tall at
+commit 6a0cbe9, with the sign-off's worst slack of every mode.
 R07 lists the last of its whole sign-off runs, which gave SIGNOFF PASS. The
 first read +17.9 ps of setup and +4.7 ps of hold, before the scan and port
 fixes.

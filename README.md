@@ -1,7 +1,7 @@
 # Lakeshore-TPG
 
 Lakeshore-TPG is the transmit traffic generator and TLP builder of a PCIe
-Gen3 x16 exerciser. Scripts loaded over a 16-bit register ring drive 18
+Gen3 x16 exerciser. Scripts loaded over a 16-bit register ring drive 16
 stream engines. Each granted TLP is assembled with its 3-DW or 4-DW header,
 protected by ECRC and LCRC, checked against flow-control credits, sent to the
 link layer one 128-bit beat per core_clk cycle and kept in a 32 KB replay
@@ -13,11 +13,12 @@ wide outline (1.6:1), and the derivative `tpg_tall`, in a tall outline
 
 ![Routed layout: SRAMs and clock nets](doc/images/tpg_layout.png)
 
-The picture shows the routed layout of release 2.0 with its clock nets:
+The picture shows the routed layout of release 3.0 with its clock nets:
 the replay wall of 16 SRAMs in the west, the north row of pattern and
 script stores, the last pattern pair, the replay index and the
 outstanding-request table on the south edge, with a white square on each
-spare-cell cluster. It is the layout of commit 0105ec5 (views 3524a9d). `make
+spare-cell cluster. It is the layout of commit f3f2b67, which the later
+commits rebuild byte for byte. `make
 layout-picture` draws it from the routed DEF, and `make layout-picture
 LEVEL=tpg_tall` draws that of tpg_tall
 ([doc/images/tpg_tall_layout.png](doc/images/tpg_tall_layout.png)).
@@ -25,40 +26,40 @@ LEVEL=tpg_tall` draws that of tpg_tall
 ## Targets and results
 
 The table gives each target of the specification against the figures of
-both levels. tpg is the layout of release 2.0, measured in its
-clean-checkout run of commit 0105ec5 (record R27), with release 1.3's
-figures in brackets where they moved. tpg_tall is the layout of commit
-0acd514, measured in the clean-checkout run of release 2.1 (record R30).
-A row that names another source was measured there on the same layout.
+both levels in release 3.0. tpg is measured in the clean-checkout run of
+commit f3f2b67 and tpg_tall in that of commit 6a0cbe9 (record R31), whose
+layouts the later commits rebuild byte for byte. Release 2.1's figures
+stand in brackets where they moved. A row that names another source was
+measured there on the same layout.
 
-| Target (specification) | Limit | tpg (release 2.0 layout) | tpg_tall | Source |
+| Target (specification) | Limit | tpg | tpg_tall | Source |
 |---|---|---|---|---|
-| Power, sustained workload (TT), gen3 / gen2 | <= 200 mW | 168.01 mW (270.3) / 164.77 mW | 167.65 / 164.34 mW | sign-off `power`; gen2 by `make power-gen2` (record R29) |
-| Setup, every mode at SS with 5% OCV | >= 0 | +14.5 ps gen3 (+19.6), +15.4 ps gen2 (+24.2) | +10.6 ps gen3, +15.8 ps gen2 | sign-off `slack` |
-| Hold, every mode at SS and FF | >= 0 | +4.1 ps (+5.8) | +5.5 ps | sign-off `slack` |
+| Power, sustained workload (TT), gen3 / gen2 | <= 200 mW | 168.66 mW (168.01) / 165.31 mW (164.77) | 168.85 mW (167.65) / 165.32 mW (164.34) | sign-off `power`; gen2 by `make power-gen2` |
+| Setup, every mode at SS with 5% OCV | >= 0 | +8.0 ps gen3 (+14.5), rx_cpld_limit[11] into the credit gate; +12.2 ps gen2 (+15.4) | +9.7 ps gen3 (+10.6), tx_ready into the transmit output register; +10.1 ps gen2 (+15.8), core_rst_n to tx_valid | sign-off `slack` |
+| Hold, every mode at SS and FF | >= 0 | +5.3 ps (+4.1) | +6.5 ps (+5.5) | sign-off `slack` |
 | Uncertainty setup / hold | 3% / 10 ps | as limited | as limited | sign-off `sdc` |
-| core_clk insertion from clk_g3 / clk_g2 (SS) | < 380 ps | 355.9 / 355.1 ps (327.2 / 323.9) | 345.6 / 346.0 ps | own clock check |
-| core_clk skew, every sink incl. gated flip-flops, gated SRAM clock pins and spare flip-flops, both rate modes | < 60 ps | 46.3 ps at SS (44.3), 39.8 ps at FF (36.3) | 36.5 ps at SS, 35.4 ps at FF | own clock check |
-| Macro clock lead | <= 25 ps | 8.3 ps (10.6) | 12.7 ps | own clock check |
-| cap_clk insertion / skew (SS) | < 380 / < 60 ps | 236.4 / 18.3 ps (221.7 / 10.0) | 217.8 / 19.2 ps | own clock check |
-| Die area (goal), outline | <= 69,100 um2 | 67,901 um2, core 323.1 x 203.0 um (1.59:1) | 67,577 um2, die 220.32 x 306.72 um (1:1.392), core 216.0 x 302.4 um (1:1.400) | sign-off `goals`, floorplan check |
-| Utilization | 62% at the start | 62.2% at the floorplan, 64.7% routed | 61.9% of the synthesized area, 62.5% with taps at the floorplan, 65.2% routed | `scripts/utilization.py` |
+| core_clk insertion from clk_g3 / clk_g2 (SS) | < 380 ps | 330.2 / 328.5 ps (355.9 / 355.1) | 354.1 / 354.0 ps (345.6 / 346.0) | own clock check |
+| core_clk skew, every sink incl. gated flip-flops, gated SRAM clock pins and spare flip-flops, both rate modes | < 60 ps | 41.0 ps at SS (46.3), 33.9 ps at FF (39.8) | 38.6 ps at SS (36.5), 33.1 ps at FF (35.4) | own clock check |
+| Macro clock lead | <= 25 ps | 19.9 ps (8.3) | 10.9 ps (12.7) | own clock check |
+| cap_clk insertion / skew (SS) | < 380 / < 60 ps | 237.7 / 16.1 ps (236.4 / 18.3) | 229.5 / 14.7 ps (217.8 / 19.2) | own clock check |
+| Die area (goal), outline | <= 69,100 um2 | 67,812 um2, core 322.7 x 203.0 um (1.59:1) | 67,577 um2, die 220.32 x 306.72 um (1:1.392), core 216.0 x 302.4 um (1:1.400) | sign-off `goals`, floorplan check |
+| Utilization | 62% at the start | 61.9% at the floorplan, 64.6% routed | 62.1% at the floorplan, 64.9% routed | `scripts/utilization.py` |
 | Routing layers | to M7 | signals M2 to M7, grid to M7 | the same | sign-off `routing`, floorplan check |
-| SLVT share | <= 28% | 14.7% of 89,285 cells (15.4%) | 20.2% of 89,565 cells | own SLVT check |
-| Static IR drop per rail | < 3% | 1.11% VDD, 1.12% VSS default feed (1.72%, 1.24%); 1.93% each with the chip feed of the integration notes | 0.99% VDD, 1.07% VSS default feed; 2.03% VDD, 2.20% VSS with the same chip-feed pattern | sign-off `ir`, `signoff/tpg*_feed*.toml` |
+| SLVT share | <= 28% | 16.7% of 89,727 cells (14.7%) | 16.7% of 90,030 cells (20.2%) | own SLVT check |
+| Static IR drop per rail | < 3% | 1.03% VDD, 1.30% VSS with the default feed; the chip feed of the integration notes not run again (1.93% each on release 2.0) | 1.32% VDD, 1.35% VSS with the default feed; chip feed not run again (2.03% / 2.20% on release 2.1) | sign-off `ir` |
 | Inject trigger to first beat | <= 10 cycles | 9 | 9 | bench `inject` |
 | 256-byte write | 17 cycles | 17 | 17 | bench `workload` |
-| core_clk and tx_clk pulse | >= 280 ps | shortest 304 ps at the mux output and 289 ps at tx_clk (SS), 310 and 299 ps (FF), 321 ps at a gated SRAM clock pin, over 100 or more switches each way with core resets, no beat lost or repeated | pass at SS and FF, two seeds each (record R30) | `make rateswitch` |
-| Size | about 80,000 cells, 30 SRAMs | 71,579 synthesized cells at 18 streams, 30 SRAMs (see below) | the same netlist | sign-off `size` |
-| Spare cells | 1 to 2% of the logic cells, every logic cell within 30 um of each kind | 1,536 spares (1.76% of 87,442 logic cells) in 96 clusters, 28.2 um at worst, none in use | 1,648 spares (1.88% of 87,589) in 103 clusters, none in use | `make sparecheck` |
+| core_clk and tx_clk pulse | >= 280 ps | shortest 304 ps at the mux output and 295 ps at tx_clk (SS), 311 and 304 ps (FF), 318 ps at a gated SRAM clock pin, over 100 or more switches each way with core resets, no beat lost or repeated | shortest 301 ps at the mux output and 291 ps at tx_clk (SS), 308 and 301 ps (FF), 321 ps at a gated SRAM clock pin, no beat lost or repeated (two seeds at each corner) | `make rateswitch` |
+| Size | about 80,000 cells, 30 SRAMs | 70,957 synthesized cells at 16 streams (71,579 at 18), 30 SRAMs | the same netlist | sign-off `size` |
+| Spare cells | 1 to 2% of the logic cells, every logic cell within 30 um of each kind | 1,552 spares (1.77% of 87,863 logic cells) in 97 clusters, 29.7 um at worst, none in use | 1,568 spares (1.78% of 88,147) in 98 clusters, 27.4 um at worst, none in use | `make sparecheck` |
 | DRC, LVS, router faults | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 | sign-off, `make route` |
 | Coverage, lines / branches | 90% | 99.3% / 99.0% | 99.3% / 99.0% | sign-off `coverage` |
-| Mutants, all / control | 85% / 70% | 96.7% / 95%; `make gate-mutants` 18 of 18 of the SRAM clock gates | 96.7% / 95% | sign-off `mutants` |
+| Mutants, all / control | 85% / 70% | 96.7% / 100% | 96.7% / 100% | sign-off `mutants` |
 | Equivalence | proved | layout = synthesis of the RTL (sign-off `equiv`, 6 of 6); layout = RTL (own check) | the same on its layout | sign-off `equiv`, `rtl`; `make equiv` |
-| Liberty views against flat timing | within 2% of the period | 1.59% worst (rx_tag0[5] hold, gen3 SS) (1.83%) | 1.15% worst (cap_in_data[240] setup, gen3 SS) | `make viewcheck` |
-| Scan shift, 16 chains, and every SRAM clock pin at each shift edge | every chain flushes | longest 1,093 flip-flops, at SS and FF; 30 of 30 SRAM clock pins (record R29) | longest 1,094 flip-flops, 30 of 30 SRAM clock pins, at SS and FF | `make scanshift` |
-| Reset from X, capture path | known outputs, two stages a bit | pass | pass on its netlist | `make resetsim`, `make capcheck` |
-| Global route, edges over the adjusted capacity | 0 | 0 in the guides that the detailed route follows; the layout tool's own global route reports 15 (record R26) | 0 in the guides; the layout tool's own reports 3 (record R30) | `make route` |
+| Liberty views against flat timing | within 2% of the period | 1.46% worst (scan_out[2] setup, gen3 SS) (1.59%) | 1.20% worst (rx_trigger[3] hold, gen3 SS; cap_in_data[242] setup, gen2 SS) (1.15%) | `make viewcheck` |
+| Scan shift, 16 chains, and every SRAM clock pin at each shift edge | every chain flushes | longest 1,064 flip-flops, at SS and FF; 30 of 30 SRAM clock pins | longest 1,064 flip-flops, 30 of 30 SRAM clock pins, at SS and FF | `make scanshift` |
+| Reset from X, capture path | known outputs, two stages a bit | pass (capture path after the check took the repairs' copy of its clock multiplexer, record R31) | pass on its netlist | `make resetsim`, `make capcheck` |
+| Global route, edges over the adjusted capacity | 0 | 0 in the guides that the detailed route follows; the layout tool's own global route reports 30 | 0 in the guides; the layout tool's own reports 32 | `make route` |
 
 The size lies under the requirement's estimate of about 80,000 cells
 because the clock-gated groups lost their hold multiplexers (record R16).
@@ -72,6 +73,8 @@ tags one locally.
 
 | Release | Level | Commit | Layout commit | Record | What it adds |
 |---|---|---|---|---|---|
+| 3.0 | tpg_tall | 121c13c | 6a0cbe9 (layout of 01126ee) | R31 | the completion-timeout and eligibility repairs, 16 streams, new layout, setup ECO, spares over the free rows |
+| 3.0 | tpg | 121c13c | f3f2b67 | R31 | the same repairs and stream count, new layout |
 | 2.1 | tpg_tall | d8e264c | 0acd514 | R28 to R30 | first release of the tall derivative |
 | 2.1 | tpg | d8e264c | 0105ec5 (views 3524a9d), unchanged | R29, R30 | Gen2 workload power, SRAM gate check in scan shift |
 | 2.0 | tpg | fb6951a | 0105ec5 (views 3524a9d) | R25 to R27 | SRAM clock gating, workload power 270.3 to 168.01 mW; change E1 in the RTL; new layout |
@@ -80,7 +83,9 @@ tags one locally.
 | 1.1 | tpg | 0dd4056 | 2753045 | R19 | global-route guides without overflow |
 | 1.0 | tpg | cfeac1f | dd9a626 | R18 | first signed-off layout |
 
-Each release before 2.0 rebuilds from its own commit: `git checkout
+Each release rebuilds from its own commit. Release 2.1 (commit d8e264c) is
+also where the metal-only machinery of `eco.mk` was last run, on the
+release 2.0 layout. Each release before 2.0 rebuilds from its own commit: `git checkout
 5f3e3a3 && make signoff` builds release 1.3, the release 1.2 database and
 its change E1 stage. A rebuild of b79aafa (release 1.3 with its documents)
 gave the recorded +19.6 ps of setup, +5.8 ps of hold and 270.32 mW with the
@@ -92,6 +97,44 @@ fails there (`signoff lock`: 2 of 3 locked files changed), and a whole
 sign-off of that commit would end in SIGNOFF FAIL for that reason, though the
 bench that it runs is the patched copy. The other groups were not run
 again in full.
+
+## Release 3.0: two repairs, 16 streams, both levels laid out again
+
+Release 3.0 mends two faults of the RTL, sets the stream count to the
+planned 16 and lays out both levels again from synthesis, with the same
+outlines, floorplans and targets. Record R31 gives the faults, the bench
+phases that show them, the layouts and their runs.
+
+- Completion timeout (`rtl/tpg_tags.v`): with a tag taken in every cycle
+  the timeout scan never got the table port, so a lost completion held
+  its tag for as long as reads went on. The scan now takes a forced slot
+  like the ring read, and reads only the tags in use that were taken
+  before the running epoch of CPL_TIMEOUT + 1 units (specification
+  section 3.2). Interface section 5.3 states the bound: two units past
+  CPL_TIMEOUT while at most nine other tags stay in use longer than 64
+  cycles, 19 units at any load. The tag manager grew by 3,264 cells.
+- Eligibility (`rtl/tpg_arb.v`): the margin of two for the grants of the
+  last two cycles applied to every count, so a one-beat stream granted in
+  every cycle kept a stream with one or two credits or tags of its own
+  class free from ever being granted. A class's header, data and tag
+  counts now take the margin only after a recent grant of that class
+  (specification section 2.3).
+- Streams: NUM_STREAMS of tpg_top is 16 (4 to 20 accepted), 70,957
+  synthesized cells and 30 SRAMs (specification section 1.1).
+- Testbench: the tags and credits runs end with a phase each that fails
+  before the repair and passes after it (test plan, section 2.4).
+- Flow: a setup ECO after the hold ECO takes surplus hold buffers off the
+  port paths under +10 ps, and gives the slowest RVT or LVT cell of a path
+  without one its SLVT twin, while every path through it keeps 10 ps of
+  hold (`flow/setup_eco.tcl`, two passes). The hold buffers went in at the
+  clock-tree repair, before global routing buffered the far inputs.
+  tpg_tall plans its spare clusters for the free rows too, because the
+  repairs put buffers into rows that were empty at planning.
+- CI lays out and checks both levels side by side.
+- Documents: the interface gives the minimum width of core reset (16
+  clk_g2 cycles), the Acks that can still send a freed TLP during a
+  replay (within 6 cycles), the beats that COMMAND.stop still sends, and
+  eleven more rules that were missing.
 
 ## Release 2.1: the tall derivative tpg_tall
 
@@ -210,9 +253,9 @@ on it fell by 0.33 mW.
 
 ## Metal-only changes
 
-The release 2.0 database is the base of every metal-only change, and the
-flow rebuilds it byte for byte at its fixed 8 threads. A change takes
-spares into use by a script on the routed database (as
+The base of a metal-only change is the routed database of the released
+layout, which the flow rebuilds byte for byte at its fixed 8 threads. A
+change takes spares into use by a script on the routed database (as
 `flow/eco_trial.tcl` does, with `make eco-trial`), routes only the nets
 whose pins change, lists the spares in use for `make sparecheck
 SPARE_USED=FILE`, and is judged by the sign-off's frozen group against
@@ -220,32 +263,43 @@ the routed DEF (`signoff/tpg_eco_trial.toml` shows the entry); `make
 masks` names the masks that differ between two GDS. It must not touch
 `rtl/`, the constraints or the scripts and settings of synthesis,
 floorplan, placement, clock tree and routing, since any of these rebuilds
-the base layers. Change E1 of release 1.3 was made so on release 1.2 and
-keeps its patches and change script at commit 5f3e3a3.
+the base layers. None of this is part of the build or of CI. The trial
+change and the mask comparison were last run at commit d8e264c, on the
+release 2.0 layout, and not on the release 3.0 layouts. Change E1 of
+release 1.3 was made so on release 1.2 and keeps its patches and change
+script at commit 5f3e3a3.
 
 ## Status
 
-Release 2.1 is commit d8e264c: the layout of `tpg` from release 2.0,
-unchanged, and the first layout of `tpg_tall`. Its four sign-off runs, on
-clean checkouts with an empty HOME (record R30):
+Release 3.0 is commit 121c13c: the repairs of the completion timeout and of
+the eligibility margin, 16 streams, and a new layout of both levels. tpg
+has passed its release bar; tpg_tall has passed its whole sign-off and
+every project check, and its release run is open. The sign-off runs, on
+clean checkouts with an empty HOME at the flow's 8 threads (record R31):
 
 | Level | Run | Commit | Verdict |
 |---|---|---|---|
-| tpg_tall | `make signoff-tall SIGNOFF_ARGS="-j 8 --record"` | 0acd514 | `SIGNOFF PASS tpg_tall: 29 passed`, every project check passed |
-| tpg_tall | `signoff run signoff/tpg_tall.toml --release` | d8e264c | `SIGNOFF PASS tpg_tall: 30 passed` (record compared, 17 of 17) |
-| tpg | `make signoff` (project checks, layout rebuilt byte for byte) and `signoff run signoff/tpg.toml --record` | f153546, d8e264c | every project check passed (f153546); `SIGNOFF PASS tpg: 29 passed` (d8e264c), figures equal to release 2.0's |
-| tpg | `signoff run signoff/tpg.toml --release` | d8e264c | `SIGNOFF PASS tpg: 30 passed` |
+| tpg | `make signoff SIGNOFF_ARGS="-j 6 --record"` | f3f2b67 | `SIGNOFF PASS tpg: 29 passed`; every project check passed but the capture path check, which failed on the repairs' copy of its clock multiplexer and passed after its fix (8bbc44b) on the same layout |
+| tpg | `signoff run signoff/tpg.toml --release` | e63b77e | `SIGNOFF PASS tpg: 30 passed`, the record compared 17 of 17 figures; a first run at the same commit was ended by the out-of-memory killer |
+| tpg_tall | `make signoff-tall SIGNOFF_ARGS="-j 6 --record"` | 6a0cbe9 | `SIGNOFF PASS tpg_tall: 29 passed`, run again on the build of `make signoff-tall`, whose first sign-off the out-of-memory killer ended in its last group; every project check of that `make` passed |
+| tpg_tall | `signoff run signoff/tpg_tall.toml --release` | 121c13c | not finished at this landing: started on the built clean checkout after the record above, it runs beyond the session, so the release bar of tpg_tall is open |
 
 Not applicable in every run: frozen, antenna, levels and faults (the
-record group too in a `--record` run). The commits after d8e264c change
-no layout, view or sign-off input of either level: they make the Gen2
-bench's CONTROL check stricter with its failing case, run CI in two lines
-(30 min 45 s in its trial), and update these documents. The `tpg` run of
-`make signoff` that first ran the project checks was stopped by the
-machine's memory limit in its sign-off step; the verdict of `tpg` comes
-from the sign-off command run on its own on the same build.
+record group too in a `--record` run). The layouts of the later commits
+are byte for byte those of the runs: tpg's final DEF (c2ea653c...) was
+rebuilt in the working build after every later flow change, and tpg_tall's
+(52ac5a4f...) in both of its clean checkouts. The commits after the
+layout commits change documents, the capture path check, CI and
+`runs/signoff.csv`. Nothing is listed in `tb/pending`: no check fails on
+either level's layout.
 
-Nothing is in `signoff/pending`: no check fails on either level.
+CI now lays out both levels side by side (`make ci`). A trial of
+`.ci/run` on a clean checkout of 8bbc44b, sharing the machine with two
+sign-off runs and a flow, had passed the RTL line and placed,
+floor-checked, routed and checked both levels with their early sign-offs
+after 27 minutes. It was stopped in the landing netlist checks to free
+memory (record R31), so the full time with both levels comes from the
+landing's own CI run.
 
 Notes:
 
@@ -254,24 +308,32 @@ Notes:
   synthesis settings alone can move the count by half, and the sign-off's
   bar of 240,000 logic cells is 1.5 times it (specification section 1.1).
 - The layout tool's own global route, which the repairs of the global
-  route stage time, ends with 15 gcell edges over the adjusted capacity,
-  each by one track and all with free tracks: ten where wires reach the
-  pins on the channel edges of the replay wall's first two columns, one in
-  the first channel, and four in the crossbar below the north row
-  (record R26). The detailed route follows OpenROAD's guides, which have
-  none.
+  route stage time, ends with 30 gcell edges over the adjusted capacity on
+  tpg and 32 on tpg_tall, each by one track (record R31; 15 and 3 in
+  release 2.1). The detailed route follows OpenROAD's guides, which have
+  none. Their places were not read on the new layouts.
 
 Weaknesses that pass but are noted:
 
-- Setup and hold are met but thin on both levels (tpg_tall +10.6 ps and
-  +5.5 ps), and every figure that involves the SRAMs rests on their
-  typical-only views, the power of their clock pins included.
+- Setup and hold are met but thin on both levels (tpg +8.0 ps and
+  +5.3 ps, tpg_tall +9.7 ps and +6.5 ps), and every figure that involves the SRAMs rests
+  on their typical-only views, the power of their clock pins included.
+  Both layouts reached positive setup only through the setup ECO, which
+  takes surplus hold buffers off port paths and gives a few cells their
+  SLVT twins (record R31).
+- The completion timeout's two-unit bound is tested in one case (one lost
+  tag, CPL_TIMEOUT 1, Gen3); the condition of nine other tags and the
+  bound of 19 units at any load rest on the derivation of record R31 and
+  are not tested. The scan's map and pointer cost 3,264 cells.
+- The bench's new phases cover one credit kind (CPLH) and the tags at one
+  or two free; the other kinds, replay entries and beats under the
+  class-wise margin are not tested on their own (test plan, section 2.4).
 - In tpg_tall, shift-mode balance rests on the placement of the ring
   test multiplexer beside the core clock mux and on three fixed buffers,
   while scan_clk itself is still buffered as data (record R28).
 - The workload sends posted writes only and keeps the pipeline busy in
   about 27% of its cycles, so traffic with reads or back-to-back beats
-  draws more than 168.01 mW (specification section 10.1).
+  draws more than 168.66 mW (specification section 10.1).
 - The Gen2 power comes from a bench that holds the locked testbench's
   rate request at Gen2 by changing its queued ring words; it relies on
   the testbench's variable names and on two habits of its queue handling
@@ -291,9 +353,9 @@ Weaknesses that pass but are noted:
 - The flow's timer chooses the reference register of the scan_clk port
   budgets in shift 8.7 ps later than the sign-off does, so the hold ECO
   keeps 20 ps on those inputs.
-- Two mutants survive the sign-off's draw: u_back.u_credit.beat_fit stuck
-  at 1 (control) and one bit of be_npd_avail inverted; no port can show
-  them (test plan). Of the SRAM clock gates, the mutants that change no
+- One mutant survives the sign-off's draw on the release 3.0 RTL: one bit
+  of be_npd_avail inverted, which no port can show (test plan). The
+  control draw is caught in full. Of the SRAM clock gates, the mutants that change no
   output (enable tied to 1, read_done on the gated clock) cannot be caught
   by a bench; test_enable tied to 0 is now caught by the scan shift
   simulation (record R29).
@@ -302,6 +364,14 @@ Weaknesses that pass but are noted:
   ring timing.
 - No test patterns are made, since the flow has no pattern generator
   (integration notes, section 8).
+- The chip-feed IR patterns, `make gate-mutants`, `make rollover-mutants`
+  and the metal-only trial were not run again on the release 3.0 layouts;
+  their figures in the integration notes and the records are of release
+  2.0 or 2.1.
+- The testbench's existing runs still apply core resets of 1 and 7 ns,
+  shorter than the 16 clk_g2 cycles that the interface now asks for. They
+  check that a short pulse resets the block, which it does, and not the
+  timing of the first inputs after it.
 
 The placed layout with its cells is in
 [doc/images/tpg_placed.png](doc/images/tpg_placed.png).
@@ -326,14 +396,14 @@ versions in [tools/README.rst](tools/README.rst).
 | `make views-update` | copies the abstract and the nine Liberty views into `views/`, which the sign-off compares with the built ones |
 | `make viewcheck` | each mode at SS and FF: port slacks through the Liberty view and the hand-off SDC against flat timing |
 | `make model` | the Murphi models of the replay rules (outside CI) |
-| `make sparecheck` | the spare clusters, ties, clock and test pins and reach on the routed DEF (`sparecheck-case` sees it fail) |
-| `make eco-trial` | a trial metal-only change on the routed layout and the sign-off's frozen check of it (not released) |
+| `make sparecheck` | the spare clusters, ties, clock and test pins and reach on the routed DEF (`sparecheck-case` sees it fail); `make spare-list` writes the list of the integration notes (`doc/tpg_spares.txt`, `doc/tpg_tall_spares.txt`) |
+| `make eco-trial` | a trial metal-only change on the routed layout and the sign-off's frozen check of it (not released; outside the build and CI, last run at commit d8e264c on the release 2.0 layout) |
 | `make masks` | the masks that differ between two GDS (`MASKS_FROM`, `MASKS_TO`), flattened layer by layer |
 | `make gate-mutants` | eighteen mutants of the SRAM clock gates against four bench runs (`GATE_OPTIONS=--equivalent` sees it fail) |
 | `make rollover-mutants` | twelve mutants of change E1's logic against the nak_replay run (`ROLLOVER_OPTIONS=--equivalent` sees it fail); both take the bench of `make bench` |
 | `make access-count` | the SRAM accesses of the bench's workload run against the macros' clock edges |
 | `make unit-cells` | the cells of each unit, from a synthesis that keeps the units apart |
-| `make ci` | what CI runs on every landing (`.ci/run` calls it): bench, mutants, coverage and the Gen2 case beside the layout to routing, the early sign-off, floorcheck, sparecheck and checks-landing |
+| `make ci` | what CI runs on every landing (`.ci/run` calls it): bench, mutants, coverage and the Gen2 case, beside the layout of each level, `tpg` and `tpg_tall`, to routing with the route check, its early sign-off, floorcheck, sparecheck and checks-landing (`make ci-layout LEVEL=...` runs one level's line) |
 | `make signoff` | rebuilds the layout to GDS and runs the whole sign-off and the project's own checks |
 | `make signoff-tall` | the same for the derivative `tpg_tall`; any target takes `LEVEL=tpg_tall` for it (build in `build/tall/`) |
 | `make power-gen2` | the sign-off's power group with core_clk held at Gen2 (`LEVEL=tpg_tall` for the derivative) |
