@@ -227,8 +227,11 @@ It ran again on its built checkout, beside the tall run above::
 The release run of tpg_tall started on the clean checkout of 6a0cbe9,
 moved forward to commit 121c13c, which changes only documents, the
 capture path check and ``runs/signoff.csv`` (its flow stamps, which hash
-their inputs, rebuilt nothing, and 6_final.def stayed 52ac5a4f...). It had
-not ended when this record was written, so tpg_tall's release bar is open.
+their inputs, rebuilt nothing, and 6_final.def stayed 52ac5a4f...). It
+ended::
+
+    PASS  record       17 of 17 items passed
+    SIGNOFF PASS tpg_tall: 30 passed; not applicable: frozen, antenna, levels, faults
 
 4 CI
 ====

@@ -272,9 +272,8 @@ script at commit 5f3e3a3.
 ## Status
 
 Release 3.0 is commit 121c13c: the repairs of the completion timeout and of
-the eligibility margin, 16 streams, and a new layout of both levels. tpg
-has passed its release bar; tpg_tall has passed its whole sign-off and
-every project check, and its release run is open. The sign-off runs, on
+the eligibility margin, 16 streams, and a new layout of both levels. Both
+levels have passed their release bars. The sign-off runs, on
 clean checkouts with an empty HOME at the flow's 8 threads (record R31):
 
 | Level | Run | Commit | Verdict |
@@ -282,7 +281,7 @@ clean checkouts with an empty HOME at the flow's 8 threads (record R31):
 | tpg | `make signoff SIGNOFF_ARGS="-j 6 --record"` | f3f2b67 | `SIGNOFF PASS tpg: 29 passed`; every project check passed but the capture path check, which failed on the repairs' copy of its clock multiplexer and passed after its fix (8bbc44b) on the same layout |
 | tpg | `signoff run signoff/tpg.toml --release` | e63b77e | `SIGNOFF PASS tpg: 30 passed`, the record compared 17 of 17 figures; a first run at the same commit was ended by the out-of-memory killer |
 | tpg_tall | `make signoff-tall SIGNOFF_ARGS="-j 6 --record"` | 6a0cbe9 | `SIGNOFF PASS tpg_tall: 29 passed`, run again on the build of `make signoff-tall`, whose first sign-off the out-of-memory killer ended in its last group; every project check of that `make` passed |
-| tpg_tall | `signoff run signoff/tpg_tall.toml --release` | 121c13c | not finished at this landing: started on the built clean checkout after the record above, it runs beyond the session, so the release bar of tpg_tall is open |
+| tpg_tall | `signoff run signoff/tpg_tall.toml --release` | 121c13c | `SIGNOFF PASS tpg_tall: 30 passed`, the record compared 17 of 17 figures; run on the clean checkout of 6a0cbe9 moved forward to 121c13c, whose changes rebuild nothing |
 
 Not applicable in every run: frozen, antenna, levels and faults (the
 record group too in a `--record` run). The layouts of the later commits
