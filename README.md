@@ -292,13 +292,10 @@ layout commits change documents, the capture path check, CI and
 `runs/signoff.csv`. Nothing is listed in `tb/pending`: no check fails on
 either level's layout.
 
-CI now lays out both levels side by side (`make ci`). A trial of
-`.ci/run` on a clean checkout of 8bbc44b, sharing the machine with two
-sign-off runs and a flow, had passed the RTL line and placed,
-floor-checked, routed and checked both levels with their early sign-offs
-after 27 minutes. It was stopped in the landing netlist checks to free
-memory (record R31), so the full time with both levels comes from the
-landing's own CI run.
+CI lays out both levels side by side (`make ci`). The landing CI of
+commit a88f8ba passed in 1,107 s, and `.ci/run` on a clean checkout of
+the same commit, with an empty HOME and alone on the machine, passed in
+1,162 s (record R32).
 
 Notes:
 
