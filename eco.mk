@@ -10,9 +10,8 @@
 # 'make sparecheck' judges the spares with the list of those in use, and
 # 'make masks' names the masks that differ between two GDS. 'make
 # eco-trial' (flow.mk) runs the whole machinery on a trial change that is
-# never released. None of these is part of the build or of CI, and they
-# were last run at commit d8e264c, on the release 2.0 layout (README,
-# Releases).
+# never released. None of these is part of the build or of CI (README,
+# Metal-only changes).
 #
 # Change E1 of release 1.3 was made so on the release 1.2 layout: its RTL and
 # testbench patches, change script and spare list stand at the commit of

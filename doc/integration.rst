@@ -346,31 +346,34 @@ also fed at points on the M7 straps, on every strap or on every second one
 (21.6 um apart in x), in rows at a pitch P along the strap, with the VSS
 rows half a pitch from the VDD rows. The table below gives the drop of
 each pattern at the workload's power, on release 1.3 (270.3 mW, record
-R23) and on release 2.0 (168.0 mW, record R27). The patterns of every
-strap were not run again on release 2.0.
+R23), on release 2.0 (168.0 mW, record R27) and on release 3.0
+(168.7 mW, record R33). The patterns of every strap were not run again
+after release 1.3.
 
-====================================== =========== =========== ========
-Feed points                            Release 1.3 Release 2.0 Points
-                                       VDD / VSS   VDD / VSS   a rail
-====================================== =========== =========== ========
-every strap, full length (sign-off)    1.72/1.24%  1.11/1.12%  30 pins
-every second strap, rows 21.6 um       3.23/2.71%  1.93/1.93%  135
-every second strap, rows 10.8 um       2.91/2.01%  1.77/1.59%  285
-every strap, rows 21.6 um              2.18/2.02%  --          270
-every strap, rows 10.8 um              2.00/1.43%  --          570
-====================================== =========== =========== ========
+====================================== =========== =========== =========== ========
+Feed points                            Release 1.3 Release 2.0 Release 3.0 Points
+                                       VDD / VSS   VDD / VSS   VDD / VSS   a rail
+====================================== =========== =========== =========== ========
+every strap, full length (sign-off)    1.72/1.24%  1.11/1.12%  1.03/1.30%  30 pins
+every second strap, rows 21.6 um       3.23/2.71%  1.93/1.93%  1.91/2.17%  135
+every second strap, rows 10.8 um       2.91/2.01%  1.77/1.59%  1.72/1.81%  285
+every strap, rows 21.6 um              2.18/2.02%  --          --          270
+every strap, rows 10.8 um              2.00/1.43%  --          --          570
+====================================== =========== =========== =========== ========
 
-On release 2.0 both fed patterns peak on VDD at a clock buffer in the
-replay wall's first channel (38.9, 72.6 um). The drop fell with the
-current, from 386.1 to 240.0 mA a rail. On the release 3.0 layout only the
-sign-off's feed was run: 1.03% on VDD and 1.30% on VSS at 240.9 mA a rail.
-The fed patterns were not run again on it.
+On release 3.0 both fed patterns peak near (82.7, 82.2 um), on VDD at a
+cell of the logic and on VSS at a clock buffer of the core tree, where
+release 2.0 peaked on VDD at a clock buffer in the replay wall's first
+channel (38.9, 72.6 um). The drop fell with the current, from 386.1 mA a
+rail on release 1.3 to 240.0 mA on release 2.0 and 240.9 mA on release
+3.0.
 
 The block therefore now requires of the chip grid a feed point on every
 second M7 strap of each rail (21.6 um apart in x), in rows at most 21.6 um
-apart along the strap: 1.93% on VDD and on VSS at the workload's power.
-This relaxes the rows of 10.8 um that release 1.3 required, and leaves
-1.07% of the supply for traffic that draws more than the workload.
+apart along the strap: 1.91% on VDD and 2.17% on VSS at the workload's
+power on release 3.0. This relaxes the rows of 10.8 um that release 1.3
+required, and leaves 0.83% of the supply for traffic that draws more than
+the workload.
 ``signoff/tpg_feed_coarse.toml`` holds this pattern, and
 ``signoff/tpg_feed.toml`` the older one, for the sign-off's power and ir
 groups. The drop in the chip's own M8, M9 and bumps is not in these
@@ -673,9 +676,10 @@ The sign-off power of the workload (TT) is 168.9 mW at Gen3 and
 static drop is 1.32% on VDD and 1.35% on VSS. Fed as section 7.3 requires
 of tpg, at every second M7 strap of each rail (21.6 um apart in x) in rows
 21.6 um apart along the strap (140 points a rail,
-``signoff/tpg_tall_feed.toml``), the release 2.1 layout gave 2.03% on VDD
-and 2.20% on VSS (record R30); that pattern was not run again on release
-3.0. tpg_tall requires the same pattern of the chip grid. The drop in the
+``signoff/tpg_tall_feed.toml``), the release 3.0 layout gives 2.44% on
+VDD and 2.54% on VSS (record R33; 2.03% and 2.20% on release 2.1), which
+leaves 0.46% of the supply for traffic that draws more than the
+workload. tpg_tall requires the same pattern of the chip grid. The drop in the
 chip's own M8, M9 and bumps adds to these figures.
 
 12.5 Spare cells

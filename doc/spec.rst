@@ -1444,7 +1444,7 @@ chip feed pattern of tpg, a feed point on every second M7 strap of each
 rail in rows 21.6 um apart, gave 2.03% on VDD and 2.20% on VSS on the
 tall layout of release 2.1, and is required of the chip grid for tpg_tall
 too (integration notes, section 12.4). On release 3.0 the default feed
-gives 1.32% and 1.35%; the chip feed was not run again. Spare clusters
+gives 1.32% and 1.35%, and the chip feed 2.44% and 2.54%. Spare clusters
 follow the rule of section 5.4, and the plan also counts a point every
 3 um of free standard-cell area, because the repairs after placement put
 buffers into rows that were empty when the clusters were planned: 1,568

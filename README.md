@@ -46,7 +46,7 @@ measured there on the same layout.
 | Utilization | 62% at the start | 61.9% at the floorplan, 64.6% routed | 62.1% at the floorplan, 64.9% routed | `scripts/utilization.py` |
 | Routing layers | to M7 | signals M2 to M7, grid to M7 | the same | sign-off `routing`, floorplan check |
 | SLVT share | <= 28% | 16.7% of 89,727 cells (14.7%) | 16.7% of 90,030 cells (20.2%) | own SLVT check |
-| Static IR drop per rail | < 3% | 1.03% VDD, 1.30% VSS with the default feed; the chip feed of the integration notes not run again (1.93% each on release 2.0) | 1.32% VDD, 1.35% VSS with the default feed; chip feed not run again (2.03% / 2.20% on release 2.1) | sign-off `ir` |
+| Static IR drop per rail | < 3% | 1.03% VDD, 1.30% VSS with the default feed; 1.91% / 2.17% with the chip feed of the integration notes | 1.32% VDD, 1.35% VSS with the default feed; 2.44% / 2.54% with the chip feed | sign-off `ir`, the chip feed with `signoff/tpg_feed_coarse.toml` and `signoff/tpg_tall_feed.toml` (record R33) |
 | Inject trigger to first beat | <= 10 cycles | 9 | 9 | bench `inject` |
 | 256-byte write | 17 cycles | 17 | 17 | bench `workload` |
 | core_clk and tx_clk pulse | >= 280 ps | shortest 304 ps at the mux output and 295 ps at tx_clk (SS), 311 and 304 ps (FF), 318 ps at a gated SRAM clock pin, over 100 or more switches each way with core resets, no beat lost or repeated | shortest 301 ps at the mux output and 291 ps at tx_clk (SS), 308 and 301 ps (FF), 321 ps at a gated SRAM clock pin, no beat lost or repeated (two seeds at each corner) | `make rateswitch` |
@@ -264,8 +264,9 @@ masks` names the masks that differ between two GDS. It must not touch
 `rtl/`, the constraints or the scripts and settings of synthesis,
 floorplan, placement, clock tree and routing, since any of these rebuilds
 the base layers. None of this is part of the build or of CI. The trial
-change and the mask comparison were last run at commit d8e264c, on the
-release 2.0 layout, and not on the release 3.0 layouts. Change E1 of
+change was last run on the release 3.0 layout of tpg, where the frozen
+group passed with 6 nets routed again (record R33). The trial writes no
+GDS, and the mask comparison was last run for change E1 (record R24). Change E1 of
 release 1.3 was made so on release 1.2 and keeps its patches and change
 script at commit 5f3e3a3.
 
@@ -360,10 +361,11 @@ Weaknesses that pass but are noted:
   ring timing.
 - No test patterns are made, since the flow has no pattern generator
   (integration notes, section 8).
-- The chip-feed IR patterns, `make gate-mutants`, `make rollover-mutants`
-  and the metal-only trial were not run again on the release 3.0 layouts;
-  their figures in the integration notes and the records are of release
-  2.0 or 2.1.
+- The chip feed leaves 0.83% of the supply on tpg and 0.46% on tpg_tall
+  for traffic that draws more than the workload (record R33).
+- The metal-only trial writes no GDS, so `make masks` was not run on it;
+  it was last run for change E1 on release 1.2. The trial's timing, DRC
+  and LVS are not run.
 - The testbench's existing runs still apply core resets of 1 and 7 ns,
   shorter than the 16 clk_g2 cycles that the interface now asks for. They
   check that a short pulse resets the block, which it does, and not the
@@ -393,7 +395,7 @@ versions in [tools/README.rst](tools/README.rst).
 | `make viewcheck` | each mode at SS and FF: port slacks through the Liberty view and the hand-off SDC against flat timing |
 | `make model` | the Murphi models of the replay rules (outside CI) |
 | `make sparecheck` | the spare clusters, ties, clock and test pins and reach on the routed DEF (`sparecheck-case` sees it fail); `make spare-list` writes the list of the integration notes (`doc/tpg_spares.txt`, `doc/tpg_tall_spares.txt`) |
-| `make eco-trial` | a trial metal-only change on the routed layout and the sign-off's frozen check of it (not released; outside the build and CI, last run at commit d8e264c on the release 2.0 layout) |
+| `make eco-trial` | a trial metal-only change on the routed layout and the sign-off's frozen check of it (not released; outside the build and CI, last run on the release 3.0 layout, record R33) |
 | `make masks` | the masks that differ between two GDS (`MASKS_FROM`, `MASKS_TO`), flattened layer by layer |
 | `make gate-mutants` | eighteen mutants of the SRAM clock gates against four bench runs (`GATE_OPTIONS=--equivalent` sees it fail) |
 | `make rollover-mutants` | twelve mutants of change E1's logic against the nak_replay run (`ROLLOVER_OPTIONS=--equivalent` sees it fail); both take the bench of `make bench` |
