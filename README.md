@@ -318,13 +318,18 @@ Weaknesses that pass but are noted:
   Both layouts reached positive setup only through the setup ECO, which
   takes surplus hold buffers off port paths and gives a few cells their
   SLVT twins (record R31).
-- The completion timeout's two-unit bound is tested in one case (one lost
-  tag, CPL_TIMEOUT 1, Gen3); the condition of nine other tags and the
-  bound of 19 units at any load rest on the derivation of record R31 and
-  are not tested. The scan's map and pointer cost 3,264 cells.
-- The bench's new phases cover one credit kind (CPLH) and the tags at one
-  or two free; the other kinds, replay entries and beats under the
-  class-wise margin are not tested on their own (test plan, section 2.4).
+- The completion timeout's bounds are tested with one lost tag, with ten
+  lost together (the nine-tag condition) and with 224 lost (15.2 units
+  beyond CPL_TIMEOUT at the latest against the 19 allowed). The worst case
+  of the 19-unit bound, 256 old tags with a tag taken in every cycle,
+  cannot be set up, since a read then finds no free tag, so that bound
+  rests on the derivation of record R31. The nine-tag phase catches a scan
+  at half its rate but not one a little slower (test plan, section 2.4).
+  The scan's map and pointer cost 3,264 cells.
+- The class-wise margin is tested for PH, NPH, PD, CPLD, CPLH and the tags
+  at one free beside grants in every cycle. NPD has no case, since a read
+  needs no data credit, and replay entries and beats cannot be left at one
+  free beside a grant in every cycle (test plan, section 2.4).
 - In tpg_tall, shift-mode balance rests on the placement of the ring
   test multiplexer beside the core clock mux and on three fixed buffers,
   while scan_clk itself is still buffered as data (record R28).
