@@ -654,7 +654,8 @@ address or resource, or states that their order is free.
        every TLP, no replay runs.
    * - Ack that frees TLPs in the cycle in which a replay starts
      - The Ack is taken first, and the replay counts as the first after it.
-       STATUS bit 7 is not set by it.
+       STATUS bit 7 is not set by it. If the Ack freed every TLP, no replay
+       runs and nothing counts.
    * - COMMAND.clear_counts in the cycle in which STATUS bit 7 is set
      - The set wins and the bit reads 1, so that no rollover is lost.
        REPLAY_COUNT is cleared in that cycle as usual, so it can read 0

@@ -71,6 +71,12 @@ module tpg_replay (
     wire        ack_ignore   = ack_valid & ~rst & ~ack_in_range;
     wire        ack_frees    = ack_accept & (ack_distance != 12'd0);
 
+    // An Ack or Nak of the last sent TLP frees every TLP. A replay that
+    // starts in its cycle must see the buffer empty, because the Ack is
+    // taken first.
+    wire        ack_frees_all = ack_valid & ((next_seq + ~ack_seq) == 12'd0);
+    wire        left_to_send  = has_unacked & ~ack_frees_all;
+
     always @(posedge clk) begin
         if (rst)
             freed_entries <= 9'd0;
@@ -317,7 +323,7 @@ module tpg_replay (
         if (rst)
             stat_replay <= 1'b0;
         else if (start_now)
-            stat_replay <= has_unacked;
+            stat_replay <= left_to_send;
         else if (finished)
             stat_replay <= 1'b0;
     end
@@ -438,7 +444,7 @@ module tpg_replay (
             ackd_seq <= ack_seq;
     end
 
-    wire replay_counted = begin_now & replay_request & has_unacked;
+    wire replay_counted = begin_now & replay_request & left_to_send;
 
     always @(posedge ack_clk) begin
         if (rst | cmd_clear_counts) begin
