@@ -15,10 +15,10 @@ formats and registers are given in the Lakeshore-TPG Interface, and the
 derivations of floorplan and budgets in the Lakeshore-TPG Specification.
 
 Unless a figure names another record, it was measured on the layout of
-tpg in the clean-checkout sign-off of release 3.0 (commit f3f2b67, record
-R31), which later commits rebuild byte for byte. It has 70,957 synthesized
-cells and 89,727 cells after routing, 1,552 spare cells among them, none
-in use. Section 12 gives the figures of the tall derivative.
+tpg of release 3.1, laid out from synthesis of commit 06264ad in a clean
+checkout, whose views commit 666151f brings in (record R34). It has 70,726
+synthesized cells and 90,072 cells after routing, 1,648 spare cells among
+them, none in use. Section 12 gives the figures of the tall derivative.
 
 1 Outline and layers
 ====================
@@ -86,20 +86,20 @@ no asynchronous reset, so the source clocks must follow the rules below
 Core reset ends with clk_g2 selected, Gen1 on and CONTROL.link_ready low.
 A switch stops core_clk and tx_clk for a few cycles of each source, and
 the Lakeshore-TPG Interface allows a pause of less than 10 ns. The longest
-tx_clk period measured was 4.35 ns at SS and 4.20 ns at FF.
+tx_clk period measured was 4.41 ns at SS and 4.24 ns at FF.
 
 The rate switch was simulated on the routed netlist with layout delays,
 in two runs at each corner, each with at least 100 switches each way at
 random phase, core resets at random phase and a stream of 256-byte writes.
-Every run checked 22,994 to 23,805 beats and none was lost or repeated.
+Every run checked 22,981 to 23,799 beats and none was lost or repeated.
 The table below gives the shortest high or low phase in ps, against the
 limit of 280 ps.
 
 ====== ====================== ====================
 Corner Core clock mux output  tx_clk at the port
 ====== ====================== ====================
-SS     304                    295
-FF     311                    304
+SS     303                    293
+FF     311                    306
 ====== ====================== ====================
 
 2.3 Forwarded clock
@@ -126,23 +126,23 @@ M5 to M7, and one tree below the mux serves both rates. Each SRAM's clock
 pin sits behind its own clock gate and a buffer, which the tree builder
 taps early so that the pin keeps its place among the registers. The table
 below gives the project's clock check in ps. The core_clk skew covers all
-12,796 sinks (gated and free flip-flops, the spare flip-flops on core_clk
+12,808 sinks (gated and free flip-flops, the spare flip-flops on core_clk
 and the 30 gated SRAM clock pins) in both rate modes.
 
 =================================== ======== ======== ==========
 Figure                              SS       FF       Limit
 =================================== ======== ======== ==========
-core_clk insertion from clk_g3      330.2    215.6    < 380
-core_clk insertion from clk_g2      328.5    214.7    < 380
-core_clk skew, every sink           41.0     33.9     < 60
-macro clock lead                    19.9     14.9     <= 25
-cap_clk insertion                   237.7    161.6    < 380
-cap_clk skew                        16.1     13.1     < 60
+core_clk insertion from clk_g3      330.2    212.3    < 380
+core_clk insertion from clk_g2      330.0    212.3    < 380
+core_clk skew, every sink           42.2     30.6     < 60
+macro clock lead                    15.6     11.8     <= 25
+cap_clk insertion                   238.2    163.2    < 380
+cap_clk skew                        25.9     21.3     < 60
 =================================== ======== ======== ==========
 
 The tree is balanced to the gated macro pins, whose gate and buffer take
-about 55 ps at SS. The SRAM clock pins lead the mean flip-flop by 19.9 ps
-and lag it by up to 21.1 ps at SS, which the skew covers.
+about 55 ps at SS. The SRAM clock pins lead the mean flip-flop by 15.6 ps
+and lag it by up to 16.7 ps at SS, which the skew covers.
 
 3 Resets
 ========
@@ -186,7 +186,7 @@ frame word for ring_rst_n) are taken. No TLP is sent after core reset
 until CONTROL.link_ready is set over the ring. core_rst_n reaches tx_valid
 through a gate, and that path is bounded at 625 ps together with the
 output budget of tx_valid, which leaves 175 ps inside the block in gen2
-(record R04). Its worst slack is +23.5 ps at SS in gen2.
+(record R04). Its worst slack is +27.6 ps at SS in gen2.
 
 test_mode and scan_en must be low in functional operation. While
 test_mode is high the reset synchronizers are bypassed, so the two reset
@@ -230,9 +230,11 @@ Every input is driven by BUFx4_ASAP7_75t_R and every output is loaded with
 
 A link output meets hold when it changes no earlier than tx_clk at the pin,
 and an input when its path is longer than the lead of tx_clk over its
-register clock. The thinnest paths are the rx_cpld_limit[11] input into
-the credit gate (+8.0 ps setup, gen3 at SS) and the capture input
-cap_in_data[219] in shift (+12.9 ps hold at FF).
+register clock. The thinnest port paths are the rx_cplh_limit[2] input
+into the credit gate (+13.3 ps setup, gen3 at SS) and the capture input
+cap_in_data[161] in shift (+13.7 ps hold at FF). Inside the block the worst
+setup path runs from a stream engine's beat count into the arbiter
+(+8.7 ps, gen3 at SS).
 
 5 Pins
 ======
@@ -256,11 +258,11 @@ west   M4    tx_ready, rx_ph_limit, rx_nph_limit,          97    72.588 to 114.0
 west   M4    cap_clk                                       1     121.308
 west   M4    cap_in_data                                   272   129.228 to 194.268 0.240
 east   M4    cap_out_data                                  272   129.228 to 194.268 0.240
-north  M5    ring_in_data, ring_in_frame, ring_clk,        36    198.156 to 260.316 1.776
+north  M5    ring_in_data, ring_in_frame, ring_clk,        36    197.820 to 259.980 1.776
              ring_rst_n, ring_out_frame, ring_out_data
-south  M5    core_rst_n, scan_in, scan_en, test_mode       19    14.652 to 63.900   2.736
-south  M5    clk_g2, clk_g3, scan_clk                      3     197.580 to 199.500 0.960
-south  M5    scan_out                                      16    263.676 to 312.636 3.264
+south  M5    core_rst_n, scan_in, scan_en, test_mode       19    14.604 to 63.852   2.736
+south  M5    clk_g2, clk_g3, scan_clk                      3     190.524 to 192.444 0.960
+south  M5    scan_out                                      16    263.292 to 312.252 3.264
 ====== ===== ============================================= ===== ================== =====
 
 The edges hold 551 pins (west), 272 (east), 36 (north) and 38 (south).
@@ -322,7 +324,7 @@ to 205.209 um.
 7.2 Current
 -----------
 
-The sign-off power of the sustained workload (gen3, TT) is 168.7 mW. On
+The sign-off power of the sustained workload (gen3, TT) is 170.2 mW. On
 the release 2.0 layout it was 168.0 mW, of which the SRAMs took 148.3 mW:
 the specification's 142 mW, 2.4 mW at their gated clock pins and 3.9 mW of
 Liberty leakage (records R26 and R27), and 270.3 mW before the SRAM clocks
@@ -330,7 +332,7 @@ were gated. The SRAMs' share rests on
 their typical-only views and the specification's macro power, so it is an
 estimate. The kit's typical supply is 0.7 V, the nominal voltage of its TT
 libraries, and the IR figures use the same supply. Each rail therefore
-carries 168.7 mW / 0.7 V = 240.9 mA at the workload, into the block on VDD
+carries 170.2 mW / 0.7 V = 243.1 mA at the workload, into the block on VDD
 and back on VSS, of which 211.9 mA is the SRAMs' share. Traffic that
 accesses the SRAMs more often than the workload draws more, up to about
 4.3 mW more for each SRAM clocked in every cycle at 1.6 GHz.
@@ -346,34 +348,37 @@ also fed at points on the M7 straps, on every strap or on every second one
 (21.6 um apart in x), in rows at a pitch P along the strap, with the VSS
 rows half a pitch from the VDD rows. The table below gives the drop of
 each pattern at the workload's power, on release 1.3 (270.3 mW, record
-R23), on release 2.0 (168.0 mW, record R27) and on release 3.0
-(168.7 mW, record R33). The patterns of every strap were not run again
-after release 1.3.
+R23), on release 2.0 (168.0 mW, record R27), on release 3.0 (168.7 mW,
+record R33) and on release 3.1 (170.2 mW, record R34). The patterns of
+every strap were not run again after release 1.3.
 
-====================================== =========== =========== =========== ========
-Feed points                            Release 1.3 Release 2.0 Release 3.0 Points
-                                       VDD / VSS   VDD / VSS   VDD / VSS   a rail
-====================================== =========== =========== =========== ========
-every strap, full length (sign-off)    1.72/1.24%  1.11/1.12%  1.03/1.30%  30 pins
-every second strap, rows 21.6 um       3.23/2.71%  1.93/1.93%  1.91/2.17%  135
-every second strap, rows 10.8 um       2.91/2.01%  1.77/1.59%  1.72/1.81%  285
-every strap, rows 21.6 um              2.18/2.02%  --          --          270
-every strap, rows 10.8 um              2.00/1.43%  --          --          570
-====================================== =========== =========== =========== ========
+====================================== =========== =========== =========== =========== ========
+Feed points                            Release 1.3 Release 2.0 Release 3.0 Release 3.1 Points
+                                       VDD / VSS   VDD / VSS   VDD / VSS   VDD / VSS   a rail
+====================================== =========== =========== =========== =========== ========
+every strap, full length (sign-off)    1.72/1.24%  1.11/1.12%  1.03/1.30%  1.11/1.63%  30 pins
+every second strap, rows 21.6 um       3.23/2.71%  1.93/1.93%  1.91/2.17%  1.98/2.52%  135
+every second strap, rows 10.8 um       2.91/2.01%  1.77/1.59%  1.72/1.81%  1.81/2.14%  285
+every strap, rows 21.6 um              2.18/2.02%  --          --          --          270
+every strap, rows 10.8 um              2.00/1.43%  --          --          --          570
+====================================== =========== =========== =========== =========== ========
 
 On release 3.0 both fed patterns peak near (82.7, 82.2 um), on VDD at a
 cell of the logic and on VSS at a clock buffer of the core tree, where
 release 2.0 peaked on VDD at a clock buffer in the replay wall's first
 channel (38.9, 72.6 um). The drop fell with the current, from 386.1 mA a
 rail on release 1.3 to 240.0 mA on release 2.0 and 240.9 mA on release
-3.0.
+3.0. Release 3.1 draws 243.1 mA. Both of its patterns peak near
+(82.6, 88.2 um), on VDD at a cell of the logic and on VSS at a clock
+buffer of the core tree. Its drop on VSS rose from 1.30% to 1.63% with
+the default feed and from 2.17% to 2.52% with the chip feed.
 
 The block therefore now requires of the chip grid a feed point on every
 second M7 strap of each rail (21.6 um apart in x), in rows at most 21.6 um
-apart along the strap: 1.91% on VDD and 2.17% on VSS at the workload's
-power on release 3.0. This relaxes the rows of 10.8 um that release 1.3
-required, and leaves 0.83% of the supply for traffic that draws more than
-the workload.
+apart along the strap: 1.98% on VDD and 2.52% on VSS at the workload's
+power on release 3.1 (1.91% and 2.17% on release 3.0). This relaxes the
+rows of 10.8 um that release 1.3 required, and leaves 0.48% of the supply
+for traffic that draws more than the workload.
 ``signoff/tpg_feed_coarse.toml`` holds this pattern, and
 ``signoff/tpg_feed.toml`` the older one, for the sign-off's power and ir
 groups. The drop in the chip's own M8, M9 and bumps is not in these
@@ -391,13 +396,13 @@ has one chain and the rest go to core_clk, which holds 12 of the 16, so
 the other four hold the flip-flops of cap_clk, ring_clk and the core clock
 mux. Chains of one domain are cut to about equal length. The table below
 gives the chains of the release layout, as the stitching step counts them.
-They include the 194 spare flip-flops of section 10, 190 on core_clk and
+They include the 206 spare flip-flops of section 10, 202 on core_clk and
 four on ring_clk. The scan shift simulation shifts through all of them.
 
 ==================== ====== ==========================
 Domain               Chains Flip-flops in each chain
 ==================== ====== ==========================
-core_clk             12     1,063 or 1,064
+core_clk             12     1,064 or 1,065
 cap_clk              1      544
 ring_clk             1      355
 clk_g2 (mux)         1      11
@@ -426,7 +431,7 @@ The hand-off for test is
 therefore the scan netlist, the 16 chains with their order, length and
 polarity (the SCANCHAINS file and the chain walk), the scan ports and the
 shift constraints, from which the chip team generates the patterns. Since
-release 3.0 is a new layout, patterns of earlier releases do not apply.
+release 3.1 is a new layout, patterns of earlier releases do not apply.
 
 9 Hand-off views
 ================
@@ -484,12 +489,12 @@ six pass.
 Mode   Corner Ports Worst port       Check Difference Share  Period
                                            (ps)       (%)    (ps)
 ====== ====== ===== ================ ===== ========== ====== =======
-gen3   SS       889 scan_out[2]      setup       9.12   1.46     625
-gen3   FF       889 rx_ack_seq[11]   hold        5.80   0.93     625
-gen2   SS       889 cap_in_data[193] setup      15.45   1.24    1250
-gen2   FF       889 rx_trigger[1]    hold        6.01   0.60    1000
-shift  SS       890 scan_out[8]      setup      25.25   0.25   10000
-shift  FF       890 scan_out[3]      setup      10.29   0.10   10000
+gen3   SS       889 cap_in_data[269] setup      17.50   1.40    1250
+gen3   FF       889 rx_cpld_limit[7] hold        5.19   0.83     625
+gen2   SS       889 cap_in_data[269] setup      17.50   1.40    1250
+gen2   FF       889 rx_cpld_limit[7] hold        6.57   0.66    1000
+shift  SS       890 scan_out[14]     setup      24.68   0.25   10000
+shift  FF       890 tx_data[46]      setup      15.10   0.15   10000
 ====== ====== ===== ================ ===== ========== ====== =======
 
 The difference comes mostly from the wire between a port and its first
@@ -501,7 +506,7 @@ keep a hold margin of 2% of the period on tx_ready and rx_*.
 10 Spare cells and metal-only changes
 =====================================
 
-The layout holds 97 clusters of spare cells for functional fixes made in
+The layout holds 103 clusters of spare cells for functional fixes made in
 metal only after the base masks (Lakeshore-TPG Specification, section
 5.4). Each cluster has the cells below; their inputs are tied low through
 three TIELOx1 cells of the cluster and their outputs are open, but for the
@@ -526,13 +531,13 @@ dff   SDFHx1_ASAP7_75t_R   2     D tied low, CLK on core_clk (ring_clk in the ri
 icg   ICGx2_ASAP7_75t_SL   1     ENA tied low, CLK as dff, SE on scan_en, GCLK open
 ===== ==================== ===== ==================================================
 
-The release layout has 1,552 spares and 291 tie cells: 47 clusters on a
+The release layout has 1,648 spares and 309 tie cells: 47 clusters on a
 27 um grid over the standard-cell area, two in each of the ring node,
-credit gate, arbiter, tag manager and replay control, and 40 more in the
-channels between macros, so that every logic cell lies within 30 um of a
-spare of every kind (29.7 um at worst). ``doc/tpg_spares.txt``
-lists each cluster with its position and kinds; the routed picture of the
-README marks them. The spare flip-flops count in the scan chains of
+credit gate, arbiter, tag manager and replay control, and 46 more added
+for reach, most of them in the channels between macros, so that every
+logic cell lies within 30 um of a spare of every kind (28.3 um at worst).
+``doc/tpg_spares.txt`` lists each cluster with its position and kinds; the
+routed picture of the README marks them. The spare flip-flops count in the scan chains of
 section 8 and in the clock figures of section 2.4.
 
 A metal-only change reconnects spare pins, removes the wires of the nets
@@ -567,13 +572,13 @@ The items below are open.
 * The chip-grid feed of section 7.3 is not a locked check. Only static
   drop was analysed.
 * Setup and hold are met but thin (section 4).
-* No test patterns are made for release 3.0, and capture in scan mode is
+* No test patterns are made for release 3.1, and capture in scan mode is
   outside the project's checks (section 8).
 * The detailed route follows guides of a global route with no gcell edge
   over the adjusted capacity. The layout tool's own global route, which
-  times the repairs of that stage, reports 30 such edges on tpg and 32 on
-  tpg_tall (record R31), so
-  an ECO that relies on that router's global route sees them again.
+  times the repairs of that stage, reports 66 such edges on tpg and 9 on
+  tpg_tall, and 50 and 3 after the repairs (record R34), so an ECO that
+  relies on that router's global route sees them again.
 * The power of section 7.2 is that of a posted-write workload that keeps
   the pipeline busy in about 27% of its cycles. Traffic with reads or
   back-to-back beats clocks the SRAMs more often and draws more.
@@ -591,8 +596,9 @@ tpg_tall is the same block, with the same ports, function, constraints and
 views, laid out in a tall outline for a slot whose long side faces the
 link layer (Lakeshore-TPG Specification, section 11). Sections 1 to 11
 hold for it except where this section differs. Its figures were measured
-on the layout of the clean-checkout sign-off of release 3.0 (commit
-6a0cbe9, record R31), and its views are in ``views/tall/``.
+on the layout of release 3.1, laid out from synthesis of commit 06264ad in
+a clean checkout (record R34). Its views, committed in 666151f, are in
+``views/tall/``.
 
 12.1 Outline
 ------------
@@ -647,7 +653,7 @@ band.
 clk_g3, clk_g2 and scan_clk stand on the south edge at x = 108.108 to
 110.028 um, in the channel between the replay wall and the
 outstanding-request table, below the core clock mux. The mux stands 50 um
-south of the centroid of its sinks, at (109.1, 107.6) um, beside the ring
+south of the centroid of its sinks, at (109.1, 106.1) um, beside the ring
 clock's test multiplexer, so that scan_clk reaches both at once in shift.
 The tree figures of section 2.4 are, for tpg_tall, those of the table
 below (own clock check, extracted parasitics).
@@ -655,10 +661,10 @@ below (own clock check, extracted parasitics).
 =============================================== ============= =============
 Figure                                          SS            FF
 =============================================== ============= =============
-core_clk insertion from clk_g3 / clk_g2         354.1 / 354.0 240.3 / 238.8
-core_clk skew over 12,798 sinks                 38.6          33.1
-macro clock lead                                10.9          9.3
-cap_clk insertion / skew                        229.5 / 14.7  156.9 / 14.7
+core_clk insertion from clk_g3 / clk_g2         342.9 / 343.7 233.6 / 233.4
+core_clk skew over 12,798 sinks                 31.0          25.9
+macro clock lead                                17.2          10.4
+cap_clk insertion / skew                        232.4 / 17.4  161.3 / 14.8
 =============================================== ============= =============
 
 12.4 Power and feed
@@ -670,15 +676,15 @@ each VSS strap 0.672 um west of its VDD strap, and both run from
 y = 2.151 to 304.569 um. The extra M6 pair stands 1.2 um inside the
 core's north edge.
 
-The sign-off power of the workload (TT) is 168.9 mW at Gen3 and
-165.3 mW at Gen2 with core_clk held on clk_g2. Each rail therefore carries
-168.85 mW / 0.7 V = 241.2 mA at the workload. With the default feed over every M7 strap the
-static drop is 1.32% on VDD and 1.35% on VSS. Fed as section 7.3 requires
-of tpg, at every second M7 strap of each rail (21.6 um apart in x) in rows
-21.6 um apart along the strap (140 points a rail,
-``signoff/tpg_tall_feed.toml``), the release 3.0 layout gives 2.44% on
-VDD and 2.54% on VSS (record R33; 2.03% and 2.20% on release 2.1), which
-leaves 0.46% of the supply for traffic that draws more than the
+The sign-off power of the workload (TT) is 167.9 mW at Gen3 and
+164.5 mW at Gen2 with core_clk held on clk_g2. Each rail therefore carries
+167.88 mW / 0.7 V = 239.8 mA at the workload. With the default feed over
+every M7 strap the static drop is 1.02% on VDD and 1.06% on VSS. Fed as
+section 7.3 requires of tpg, at every second M7 strap of each rail
+(21.6 um apart in x) in rows 21.6 um apart along the strap (140 points a
+rail, ``signoff/tpg_tall_feed.toml``), the release 3.1 layout gives 2.04%
+on VDD and 2.15% on VSS (record R34; 2.44% and 2.54% on release 3.0),
+which leaves 0.85% of the supply for traffic that draws more than the
 workload. tpg_tall requires the same pattern of the chip grid. The drop in the
 chip's own M8, M9 and bumps adds to these figures.
 
@@ -689,8 +695,8 @@ The clusters of section 10 stand on tpg_tall's own grid and channels, and
 their planning also counts the free rows, because the repairs after
 placement put buffers into rows that were empty when the clusters were
 planned. The layout has 98 clusters (58 on the grid, 10 in the units, 30
-added for reach) with 1,568 spares and 294 tie cells, 1.78% of its 88,147
+added for reach) with 1,568 spares and 294 tie cells, 1.79% of its 87,781
 logic cells, and every logic cell lies within 30 um of a spare of every
-kind (27.4 um at worst). ``doc/tpg_tall_spares.txt`` lists them, and no
+kind (28.9 um at worst). ``doc/tpg_tall_spares.txt`` lists them, and no
 spare is in use.
 

@@ -14,7 +14,7 @@ credits, sent to the link layer one 128-bit beat per core_clk cycle and
 kept in a replay buffer until it is acknowledged.
 
 The block is built flat in ASAP7 at 1.6 GHz and signed off as the single
-level tpg, with the top module tpg_top. Its synthesized netlist has 71,579
+level tpg, with the top module tpg_top. Its synthesized netlist has 70,726
 cells and 30 SRAM macros (section 1.1). Ports, formats, registers and the outcome of requests that
 meet are given in the Lakeshore-TPG Interface.
 
@@ -61,7 +61,7 @@ tpg_clock_gate, tpg_clock_mux2, tpg_clock_or, tpg_sync, tpg_reset_sync).
 --------
 
 The plan estimated about 80,000 cells at 16 streams. The table below gives
-the synthesized size at 16 streams with clock gating (record R31). The
+the synthesized size at 16 streams with clock gating (record R34). The
 flow's netlist is flat, and its cells lose their unit once synthesis
 optimizes across the borders, so each unit is measured in a synthesis of
 the same RTL, script and constraints that keeps the units apart (``make
@@ -76,23 +76,23 @@ ring node                 tpg_ring          1      2,754             2,754
 capture path              tpg_capture       1      1,088             1,088
 front end, between units  tpg_frontend      1         81                81
 script engine             tpg_script        1      2,300       4     2,300
-stream engine             tpg_stream       16      1,852            29,632
-arbiter                   tpg_arb           1      4,299             4,299
-crossbar                  tpg_xbar          1      8,860       8     8,860
+stream engine             tpg_stream       16      1,841            29,456
+arbiter                   tpg_arb           1      4,276             4,276
+crossbar                  tpg_xbar          1      8,894       8     8,894
 tag manager               tpg_tags          1      9,835       1     9,835
-back end, between units   tpg_backend       1      2,127             2,127
-ECRC                      tpg_ecrc          1      2,816             2,816
-LCRC                      tpg_lcrc          1      3,413             3,413
-credit gate               tpg_credit        1      1,486             1,486
-replay buffer             tpg_replay        1      3,698      17     3,698
+back end, between units   tpg_backend       1      2,110             2,110
+ECRC                      tpg_ecrc          1      2,829             2,829
+LCRC                      tpg_lcrc          1      3,417             3,417
+credit gate               tpg_credit        1      1,502             1,502
+replay buffer             tpg_replay        1      3,767      17     3,767
 transmit port             tpg_txport        1      1,114             1,114
 top, between units        tpg_top           1         18                18
-all units                                                     30    73,362
-flat netlist              tpg_top                                   70,957
+all units                                                     30    73,508
+flat netlist              tpg_top                                   70,726
 ========================= ============ ====== ========== ======= =========
 
-The flat netlist that the flow lays out has 70,957 cells and 30 SRAMs,
-3.3% fewer than the units apart. It lies 11% below the estimate of about
+The flat netlist that the flow lays out has 70,726 cells and 30 SRAMs,
+3.8% fewer than the units apart. It lies 12% below the estimate of about
 80,000, because the clock gating of section 4.5 took the hold multiplexers
 out of the gated groups (record R16). The tag manager's 256-bit map of the
 tags taken in the running epoch and its pointer search (section 3.2) take
@@ -506,27 +506,27 @@ as below.
 
 The core is 326 x 204 um (66,504 um2), and the same rule is applied again
 to the synthesized area by the flow's outline step. The table below gives
-the outline as built in release 3.0 (record R31), measured by
+the outline as built in release 3.1 (record R34), measured by
 ``scripts/utilization.py`` on the DEF of each stage. Utilization counts
 cells, taps and macros over the core; fill and decap cells are left out.
 
 ============================ ===================================================
-Item                         Release 3.0
+Item                         Release 3.1
 ============================ ===================================================
-synthesized cell area        11,048.6 um2 with the scan flip-flops, 70,957 cells
+synthesized cell area        11,031.8 um2 with the scan flip-flops, 70,726 cells
 core                         322.704 x 203.04 um, 65,522 um2, 1.59:1
 die                          327.024 x 207.36 um, 67,812 um2 (goal 69,100 um2)
-utilization, floorplan       61.9%
-utilization, placed          63.3%, with the spare and tie cells
-utilization, routed          64.6%
-standard cells outside the   31.3% at the floorplan, 36.2% routed
+utilization, floorplan       61.8%
+utilization, placed          63.4%, with the spare and tie cells
+utilization, routed          64.9%
+standard cells outside the   31.3% at the floorplan, 36.8% routed
 macros
 ============================ ===================================================
 
 Releases 1.2 to 2.1 had a core of 323.136 x 203.04 um, from 71,362 and
 71,579 synthesized cells at 18 streams (records R22 and R26).
 
-Macros cover 44% of the core. The standard cells fill 36% of the rest
+Macros cover 44% of the core. The standard cells fill 37% of the rest
 after the clock trees, repairs and hold buffers, which leaves room for
 the pin channels and the capture-bus repeaters.
 
@@ -633,9 +633,9 @@ icg     ICGx2_ASAP7_75t_SL   1     the clock gate of tpg_clock_gate, for a gated
 ======= ==================== ===== =====================================================
 
 Sixteen spares and three TIELOx1 tie cells make a cluster, 2.4 um2 and 8.9
-um of row. The tpg layout of release 3.0 has 97 clusters (47 on the grid,
-10 in the units, 40 added for reach): 1,552 spares and 291 tie cells,
-1.77% of its 87,863 logic cells (record R31). Each tie cell holds about ten of the cluster's 29 tied inputs.
+um of row. The tpg layout of release 3.1 has 103 clusters (47 on the grid,
+10 in the units, 46 added for reach): 1,648 spares and 309 tie cells,
+1.87% of its 88,094 logic cells (record R34). Each tie cell holds about ten of the cluster's 29 tied inputs.
 The kinds, counts and pins are kept in flow/spare_mix.txt, which the flow
 and the spare check both read.
 
@@ -681,7 +681,7 @@ domain with the rest, SE on scan_en, and the spare clock gate's SE is on
 the test enable of the design's clock gates. A flip-flop taken into use is
 then scanned and observed as it stands, and a used clock gate passes the
 clock in shift, as the design's do. The chains grow by the spare
-flip-flops, about 12 each.
+flip-flops, about 13 each.
 
 Checks. scripts/check_spares.py lists the spares of the routed DEF by
 cluster and kind, and checks that each cluster has the whole mix, that
@@ -1018,6 +1018,8 @@ released layout, takes spares into use by a script on it, and is judged by
 the sign-off's frozen group against that database. Release 3.0 is a new
 layout of both levels, for the repairs of the completion timeout and of
 the eligibility margin and for the stream count of 16 (record R31).
+Release 3.1 lays out both levels again, for the repair of the replay count
+when an Ack frees every TLP in the cycle of a replay start (record R34).
 
 9.1 Change E1: replay-number rollover
 -------------------------------------
@@ -1158,10 +1160,11 @@ three levels that section 4.5 allows a gate high in the tree. The macro
 gates are leaf gates. The gate and the buffer that the tree builder puts
 after it to drive the 25 fF clock pin take about 55 ps at SS, so the gate's
 clock arrives about 90 ps before the registers' and its enable has less
-time than ce_in has to the macro pin. In the release layout every gating
-check of the SRAM gates keeps at least 33.8 ps of setup at gen3 SS,
-against 14.5 ps for the block's worst path, so no store needs a coarser
-registered condition (record R26).
+time than ce_in has to the macro pin. In the release 3.1 layout every
+gating check of the SRAM gates keeps at least 60.4 ps of setup at gen3 SS,
+against 8.7 ps for the block's worst path, so no store needs a coarser
+registered condition (record R34). On release 2.0 the least was 33.8 ps
+(record R26).
 
 Two gates could serve the two macros of a replay bank, which are always
 accessed together. One gate a macro is kept because it sits beside its
@@ -1277,8 +1280,9 @@ macros' views, which does not depend on ce_in. A macro whose view charged
 less while disabled would give a smaller saving. The parts that do not
 depend on it fell by 0.33 mW. With every macro clock gated, what is left
 above the given 142 mW and the macros' leakage is the logic, of which the
-open lever of section 10.4 could take about 3 mW more. The new layout of
-release 3.0 draws 168.66 mW in the same workload (record R31).
+open lever of section 10.4 could take about 3 mW more. The layout of
+release 3.0 drew 168.66 mW in the same workload (record R31), and that of
+release 3.1 draws 170.18 mW (record R34).
 
 11 Derivative tpg_tall
 ======================
@@ -1300,8 +1304,8 @@ the die origin unless they are marked as core coordinates.
 
 The outline follows from the same starting utilization of 62% and the
 synthesized area of release 2.0 (11,269.0 um2 of cells and 29,143.0 um2 of
-macros), with a core of width to height 1:1.4. Release 3.0's netlist
-(11,048.6 um2 of cells) gets the same core from the outline step, whose
+macros), with a core of width to height 1:1.4. Release 3.1's netlist
+(11,031.8 um2 of cells) gets the same core from the outline step, whose
 macro plan needs 215.8 x 297.0 um of it. The table below gives the
 outline as the flow's outline step builds it.
 
@@ -1418,8 +1422,8 @@ upset the balance of the ring and core trees in shift (record R28).
 
 The table below gives the split of section 6.3 for this outline, in ps
 at SS, as measured on the routed layout of release 2.1 (record R30). On
-release 3.0 the latest sinks are at 354.1 ps (core_clk) and 229.5 ps
-(cap_clk), 25.9 ps inside the limit (record R31). The source segment
+release 3.1 the latest sinks are at 343.7 ps (core_clk, from clk_g2) and
+232.4 ps (cap_clk), 36.3 ps inside the limit (record R34). The source segment
 is the clock arrival at the flip-flops of the clk_g2 domain beside the
 mux, and the mux figure is that of the plan.
 
@@ -1443,10 +1447,11 @@ widths and the extra M6 pair at the north edge follow the new core. The
 chip feed pattern of tpg, a feed point on every second M7 strap of each
 rail in rows 21.6 um apart, gave 2.03% on VDD and 2.20% on VSS on the
 tall layout of release 2.1, and is required of the chip grid for tpg_tall
-too (integration notes, section 12.4). On release 3.0 the default feed
-gives 1.32% and 1.35%, and the chip feed 2.44% and 2.54%. Spare clusters
+too (integration notes, section 12.4). On release 3.1 the default feed
+gives 1.02% and 1.06%, and the chip feed 2.04% and 2.15% (record R34).
+Spare clusters
 follow the rule of section 5.4, and the plan also counts a point every
 3 um of free standard-cell area, because the repairs after placement put
 buffers into rows that were empty when the clusters were planned: 1,568
-spares in 98 clusters, 1.78% of 88,147 logic cells, every logic cell
-within 30 um of each kind (record R31).
+spares in 98 clusters, 1.79% of 87,781 logic cells, every logic cell
+within 30 um of each kind (record R34).

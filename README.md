@@ -13,11 +13,11 @@ wide outline (1.6:1), and the derivative `tpg_tall`, in a tall outline
 
 ![Routed layout: SRAMs and clock nets](doc/images/tpg_layout.png)
 
-The picture shows the routed layout of release 3.0 with its clock nets:
+The picture shows the routed layout of release 3.1 with its clock nets:
 the replay wall of 16 SRAMs in the west, the north row of pattern and
 script stores, the last pattern pair, the replay index and the
 outstanding-request table on the south edge, with a white square on each
-spare-cell cluster. It is the layout of commit f3f2b67, which the later
+spare-cell cluster. It is the layout of commit 06264ad, which the later
 commits rebuild byte for byte. `make
 layout-picture` draws it from the routed DEF, and `make layout-picture
 LEVEL=tpg_tall` draws that of tpg_tall
@@ -26,40 +26,40 @@ LEVEL=tpg_tall` draws that of tpg_tall
 ## Targets and results
 
 The table gives each target of the specification against the figures of
-both levels in release 3.0. tpg is measured in the clean-checkout run of
-commit f3f2b67 and tpg_tall in that of commit 6a0cbe9 (record R31), whose
-layouts the later commits rebuild byte for byte. Release 2.1's figures
-stand in brackets where they moved. A row that names another source was
+both levels in release 3.1. Both levels are measured in the clean-checkout
+runs of commit 06264ad (record R34), whose layouts the later commits
+rebuild byte for byte. Release 3.0's figures stand in brackets where they
+moved. A row that names another source was
 measured there on the same layout.
 
 | Target (specification) | Limit | tpg | tpg_tall | Source |
 |---|---|---|---|---|
-| Power, sustained workload (TT), gen3 / gen2 | <= 200 mW | 168.66 mW (168.01) / 165.31 mW (164.77) | 168.85 mW (167.65) / 165.32 mW (164.34) | sign-off `power`; gen2 by `make power-gen2` |
-| Setup, every mode at SS with 5% OCV | >= 0 | +8.0 ps gen3 (+14.5), rx_cpld_limit[11] into the credit gate; +12.2 ps gen2 (+15.4) | +9.7 ps gen3 (+10.6), tx_ready into the transmit output register; +10.1 ps gen2 (+15.8), core_rst_n to tx_valid | sign-off `slack` |
-| Hold, every mode at SS and FF | >= 0 | +5.3 ps (+4.1) | +6.5 ps (+5.5) | sign-off `slack` |
+| Power, sustained workload (TT), gen3 / gen2 | <= 200 mW | 170.18 mW (168.66) / 166.64 mW (165.31) | 167.88 mW (168.85) / 164.49 mW (165.32) | sign-off `power`; gen2 by `make power-gen2` |
+| Setup, every mode at SS with 5% OCV | >= 0 | +8.7 ps gen3 (+8.0), a stream engine's beat count into the arbiter's beat room; +15.6 ps gen2 (+12.2) | +16.1 ps gen3 (+9.7), the same class of path; +20.2 ps gen2 (+10.1), and +22.5 ps on core_rst_n to tx_valid | sign-off `slack` |
+| Hold, every mode at SS and FF | >= 0 | +6.6 ps (+5.3) | +7.0 ps (+6.5) | sign-off `slack` |
 | Uncertainty setup / hold | 3% / 10 ps | as limited | as limited | sign-off `sdc` |
-| core_clk insertion from clk_g3 / clk_g2 (SS) | < 380 ps | 330.2 / 328.5 ps (355.9 / 355.1) | 354.1 / 354.0 ps (345.6 / 346.0) | own clock check |
-| core_clk skew, every sink incl. gated flip-flops, gated SRAM clock pins and spare flip-flops, both rate modes | < 60 ps | 41.0 ps at SS (46.3), 33.9 ps at FF (39.8) | 38.6 ps at SS (36.5), 33.1 ps at FF (35.4) | own clock check |
-| Macro clock lead | <= 25 ps | 19.9 ps (8.3) | 10.9 ps (12.7) | own clock check |
-| cap_clk insertion / skew (SS) | < 380 / < 60 ps | 237.7 / 16.1 ps (236.4 / 18.3) | 229.5 / 14.7 ps (217.8 / 19.2) | own clock check |
+| core_clk insertion from clk_g3 / clk_g2 (SS) | < 380 ps | 330.2 / 330.0 ps (330.2 / 328.5) | 342.9 / 343.7 ps (354.1 / 354.0) | own clock check |
+| core_clk skew, every sink incl. gated flip-flops, gated SRAM clock pins and spare flip-flops, both rate modes | < 60 ps | 42.2 ps at SS (41.0), 30.6 ps at FF (33.9) | 31.0 ps at SS (38.6), 25.9 ps at FF (33.1) | own clock check |
+| Macro clock lead | <= 25 ps | 15.6 ps (19.9) | 17.2 ps (10.9) | own clock check |
+| cap_clk insertion / skew (SS) | < 380 / < 60 ps | 238.2 / 25.9 ps (237.7 / 16.1) | 232.4 / 17.4 ps (229.5 / 14.7) | own clock check |
 | Die area (goal), outline | <= 69,100 um2 | 67,812 um2, core 322.7 x 203.0 um (1.59:1) | 67,577 um2, die 220.32 x 306.72 um (1:1.392), core 216.0 x 302.4 um (1:1.400) | sign-off `goals`, floorplan check |
-| Utilization | 62% at the start | 61.9% at the floorplan, 64.6% routed | 62.1% at the floorplan, 64.9% routed | `scripts/utilization.py` |
+| Utilization | 62% at the start | 61.8% at the floorplan, 64.9% routed | 62.1% at the floorplan, 64.8% routed | `scripts/utilization.py` |
 | Routing layers | to M7 | signals M2 to M7, grid to M7 | the same | sign-off `routing`, floorplan check |
-| SLVT share | <= 28% | 16.7% of 89,727 cells (14.7%) | 16.7% of 90,030 cells (20.2%) | own SLVT check |
-| Static IR drop per rail | < 3% | 1.03% VDD, 1.30% VSS with the default feed; 1.91% / 2.17% with the chip feed of the integration notes | 1.32% VDD, 1.35% VSS with the default feed; 2.44% / 2.54% with the chip feed | sign-off `ir`, the chip feed with `signoff/tpg_feed_coarse.toml` and `signoff/tpg_tall_feed.toml` (record R33) |
+| SLVT share | <= 28% | 26.0% of 90,072 cells (16.7%) | 18.0% of 89,664 cells (16.7%) | own SLVT check |
+| Static IR drop per rail | < 3% | 1.11% VDD, 1.63% VSS with the default feed; 1.98% / 2.52% with the chip feed of the integration notes | 1.02% VDD, 1.06% VSS with the default feed; 2.04% / 2.15% with the chip feed | sign-off `ir`, the chip feed with `signoff/tpg_feed_coarse.toml` and `signoff/tpg_tall_feed.toml` (record R34) |
 | Inject trigger to first beat | <= 10 cycles | 9 | 9 | bench `inject` |
 | 256-byte write | 17 cycles | 17 | 17 | bench `workload` |
-| core_clk and tx_clk pulse | >= 280 ps | shortest 304 ps at the mux output and 295 ps at tx_clk (SS), 311 and 304 ps (FF), 318 ps at a gated SRAM clock pin, over 100 or more switches each way with core resets, no beat lost or repeated | shortest 301 ps at the mux output and 291 ps at tx_clk (SS), 308 and 301 ps (FF), 321 ps at a gated SRAM clock pin, no beat lost or repeated (two seeds at each corner) | `make rateswitch` |
-| Size | about 80,000 cells, 30 SRAMs | 70,957 synthesized cells at 16 streams (71,579 at 18), 30 SRAMs | the same netlist | sign-off `size` |
-| Spare cells | 1 to 2% of the logic cells, every logic cell within 30 um of each kind | 1,552 spares (1.77% of 87,863 logic cells) in 97 clusters, 29.7 um at worst, none in use | 1,568 spares (1.78% of 88,147) in 98 clusters, 27.4 um at worst, none in use | `make sparecheck` |
+| core_clk and tx_clk pulse | >= 280 ps | shortest 303 ps at the mux output and 293 ps at tx_clk (SS), 311 and 306 ps (FF), 317 ps at a gated SRAM clock pin, over 100 or more switches each way with core resets, no beat lost or repeated | shortest 301 ps at the mux output and 291 ps at tx_clk (SS), 310 and 307 ps (FF), 318 ps at a gated SRAM clock pin, no beat lost or repeated (two seeds at each corner) | `make rateswitch` |
+| Size | about 80,000 cells, 30 SRAMs | 70,726 synthesized cells at 16 streams, 30 SRAMs | the same netlist | sign-off `size` |
+| Spare cells | 1 to 2% of the logic cells, every logic cell within 30 um of each kind | 1,648 spares (1.87% of 88,094 logic cells) in 103 clusters, 28.3 um at worst, none in use | 1,568 spares (1.79% of 87,781) in 98 clusters, 28.9 um at worst, none in use | `make sparecheck` |
 | DRC, LVS, router faults | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 | sign-off, `make route` |
 | Coverage, lines / branches | 90% | 99.3% / 99.0% | 99.3% / 99.0% | sign-off `coverage` |
 | Mutants, all / control | 85% / 70% | 96.7% / 100% | 96.7% / 100% | sign-off `mutants` |
 | Equivalence | proved | layout = synthesis of the RTL (sign-off `equiv`, 6 of 6); layout = RTL (own check) | the same on its layout | sign-off `equiv`, `rtl`; `make equiv` |
-| Liberty views against flat timing | within 2% of the period | 1.46% worst (scan_out[2] setup, gen3 SS) (1.59%) | 1.20% worst (rx_trigger[3] hold, gen3 SS; cap_in_data[242] setup, gen2 SS) (1.15%) | `make viewcheck` |
-| Scan shift, 16 chains, and every SRAM clock pin at each shift edge | every chain flushes | longest 1,064 flip-flops, at SS and FF; 30 of 30 SRAM clock pins | longest 1,064 flip-flops, 30 of 30 SRAM clock pins, at SS and FF | `make scanshift` |
-| Reset from X, capture path | known outputs, two stages a bit | pass (capture path after the check took the repairs' copy of its clock multiplexer, record R31) | pass on its netlist | `make resetsim`, `make capcheck` |
-| Global route, edges over the adjusted capacity | 0 | 0 in the guides that the detailed route follows; the layout tool's own global route reports 30 | 0 in the guides; the layout tool's own reports 32 | `make route` |
+| Liberty views against flat timing | within 2% of the period | 1.40% worst (cap_in_data[269] setup, SS) (1.46%) | 1.28% worst (rx_pd_limit[4] hold, gen3 SS; cap_in_data[250] setup, gen2 SS) (1.20%) | `make viewcheck` |
+| Scan shift, 16 chains, and every SRAM clock pin at each shift edge | every chain flushes | longest 1,065 flip-flops, at SS and FF; 30 of 30 SRAM clock pins | longest 1,064 flip-flops, 30 of 30 SRAM clock pins, at SS and FF | `make scanshift` |
+| Reset from X, capture path | known outputs, two stages a bit | pass | pass on its netlist | `make resetsim`, `make capcheck` |
+| Global route, edges over the adjusted capacity | 0 | 0 in the guides that the detailed route follows; the layout tool's own global route ends with 50 | 0 in the guides; the layout tool's own ends with 3 | `make route` |
 
 The size lies under the requirement's estimate of about 80,000 cells
 because the clock-gated groups lost their hold multiplexers (record R16).
@@ -73,6 +73,8 @@ tags one locally.
 
 | Release | Level | Commit | Layout commit | Record | What it adds |
 |---|---|---|---|---|---|
+| 3.1 | tpg_tall | 666151f | 06264ad (views 666151f) | R34 | the replay-start repair, the testbench's timeout-start, completion-timeout and class-margin cases, new layout |
+| 3.1 | tpg | 666151f | 06264ad (views 666151f) | R34 | the same, new layout |
 | 3.0 | tpg_tall | 121c13c | 6a0cbe9 (layout of 01126ee) | R31 | the completion-timeout and eligibility repairs, 16 streams, new layout, setup ECO, spares over the free rows |
 | 3.0 | tpg | 121c13c | f3f2b67 | R31 | the same repairs and stream count, new layout |
 | 2.1 | tpg_tall | d8e264c | 0acd514 | R28 to R30 | first release of the tall derivative |
@@ -97,6 +99,32 @@ fails there (`signoff lock`: 2 of 3 locked files changed), and a whole
 sign-off of that commit would end in SIGNOFF FAIL for that reason, though the
 bench that it runs is the patched copy. The other groups were not run
 again in full.
+
+## Release 3.1: replay-start repair, both levels laid out again
+
+Release 3.1 mends a fault of the replay unit and lays out both levels
+again from synthesis, with the outlines, floorplans, pins and targets of
+release 3.0 (record R34).
+
+- Replay (`rtl/tpg_replay.v`): an Ack or Nak of the last sent TLP taken
+  in the very cycle of a replay start still counted a replay, stepped the
+  replay number after the progress and held STATUS bit 4 for five cycles
+  with nothing to send. Interface section 5.2 takes the Ack first, and a
+  replay counts only with TLPs left. The start and the count now see
+  that Ack in their own cycle.
+- Testbench: nak_replay ends with directed cases that drive such an Ack
+  one cycle before, in and one cycle after the start of a timeout replay;
+  the RTL before the repair fails them. The waits count cycles, because
+  Verilator can end the first wait on an event inside a class task at
+  once, so that both simulators now drive the same stimulus. Random Acks
+  name only sent TLPs. The tags run adds completion timeouts with ten and
+  with 224 tags lost, and the credits run the class-wise margin for PH,
+  NPH, PD and CPLD (test plan, sections 2.2 and 2.4).
+- Layouts: tpg closes at +8.7 ps of setup after the setup ECO took six
+  hold buffers off the credit gate's inputs, tpg_tall at +16.1 ps with no
+  ECO change. tpg's clock pins clk_g3, clk_g2 and scan_clk moved 4.5 um
+  west with the core clock multiplexer; every other pin is unchanged.
+  tpg's SLVT share rose from 16.7% to 26.0% (limit 28%).
 
 ## Release 3.0: two repairs, 16 streams, both levels laid out again
 
@@ -272,26 +300,27 @@ script at commit 5f3e3a3.
 
 ## Status
 
-Release 3.0 is commit 121c13c: the repairs of the completion timeout and of
-the eligibility margin, 16 streams, and a new layout of both levels. Both
-levels have passed their release bars. The sign-off runs, on
-clean checkouts with an empty HOME at the flow's 8 threads (record R31):
+Release 3.1 is commit 666151f: the replay-start repair, the testbench's
+new cases and a new layout of both levels. Both levels have passed their
+release bars. The sign-off
+runs, on clean checkouts with an empty HOME at the flow's 8 threads
+(record R34):
 
 | Level | Run | Commit | Verdict |
 |---|---|---|---|
-| tpg | `make signoff SIGNOFF_ARGS="-j 6 --record"` | f3f2b67 | `SIGNOFF PASS tpg: 29 passed`; every project check passed but the capture path check, which failed on the repairs' copy of its clock multiplexer and passed after its fix (8bbc44b) on the same layout |
-| tpg | `signoff run signoff/tpg.toml --release` | e63b77e | `SIGNOFF PASS tpg: 30 passed`, the record compared 17 of 17 figures; a first run at the same commit was ended by the out-of-memory killer |
-| tpg_tall | `make signoff-tall SIGNOFF_ARGS="-j 6 --record"` | 6a0cbe9 | `SIGNOFF PASS tpg_tall: 29 passed`, run again on the build of `make signoff-tall`, whose first sign-off the out-of-memory killer ended in its last group; every project check of that `make` passed |
-| tpg_tall | `signoff run signoff/tpg_tall.toml --release` | 121c13c | `SIGNOFF PASS tpg_tall: 30 passed`, the record compared 17 of 17 figures; run on the clean checkout of 6a0cbe9 moved forward to 121c13c, whose changes rebuild nothing |
+| tpg | `make signoff SIGNOFF_ARGS="-j 6 --record"` | 06264ad | `SIGNOFF FAIL tpg: 28 passed; failed: rebuilt`: the committed views were those of release 3.0; every project check passed |
+| tpg_tall | `make signoff-tall SIGNOFF_ARGS="-j 6 --record"` | 06264ad | the same for tpg_tall (28 passed, rebuilt failed on the old views); every project check passed |
+| tpg | `signoff run signoff/tpg.toml --release` | 666151f | `SIGNOFF PASS tpg: 30 passed`, the record compared 17 of 17 figures (2,825 s); a first run at the same commit was ended by the out-of-memory killer beside the other release run and a power run |
+| tpg_tall | `signoff run signoff/tpg_tall.toml --release` | 666151f | `SIGNOFF PASS tpg_tall: 30 passed`, the record compared 17 of 17 figures (3,193 s) |
 
-Not applicable in every run: frozen, antenna, levels and faults (the
-record group too in a `--record` run). The layouts of the later commits
-are byte for byte those of the runs: tpg's final DEF (c2ea653c...) was
-rebuilt in the working build after every later flow change, and tpg_tall's
-(52ac5a4f...) in both of its clean checkouts. The commits after the
-layout commits change documents, the capture path check, CI and
-`runs/signoff.csv`. Nothing is listed in `tb/pending`: no check fails on
-either level's layout.
+Commit 666151f brings in the views, spare lists and figures of those
+layouts. The release runs ran on the same clean checkouts moved forward
+to 666151f, whose changes rebuild nothing. Not applicable in every run:
+frozen, antenna, levels and faults (the record group too in a `--record`
+run). The layouts of the later commits are byte for byte those of the
+runs (final DEF e2e67749... for tpg, 57b8891a... for tpg_tall); the
+commits after 666151f change documents only. Nothing is listed in
+`tb/pending`.
 
 CI lays out both levels side by side (`make ci`). The landing CI of
 commit a88f8ba passed in 1,107 s, and `.ci/run` on a clean checkout of
@@ -305,19 +334,23 @@ Notes:
   synthesis settings alone can move the count by half, and the sign-off's
   bar of 240,000 logic cells is 1.5 times it (specification section 1.1).
 - The layout tool's own global route, which the repairs of the global
-  route stage time, ends with 30 gcell edges over the adjusted capacity on
-  tpg and 32 on tpg_tall, each by one track (record R31; 15 and 3 in
-  release 2.1). The detailed route follows OpenROAD's guides, which have
-  none. Their places were not read on the new layouts.
+  route stage time, ends with 50 gcell edges over the adjusted capacity on
+  tpg and 3 on tpg_tall, each by one track (record R34). The detailed
+  route follows OpenROAD's guides, which have none. Their places were not
+  read on the new layouts.
 
 Weaknesses that pass but are noted:
 
-- Setup and hold are met but thin on both levels (tpg +8.0 ps and
-  +5.3 ps, tpg_tall +9.7 ps and +6.5 ps), and every figure that involves the SRAMs rests
+- Setup and hold are met but thin (tpg +8.7 ps and +6.6 ps, tpg_tall
+  +16.1 ps and +7.0 ps), and every figure that involves the SRAMs rests
   on their typical-only views, the power of their clock pins included.
-  Both layouts reached positive setup only through the setup ECO, which
-  takes surplus hold buffers off port paths and gives a few cells their
-  SLVT twins (record R31).
+  tpg reached positive setup only through the setup ECO, which takes
+  surplus hold buffers off port paths and gives a few cells their SLVT
+  twins (record R34).
+- tpg's SLVT share is 26.0%, 2 points inside the limit of 28%, against
+  16.7% on release 3.0. The rise comes from the timing repair of the
+  clock-tree stage (9,381 to 23,497 SLVT cells); why it went that way
+  this time was not read (record R34).
 - The completion timeout's bounds are tested with one lost tag, with ten
   lost together (the nine-tag condition) and with 224 lost (15.2 units
   beyond CPL_TIMEOUT at the latest against the 19 allowed). The worst case
@@ -335,7 +368,7 @@ Weaknesses that pass but are noted:
   while scan_clk itself is still buffered as data (record R28).
 - The workload sends posted writes only and keeps the pipeline busy in
   about 27% of its cycles, so traffic with reads or back-to-back beats
-  draws more than 168.66 mW (specification section 10.1).
+  draws more than 170.18 mW (specification section 10.1).
 - The Gen2 power comes from a bench that holds the locked testbench's
   rate request at Gen2 by changing its queued ring words; it relies on
   the testbench's variable names and on two habits of its queue handling
@@ -355,7 +388,7 @@ Weaknesses that pass but are noted:
 - The flow's timer chooses the reference register of the scan_clk port
   budgets in shift 8.7 ps later than the sign-off does, so the hold ECO
   keeps 20 ps on those inputs.
-- One mutant survives the sign-off's draw on the release 3.0 RTL: one bit
+- One mutant survives the sign-off's draw on the release 3.1 RTL: one bit
   of be_npd_avail inverted, which no port can show (test plan). The
   control draw is caught in full. Of the SRAM clock gates, the mutants that change no
   output (enable tied to 1, read_done on the gated clock) cannot be caught
@@ -366,11 +399,21 @@ Weaknesses that pass but are noted:
   ring timing.
 - No test patterns are made, since the flow has no pattern generator
   (integration notes, section 8).
-- The chip feed leaves 0.83% of the supply on tpg and 0.46% on tpg_tall
-  for traffic that draws more than the workload (record R33).
+- The chip feed leaves 0.48% of the supply on tpg and 0.85% on
+  tpg_tall for traffic that draws more than the workload (record R34).
 - The metal-only trial writes no GDS, so `make masks` was not run on it;
   it was last run for change E1 on release 1.2. The trial's timing, DRC
   and LVS are not run.
+- The directed timeout-start cases find the start cycle from the delay
+  at which a second Nak restarts a replay, and read STATUS bit 4 at one
+  point, 3 cycles after the Ack. The random rollover part no longer
+  catches the replay-start fault, since the model now allows the count
+  of a replay that an Ack empties before its first beat. nak_replay uses
+  50 us of its 60 us watchdog (test plan, section 2.2).
+- The metal-only trial was run on the release 3.0 layout (record R33),
+  not on release 3.1. `make gate-mutants` (18 of 18) and `make
+  rollover-mutants` (12 of 12) catch all on the release 3.1 RTL and
+  testbench (record R34).
 - The testbench's existing runs still apply core resets of 1 and 7 ns,
   shorter than the 16 clk_g2 cycles that the interface now asks for. They
   check that a short pulse resets the block, which it does, and not the
