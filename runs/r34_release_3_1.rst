@@ -183,7 +183,21 @@ VSS peak moved to the script store u_front.u_script.u_store3 (209.8,
 44.1 um), its VDD peak sits at a clock buffer at (39.2, 107.2 um). The
 chip feed leaves 0.48% of the supply on tpg and 0.85% on tpg_tall.
 
-6 Not run or open
+6 CI
+====
+
+``.ci/run`` on a clean checkout of commit 7b76dc3, with an empty HOME
+and alone on the machine, ended with ``ci: PASS`` in 1,628 s. The RTL
+line ended after 5 minutes and the tall line after 18; the tpg line set
+the time at 27 minutes, because its global route took 8 min 30 s in the
+clean-checkout run against 3 min 18 s for tpg_tall. Its spare check's
+case now removes spare_c051::
+
+    PASS  sparecheck-case  the check passes the DEF, and fails on the loss of spare_c051 and on the open spare_c000_nand2_0/A
+    ci-layout tpg_tall: PASS
+    ci: PASS
+
+7 Not run or open
 =================
 
 * The metal-only trial was not run on the release 3.1 layouts (it was on

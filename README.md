@@ -325,7 +325,10 @@ commits after 666151f change documents only. Nothing is listed in
 CI lays out both levels side by side (`make ci`). The landing CI of
 commit a88f8ba passed in 1,107 s, and `.ci/run` on a clean checkout of
 the same commit, with an empty HOME and alone on the machine, passed in
-1,162 s (record R32).
+1,162 s (record R32). With the release 3.1 layouts the same run on
+commit 7b76dc3 passed in 1,628 s, 172 s inside the 30-minute aim: the tpg
+line sets the time, since its global route now takes about 8.5 minutes
+against 3.3 for tpg_tall (record R34).
 
 Notes:
 
