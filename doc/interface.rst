@@ -181,10 +181,12 @@ transferred once.
 Beats of one TLP follow each other without a gap while tx_ready has been
 high for the last 12 cycles, except for one idle cycle after the first beat
 of a TLP granted under an INF_CREDIT bit that was cleared before the TLP
-reached the credit gate. A receiver must still accept tx_valid low between
-the beats of a TLP. A 256-byte memory write with a 3-DW or 4-DW header and
-no digest takes 17 beats, and back-to-back such writes take 17 cycles each
-at Gen3 with tx_ready high.
+reached the credit gate, and one idle cycle for each ring access to the
+pattern store that takes the port after waiting 32 cycles (section 8). A
+receiver must still accept tx_valid low between the beats of a TLP. A
+256-byte memory write with a 3-DW or 4-DW header and no digest takes 17
+beats, and back-to-back such writes take 17 cycles each at Gen3 with
+tx_ready high.
 
 3.2 Beat format
 ---------------
