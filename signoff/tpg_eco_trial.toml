@@ -1,9 +1,11 @@
 # =============================================================================
 # tpg_eco_trial.toml   Trial of a metal-only change, never released
 # =============================================================================
-# 'make eco-trial' takes two spares of the routed layout into use and runs
-# the frozen check of this file against the routed layout. The trial
-# changes function, so logic is not kept.
+# 'make eco-trial' takes two spares of the routed layout into use, streams
+# the changed layout and runs the frozen check of this file against the
+# routed layout; 'make eco-trial-layout' runs the routing, DRC, LVS and
+# slack checks on the changed layout. The trial changes function, so logic
+# is not kept.
 
 include = "signoff/tpg.limits.toml"
 design  = "design.json"
@@ -11,6 +13,7 @@ design  = "design.json"
 [files]
 synth = "build/flow/synth/tpg_top.v"
 def   = "build/eco_trial/6_final.def"
+gds   = "build/eco_trial/6_final.gds"
 
 [frozen]
 start  = "build/flow/def/6_final.def"
