@@ -85,9 +85,9 @@ tags one locally.
 | 1.1 | tpg | 0dd4056 | 2753045 | R19 | global-route guides without overflow |
 | 1.0 | tpg | cfeac1f | dd9a626 | R18 | first signed-off layout |
 
-Each release rebuilds from its own commit. Release 2.1 (commit d8e264c) is
-also where the metal-only machinery of `eco.mk` was last run, on the
-release 2.0 layout. Each release before 2.0 rebuilds from its own commit: `git checkout
+Each release rebuilds from its own commit. The metal-only machinery of
+`eco.mk` was last run on the release 3.1 layout of tpg (record R35). Each
+release before 2.0 rebuilds from its own commit: `git checkout
 5f3e3a3 && make signoff` builds release 1.3, the release 1.2 database and
 its change E1 stage. A rebuild of b79aafa (release 1.3 with its documents)
 gave the recorded +19.6 ps of setup, +5.8 ps of hold and 270.32 mW with the
@@ -292,9 +292,12 @@ masks` names the masks that differ between two GDS. It must not touch
 `rtl/`, the constraints or the scripts and settings of synthesis,
 floorplan, placement, clock tree and routing, since any of these rebuilds
 the base layers. None of this is part of the build or of CI. The trial
-change was last run on the release 3.0 layout of tpg, where the frozen
-group passed with 6 nets routed again (record R33). The trial writes no
-GDS, and the mask comparison was last run for change E1 (record R24). Change E1 of
+streams its GDS through the flow's merge, and `make eco-trial-layout`
+runs the sign-off's routing, drc, lvs and slack groups on it. On the
+release 3.1 layout of tpg the trial routed 6 nets again; the frozen
+group passed, `make masks` found M2, V1, V2 and M3 changed and the cells
+and their placements equal, and routing, drc, lvs and slack passed at
+the released +8.7 ps setup and +6.6 ps hold (record R35). Change E1 of
 release 1.3 was made so on release 1.2 and keeps its patches and change
 script at commit 5f3e3a3.
 
@@ -319,7 +322,8 @@ to 666151f, whose changes rebuild nothing. Not applicable in every run:
 frozen, antenna, levels and faults (the record group too in a `--record`
 run). The layouts of the later commits are byte for byte those of the
 runs (final DEF e2e67749... for tpg, 57b8891a... for tpg_tall); the
-commits after 666151f change documents only. Nothing is listed in
+commits after 666151f change documents and the metal-only trial's
+targets, which no layout stage reads. Nothing is listed in
 `tb/pending`.
 
 CI lays out both levels side by side (`make ci`). The landing CI of
@@ -338,9 +342,11 @@ Notes:
   bar of 240,000 logic cells is 1.5 times it (specification section 1.1).
 - The layout tool's own global route, which the repairs of the global
   route stage time, ends with 50 gcell edges over the adjusted capacity on
-  tpg and 3 on tpg_tall, each by one track (record R34). The detailed
-  route follows OpenROAD's guides, which have none. Their places were not
-  read on the new layouts.
+  tpg and 3 on tpg_tall, each by one track (record R34). The
+  detailed route follows OpenROAD's guides, which have none. On tpg they
+  lie at the pin edge of two replay macros in the east pin channel of the
+  replay wall, on tpg_tall at the south mouth of the pin channel between
+  pattern macros 4 and 5 (record R35).
 
 Weaknesses that pass but are noted:
 
@@ -352,8 +358,15 @@ Weaknesses that pass but are noted:
   twins (record R34).
 - tpg's SLVT share is 26.0%, 2 points inside the limit of 28%, against
   16.7% on release 3.0. The rise comes from the timing repair of the
-  clock-tree stage (9,381 to 23,497 SLVT cells); why it went that way
-  this time was not read (record R34).
+  clock-tree stage (9,381 to 23,497 SLVT cells), which sizes all cells
+  of the block together: it started from 29 failing ends, the worst of
+  them the first flip-flops of chains 200 to 300 um from their scan_in
+  ports in the south-west, under the functional modes' 625 ps bound on
+  scan data (-80 ps), and ran a second whole-block pass after one scan
+  input's hold repair took its setup slack. Repair of the failing paths
+  alone left those ends failing in a trial of the stage, so that is no
+  cure as it stands; scan_in ports spread along the edge would take away
+  the cause, but move pins (record R35).
 - The completion timeout's bounds are tested with one lost tag, with ten
   lost together (the nine-tag condition) and with 224 lost (15.2 units
   beyond CPL_TIMEOUT at the latest against the 19 allowed). The worst case
@@ -404,19 +417,17 @@ Weaknesses that pass but are noted:
   (integration notes, section 8).
 - The chip feed leaves 0.48% of the supply on tpg and 0.85% on
   tpg_tall for traffic that draws more than the workload (record R34).
-- The metal-only trial writes no GDS, so `make masks` was not run on it;
-  it was last run for change E1 on release 1.2. The trial's timing, DRC
-  and LVS are not run.
+- The sign-off's DRC deck runs on 139 of tpg's 693 windows, and on the
+  metal-only trial none of them held the changed wires; only the
+  router's checker saw them (record R35). The trial exists for tpg only.
 - The directed timeout-start cases find the start cycle from the delay
   at which a second Nak restarts a replay, and read STATUS bit 4 at one
   point, 3 cycles after the Ack. The random rollover part no longer
   catches the replay-start fault, since the model now allows the count
   of a replay that an Ack empties before its first beat. nak_replay uses
   50 us of its 60 us watchdog (test plan, section 2.2).
-- The metal-only trial was run on the release 3.0 layout (record R33),
-  not on release 3.1. `make gate-mutants` (18 of 18) and `make
-  rollover-mutants` (12 of 12) catch all on the release 3.1 RTL and
-  testbench (record R34).
+- `make gate-mutants` (18 of 18) and `make rollover-mutants` (12 of 12)
+  catch all on the release 3.1 RTL and testbench (record R34).
 - The testbench's existing runs still apply core resets of 1 and 7 ns,
   shorter than the 16 clk_g2 cycles that the interface now asks for. They
   check that a short pulse resets the block, which it does, and not the
@@ -446,7 +457,8 @@ versions in [tools/README.rst](tools/README.rst).
 | `make viewcheck` | each mode at SS and FF: port slacks through the Liberty view and the hand-off SDC against flat timing |
 | `make model` | the Murphi models of the replay rules (outside CI) |
 | `make sparecheck` | the spare clusters, ties, clock and test pins and reach on the routed DEF (`sparecheck-case` sees it fail); `make spare-list` writes the list of the integration notes (`doc/tpg_spares.txt`, `doc/tpg_tall_spares.txt`) |
-| `make eco-trial` | a trial metal-only change on the routed layout and the sign-off's frozen check of it (not released; outside the build and CI, last run on the release 3.0 layout, record R33) |
+| `make eco-trial` | a trial metal-only change on the routed layout, its GDS and the sign-off's frozen check of it (not released; outside the build and CI, last run on the release 3.1 layout, record R35) |
+| `make eco-trial-layout` | the sign-off's routing, drc, lvs and slack groups on the trial's changed layout |
 | `make masks` | the masks that differ between two GDS (`MASKS_FROM`, `MASKS_TO`), flattened layer by layer |
 | `make gate-mutants` | eighteen mutants of the SRAM clock gates against four bench runs (`GATE_OPTIONS=--equivalent` sees it fail) |
 | `make rollover-mutants` | twelve mutants of change E1's logic against the nak_replay run (`ROLLOVER_OPTIONS=--equivalent` sees it fail); both take the bench of `make bench` |
