@@ -110,7 +110,25 @@ u_data11 and u_data13 in the east pin channel of the replay wall (there
 u_pattern4 and u_pattern5. The guides that the detailed route follows
 have none on either level.
 
-4 Not run
+4 Spare check: copies of a clock root
+=====================================
+
+The spare check counts a copy of a clock root, made by the tree builder
+or by repair, as the root when the copy has the root's master and each of
+its inputs traces to the root's own source (record R26). That rule had
+not been seen to reject a wrong copy. ``make sparecheck-case`` now adds a
+copy of the core clock multiplexer to the routed DEF and moves the first
+spare flip-flop's clock pin onto it: with every input of the copy on the
+root's nets the check must pass, with its first input on the root's
+second input's net it must fail. On both release 3.1 layouts::
+
+    FAIL  clock.spare_c000_dff_0/CLK           clocked from case_copy/Y, not u_clkrst.u_core_test_mux.u_mux/Y
+    PASS  sparecheck-case  spare_c000_dff_0/CLK passes on a right copy of u_clkrst.u_core_test_mux.u_mux and fails on a wrong one
+
+The ring node's spares use the same rule with the ring clock's
+multiplexer as their root.
+
+5 Not run
 =========
 
 The metal-only trial exists for tpg only. The deck's windows did not

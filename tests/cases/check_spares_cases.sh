@@ -4,6 +4,9 @@
 # ============================================================================
 # The DEF must pass as it is, and fail twice when edited: once with a whole
 # cluster removed, and once with one spare input taken off its tie net.
+# A spare clock pin moved onto a new copy of the clock root (ROOT) must then
+# pass with every input of the copy on the root's own nets, and fail with
+# one input of the copy on another net.
 # OPTIONS, if set, is passed on to the check (for example --unit-clock).
 # With USED, the list of spares in use that OPTIONS names, the check must
 # also fail when the list leaves out its last spare.
@@ -97,6 +100,96 @@ else
   echo "FAIL  sparecheck-case  the check missed the loss of $lost (exit $lost_status) or the open $opened/$pin (exit $open_status)"
   exit 1
 fi
+# A copy of the clock root: right with the root's input nets, wrong with its
+# first input on the root's second input's net. The first clocked spare of
+# the first cluster is moved onto it.
+root=${ROOT:-u_clkrst.u_core_test_mux.u_mux}
+read -r clocked clock_pin < <(awk '!/^#/ && NF && $5 != "-" { print $1, $5; exit }' "$mix")
+moved=${first}_${clocked:-none}_0
+python3 - "$def" "$work" "$root" "$moved" "${clock_pin:-none}" <<'EOF' || { echo "FAIL  sparecheck-case  DEF not edited for the copy"; exit 1; }
+import re
+import sys
+
+source, work, root, moved, clock_pin = sys.argv[1:]
+connection = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
+with open(source) as handle:
+    lines = handle.readlines()
+
+# The root's master, place and input nets, and the moved pin's net
+master = place = None
+inputs, clock_net = {}, None
+section, net = None, None
+for line in lines:
+    if line.startswith(("COMPONENTS ", "NETS ")):
+        section = line.split()[0]
+    elif line.startswith("END "):
+        section = None
+    elif section == "COMPONENTS" and line.lstrip().startswith(f"- {root} "):
+        tokens = line.split()
+        master = tokens[2]
+        at = next(tokens.index(word) for word in ("PLACED", "FIXED") if word in tokens)
+        place = " ".join(tokens[at + 2:at + 4])
+    elif section == "NETS":
+        if line.lstrip().startswith("- "):
+            net = line.split()[1]
+        for instance, pin in connection.findall(line):
+            if instance == root and pin != "Y":
+                inputs[pin] = net
+            if instance == moved and pin == clock_pin:
+                clock_net = net
+if master is None or len(inputs) < 2 or clock_net is None:
+    sys.exit(f"root {root}: master {master}, {len(inputs)} inputs; {moved}/{clock_pin} on net {clock_net}")
+pins = sorted(inputs)
+
+
+def edited(wrong):
+    nets_of = dict(inputs)
+    if wrong:
+        nets_of[pins[0]] = inputs[pins[1]]
+    out, section, net = [], None, None
+    for line in lines:
+        if line.startswith("COMPONENTS "):
+            line = f"COMPONENTS {int(line.split()[1]) + 1} ;\n"
+        elif line.startswith("NETS "):
+            line = f"NETS {int(line.split()[1]) + 1} ;\n"
+        if line.startswith(("COMPONENTS ", "NETS ")):
+            section = line.split()[0]
+        elif line.startswith("END "):
+            if section == "COMPONENTS":
+                out.append(f"    - case_copy {master} + PLACED ( {place} ) N ;\n")
+            if section == "NETS":
+                out.append(f"    - case_copy_clock ( case_copy Y ) ( {moved} {clock_pin} ) + USE CLOCK ;\n")
+            section = None
+        elif section == "NETS":
+            if line.lstrip().startswith("- "):
+                net = line.split()[1]
+                added = "".join(f"( case_copy {pin} ) " for pin in pins if nets_of[pin] == net)
+                if added:
+                    line = line.replace(f"- {net} ", f"- {net} {added}", 1)
+            if net == clock_net:
+                line = re.sub(r"\(\s*" + re.escape(moved) + r"\s+" + re.escape(clock_pin) + r"\s*\)\s*", "", line)
+        out.append(line)
+    return out
+
+
+for name, wrong in (("right_copy", False), ("wrong_copy", True)):
+    with open(f"{work}/{name}.def", "w") as handle:
+        handle.writelines(edited(wrong))
+EOF
+check "$work/right_copy.def" "$work/right_copy.log"
+right_status=$?
+check "$work/wrong_copy.def" "$work/wrong_copy.log"
+wrong_status=$?
+grep -hE "^FAIL  clock\.$moved/" "$work/right_copy.log" "$work/wrong_copy.log" | head -3
+if [ $right_status -eq 0 ] && [ $wrong_status -ne 0 ] \
+   && grep -q "^FAIL  clock\.$moved/$clock_pin .*clocked from case_copy/Y" "$work/wrong_copy.log"; then
+  echo "PASS  sparecheck-case  $moved/$clock_pin passes on a right copy of $root and fails on a wrong one"
+else
+  echo "FAIL  sparecheck-case  the copy rule passed a wrong copy of $root or failed a right one (exit $right_status, $wrong_status)"
+  grep -hE "^FAIL" "$work/right_copy.log" | head -3
+  exit 1
+fi
+
 [ -n "$used" ] || exit 0
 
 # A spare in use left out of the list

@@ -393,9 +393,6 @@ Weaknesses that pass but are noted:
 - Open power lever: the 3,714 flip-flops on the free-running clock take
   6.4 mW while the pipeline idles in 73% of the workload's cycles; gating
   them would take about 3 mW more (specification section 10.4).
-- The spare check's rule that a copy of the ring clock's multiplexer
-  counts as the multiplexer has not been seen to reject a wrong copy; its
-  other rules fail on their edited cases.
 - The spares are RVT and may be too slow for a fix on a 1.6 GHz critical
   path, and their flavour cannot change in metal. A spare clock gate
   taken into use sits one gate after the balanced leaves.
@@ -456,7 +453,7 @@ versions in [tools/README.rst](tools/README.rst).
 | `make views-update` | copies the abstract and the nine Liberty views into `views/`, which the sign-off compares with the built ones |
 | `make viewcheck` | each mode at SS and FF: port slacks through the Liberty view and the hand-off SDC against flat timing |
 | `make model` | the Murphi models of the replay rules (outside CI) |
-| `make sparecheck` | the spare clusters, ties, clock and test pins and reach on the routed DEF (`sparecheck-case` sees it fail); `make spare-list` writes the list of the integration notes (`doc/tpg_spares.txt`, `doc/tpg_tall_spares.txt`) |
+| `make sparecheck` | the spare clusters, ties, clock and test pins and reach on the routed DEF (`sparecheck-case` sees it fail on a lost cluster, an open input and a wrong copy of the clock root, and pass a right copy); `make spare-list` writes the list of the integration notes (`doc/tpg_spares.txt`, `doc/tpg_tall_spares.txt`) |
 | `make eco-trial` | a trial metal-only change on the routed layout, its GDS and the sign-off's frozen check of it (not released; outside the build and CI, last run on the release 3.1 layout, record R35) |
 | `make eco-trial-layout` | the sign-off's routing, drc, lvs and slack groups on the trial's changed layout |
 | `make masks` | the masks that differ between two GDS (`MASKS_FROM`, `MASKS_TO`), flattened layer by layer |
