@@ -92,8 +92,9 @@ what the full repair had to mend: the first flip-flops of six chains
 core_clk paths into flip-flops, an SRAM's chip enable and a clock gate's
 enable (-22.5 ps and less). It is no cure as it stands. Shorter wires
 from the scan_in ports to the chains' first flip-flops, by spreading the
-ports along the edge, would take away the cause, but move pins of the
-abstract. Neither was carried further, and the release layout is
+ports along the edge, would take away the worst ends, but move pins of
+the abstract, and the core_clk paths would still start the whole-block
+sizing. Neither was carried further, and the release layout is
 unchanged.
 
 3 Global-route overflow

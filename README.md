@@ -365,8 +365,10 @@ Weaknesses that pass but are noted:
   scan data (-80 ps), and ran a second whole-block pass after one scan
   input's hold repair took its setup slack. Repair of the failing paths
   alone left those ends failing in a trial of the stage, so that is no
-  cure as it stands; scan_in ports spread along the edge would take away
-  the cause, but move pins (record R35).
+  cure as it stands. scan_in ports spread along the edge would take away
+  the worst ends, but move pins, and core_clk paths that miss by up to
+  22.5 ps after the tree would still start the whole-block sizing
+  (record R35).
 - The completion timeout's bounds are tested with one lost tag, with ten
   lost together (the nine-tag condition) and with 224 lost (15.2 units
   beyond CPL_TIMEOUT at the latest against the 19 allowed). The worst case
