@@ -24,6 +24,9 @@ POWER_GEN2_CONFIG := signoff/tpg_tall_power_gen2.toml
 POWER_GEN2_OUT   := build/signoff/tall_power_gen2
 EARLY_OUT        := build/signoff/tall_early
 SPARE_LIST       := doc/tpg_tall_spares.txt
+TRIAL_WORK       := build/tall/eco_trial
+TRIAL_CONFIG     := signoff/tpg_tall_eco_trial.toml
+TRIAL_OUT        := build/signoff/tall_eco_trial
 FLOOR_TARGETS    := CHECK_ASPECT=0.7142857 CHECK_MUX_SOUTH=50.0 CHECK_MUX_X=109.08
 else ifneq ($(LEVEL),tpg)
 $(error LEVEL is tpg or tpg_tall)

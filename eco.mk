@@ -30,7 +30,7 @@ SPARE_USED       ?=
 # two GDS; by default the routed trial change against the routed layout.
 MASK_PYTHON      ?= $(or $(PYTHON_EXE),python3)
 MASKS_FROM       ?= $(FLOW_RESULTS)/6_final.gds
-MASKS_TO         ?= build/eco_trial/6_final.gds
+MASKS_TO         ?= $(TRIAL_WORK)/6_final.gds
 MASKS_REPORT     ?= $(FLOW_WORK)/masks.rpt
 
 .PHONY: masks

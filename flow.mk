@@ -314,9 +314,11 @@ spare-list: $(FLOW_STAMPS)/gds.done
 # A flow variant of its own, never released: spares taken into use on the
 # routed layout (flow/eco_trial.tcl), the GDS merge of the changed DEF in
 # the flow variant 'trial', then the sign-off's frozen check against the
-# routed layout (signoff/tpg_eco_trial.toml). 'make masks' then compares
-# the two GDS.
-TRIAL_WORK       := build/eco_trial
+# routed layout (signoff/tpg_eco_trial.toml, or that of tpg_tall). 'make
+# masks' then compares the two GDS.
+TRIAL_WORK       ?= build/eco_trial
+TRIAL_CONFIG     ?= signoff/tpg_eco_trial.toml
+TRIAL_OUT        ?= build/signoff/eco_trial
 TRIAL_RESULTS    := $(FLOW_WORK)/results/asap7/tpg/trial
 TRIAL_THREADS    ?= 4
 
@@ -335,13 +337,13 @@ eco-trial: $(FLOW_STAMPS)/gds.done
 	$(FLOW_MAKE) FLOW_VARIANT=trial do-gds > $(TRIAL_WORK)/gds.log 2>&1 || { tail -20 $(TRIAL_WORK)/gds.log; exit 1; }
 	$(call gds_command,flow/gds_pins.py,$(TRIAL_RESULTS)/6_final.gds) > $(TRIAL_WORK)/gds_pins.log 2>&1
 	cp $(TRIAL_RESULTS)/6_final.gds $(TRIAL_WORK)/6_final.gds
-	signoff run signoff/tpg_eco_trial.toml --only frozen --out build/signoff/eco_trial
+	signoff run $(TRIAL_CONFIG) --only frozen --out $(TRIAL_OUT)
 
 # The changed layout's wires, decks and timing, after 'make eco-trial'
 .PHONY: eco-trial-layout
 eco-trial-layout:
 	@[ -f $(TRIAL_WORK)/6_final.gds ] || { echo "FAIL  eco-trial-layout  no $(TRIAL_WORK)/6_final.gds: run make eco-trial"; exit 1; }
-	signoff run signoff/tpg_eco_trial.toml --only routing,drc,lvs,slack $(SIGNOFF_ARGS) --out build/signoff/eco_trial_layout
+	signoff run $(TRIAL_CONFIG) --only routing,drc,lvs,slack $(SIGNOFF_ARGS) --out $(TRIAL_OUT)_layout
 
 # ----------------------------------------------------------------------------
 # Cells of each unit
