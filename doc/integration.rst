@@ -556,11 +556,12 @@ released layouts. A later metal-only change starts from the routed
 database of the released layout, which the flow rebuilds exactly, and
 names the masks that it changes by ``make masks``, a flattened
 layer-by-layer comparison of two GDS. A trial change on the release 3.1
-layout of tpg, never released, took a spare NAND2 and a spare flip-flop
-into use and routed 6 nets again: it changed M2, V1, V2 and M3 only, and
-passed the sign-off's frozen, routing, DRC, LVS and slack groups at the
-released slacks; the DRC deck's sampled windows missed the changed
-wires, which the router's checker saw (record R35).
+layouts, never released, took a spare NAND2 and a spare flip-flop into
+use and routed 6 nets again on each level: it changed routing layers
+only (M2 to M3 on tpg, M2 to M4 on tpg_tall) and passed the sign-off's
+frozen, routing, DRC, LVS and slack groups at the released slacks; the
+DRC deck's sampled windows missed the trial's cells, and the router's
+checker saw every changed wire (record R35).
 
 11 Estimates and open items
 ===========================

@@ -7,41 +7,47 @@ Checks and readings on the release 3.1 layouts
 
 The runs below read the release 3.1 layouts of the clean release builds,
 whose final DEFs are those of the release runs (tpg e2e67749..., tpg_tall
-57b8891a...). The metal-only trial ran with the files of commit 3b340c6,
-which changes nothing that the layout's stages read. Nothing here changes
-the released layouts.
+57b8891a...). The metal-only trial ran with the files of commit 3b340c6
+on tpg and of commit 15619bb on tpg_tall, which change nothing that the
+layout's stages read. Nothing here changes the released layouts.
 
 1 Metal-only trial
 ==================
 
-``make eco-trial`` took spare_c049_nand2_0 and spare_c049_dff_0 of the
-credit gate's cluster into use, fed from the QN outputs of
+On tpg, ``make eco-trial`` took spare_c049_nand2_0 and spare_c049_dff_0
+of the credit gate's cluster into use, fed from the QN outputs of
 u_back.u_credit.npd_used[9] and npd_used[11] (0.7 and 1.2 um away), and
 routed 6 nets again. The router's first pass left one fault, which the
-next pass removed; its report is empty. Since commit 3b340c6 the trial
-also streams its GDS, through the flow's own merge in the flow variant
-``trial`` (15 s). Then:
+next pass removed; its report is empty. On tpg_tall (``LEVEL=tpg_tall``,
+since commit 15619bb) it took spare_c060_nand2_0 and spare_c060_dff_0,
+fed from npd_used[2] and npd_used[4] (0.7 and 1.1 um), and routed 6 nets
+again with no fault. Since commit 3b340c6 the trial also streams its GDS,
+through the flow's own merge in the flow variant ``trial`` (15 s). Then:
 
-===================================== ==========================================================
-Check                                 Result
-===================================== ==========================================================
-frozen (``make eco-trial``)           ``PASS  frozen       4 of 4 items passed, 217 s``
-``make masks``                        child cells and placements equal; masks changed:
-                                      M2 (20/0), V1 (21/0), V2 (25/0), M3 (30/0); 25 VIA12 and
-                                      72 VIA23 placements removed or added; top-cell shapes 2
-                                      more on M2 and on M3 (0.139 and 0.184 um2 changed)
-``make eco-trial-layout``: routing    ``PASS  routing      5 of 5 items passed, 955 s``
-drc                                   ``PASS  drc          3 of 3 items passed, 1554 s``
-lvs                                   ``PASS  lvs          7 of 7 items passed, 243 s``
-slack                                 ``PASS  slack        66 of 66 items passed, 718 s``,
-                                      setup +8.7 ps (gen3 SS), hold +6.6 ps (FF), as released
-===================================== ==========================================================
+=================================== ============================================ ============================================
+Check                               tpg                                          tpg_tall
+=================================== ============================================ ============================================
+frozen (``make eco-trial``)         ``PASS  frozen  4 of 4 items passed``, 217 s ``PASS  frozen  4 of 4 items passed``, 156 s
+``make masks``: cells               child cells and placements equal             child cells and placements equal
+masks changed                       M2, V1, V2, M3                               M2, V1, V2, M3, V3, M4
+via placements removed or added     25 VIA12, 72 VIA23                           35 VIA12, 52 VIA23, 2 VIA34
+top-cell shapes changed (um2)       M2 0.139, M3 0.184                           M2 0.137, M3 0.184, M4 0.022
+routing (``make eco-trial-layout``) ``PASS  routing  5 of 5 items passed``       ``PASS  routing  5 of 5 items passed``
+drc                                 ``PASS  drc  3 of 3 items passed``           ``PASS  drc  3 of 3 items passed``
+lvs                                 ``PASS  lvs  7 of 7 items passed``           ``PASS  lvs  7 of 7 items passed``
+slack                               ``PASS  slack  66 of 66 items passed``       ``PASS  slack  66 of 66 items passed``
+                                    setup +8.7 ps, hold +6.6 ps, as released     setup +16.1 ps, hold +7.0 ps, as released
+layout run, drc ended after        1,554 s                                      1,332 s
+=================================== ============================================ ============================================
 
-The sign-off's DRC deck ran on 139 of the die's 693 windows, and none of
-them holds the trial's cells (71.2 to 72.5 um, 14.0 to 15.2 um), so the
-deck did not see the changed wires; the router's checker in the routing
-group, which covers the whole die, did. The masks that change are the
-two lowest routing metals and their vias; the base layers do not.
+The sign-off's DRC deck ran on 139 of tpg's 693 windows and on 143 of
+tpg_tall's 713, and none of them comes within 3 um of the trial's cells
+(tpg x 71.2 to 72.6 um, y 14.0 to 14.9 um; tpg_tall x 58.6 to 59.9 um,
+y 175.8 to 176.9 um), so the deck did not see the cells or the wires
+beside them; whether a window crossed a farther part of the 6 nets
+routed again was not looked at. The router's checker in the routing
+group, which covers the whole die, saw them all. The masks that
+change are routing metals and their vias; the base layers do not.
 
 2 SLVT share of tpg
 ===================
@@ -132,6 +138,5 @@ multiplexer as their root.
 5 Not run
 =========
 
-The metal-only trial exists for tpg only. The deck's windows did not
-cover the trial's wires (section 1). The stage with the repair cut to
-failing paths was not routed or signed off.
+The deck's windows did not cover the trial's wires (section 1). The stage
+with the repair cut to failing paths was not routed or signed off.

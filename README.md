@@ -86,7 +86,8 @@ tags one locally.
 | 1.0 | tpg | cfeac1f | dd9a626 | R18 | first signed-off layout |
 
 Each release rebuilds from its own commit. The metal-only machinery of
-`eco.mk` was last run on the release 3.1 layout of tpg (record R35). Each
+`eco.mk` was last run on the release 3.1 layouts of both levels (record
+R35). Each
 release before 2.0 rebuilds from its own commit: `git checkout
 5f3e3a3 && make signoff` builds release 1.3, the release 1.2 database and
 its change E1 stage. A rebuild of b79aafa (release 1.3 with its documents)
@@ -293,11 +294,12 @@ masks` names the masks that differ between two GDS. It must not touch
 floorplan, placement, clock tree and routing, since any of these rebuilds
 the base layers. None of this is part of the build or of CI. The trial
 streams its GDS through the flow's merge, and `make eco-trial-layout`
-runs the sign-off's routing, drc, lvs and slack groups on it. On the
-release 3.1 layout of tpg the trial routed 6 nets again; the frozen
-group passed, `make masks` found M2, V1, V2 and M3 changed and the cells
-and their placements equal, and routing, drc, lvs and slack passed at
-the released +8.7 ps setup and +6.6 ps hold (record R35). Change E1 of
+runs the sign-off's routing, drc, lvs and slack groups on it
+(`LEVEL=tpg_tall` for the derivative). On the release 3.1 layouts the
+trial routed 6 nets again on each level; the frozen group passed, `make
+masks` found the cells and their placements equal and only routing
+layers changed (M2, V1, V2 and M3 on tpg, M4 and V3 too on tpg_tall), and
+routing, drc, lvs and slack passed at the released slacks (record R35). Change E1 of
 release 1.3 was made so on release 1.2 and keeps its patches and change
 script at commit 5f3e3a3.
 
@@ -416,9 +418,10 @@ Weaknesses that pass but are noted:
   (integration notes, section 8).
 - The chip feed leaves 0.48% of the supply on tpg and 0.85% on
   tpg_tall for traffic that draws more than the workload (record R34).
-- The sign-off's DRC deck runs on 139 of tpg's 693 windows, and on the
-  metal-only trial none of them held the changed wires; only the
-  router's checker saw them (record R35). The trial exists for tpg only.
+- The sign-off's DRC deck runs on about a fifth of the die's windows,
+  and on the metal-only trials none of them came within 3 um of the
+  trial's cells; the router's checker saw every changed wire (record
+  R35).
 - The directed timeout-start cases find the start cycle from the delay
   at which a second Nak restarts a replay, and read STATUS bit 4 at one
   point, 3 cycles after the Ack. The random rollover part no longer
@@ -456,7 +459,7 @@ versions in [tools/README.rst](tools/README.rst).
 | `make viewcheck` | each mode at SS and FF: port slacks through the Liberty view and the hand-off SDC against flat timing |
 | `make model` | the Murphi models of the replay rules (outside CI) |
 | `make sparecheck` | the spare clusters, ties, clock and test pins and reach on the routed DEF (`sparecheck-case` sees it fail on a lost cluster, an open input and a wrong copy of the clock root, and pass a right copy); `make spare-list` writes the list of the integration notes (`doc/tpg_spares.txt`, `doc/tpg_tall_spares.txt`) |
-| `make eco-trial` | a trial metal-only change on the routed layout, its GDS and the sign-off's frozen check of it (not released; outside the build and CI, last run on the release 3.1 layout, record R35) |
+| `make eco-trial` | a trial metal-only change on the routed layout, its GDS and the sign-off's frozen check of it (not released; outside the build and CI, last run on the release 3.1 layouts of both levels, record R35) |
 | `make eco-trial-layout` | the sign-off's routing, drc, lvs and slack groups on the trial's changed layout |
 | `make masks` | the masks that differ between two GDS (`MASKS_FROM`, `MASKS_TO`), flattened layer by layer |
 | `make gate-mutants` | eighteen mutants of the SRAM clock gates against four bench runs (`GATE_OPTIONS=--equivalent` sees it fail) |
