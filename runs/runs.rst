@@ -50,6 +50,7 @@ R33   r33_release_3_0_rechecks power, ir    --       --      --      --         
 R34   r34_release_3_1          sign-off     +8.7     0       +6.6    0 (guides) 0      322.7 x 203.0
 R34t  r34_release_3_1          sign-off     +16.1    0       +7.0    0 (guides) 0      216.0 x 302.4 (tall)
 R35   r35_release_3_1_rechecks sign-off     +8.7     0       +6.6    --         0      322.7 x 203.0
+R35t  r35_release_3_1_rechecks sign-off     +16.1    0       +7.0    --         0      216.0 x 302.4 (tall)
 ===== ======================== ============ ======== ======= ======= ========== ====== =====================
 
 R04's first tree, before the repairs in every mode, missed setup by 99.3 ps
@@ -70,9 +71,10 @@ commit 6a0cbe9, with the sign-off's worst slack of every mode.
 R32 times CI with the layout of both levels, and R33 runs the chip feed,
 the mutant scripts and the metal-only trial again on release 3.0.
 R34 holds the release 3.1 runs of both levels, the clean-checkout runs of
-commit 06264ad and the release runs of 666151f. R35's row is the
-metal-only trial on the release 3.1 layout of tpg; the record also reads
-the SLVT share and the global-route overflow of that release.
+commit 06264ad and the release runs of 666151f. R35's rows are the
+metal-only trials on the release 3.1 layouts of tpg and tpg_tall; the
+record also reads the SLVT share and the global-route overflow of that
+release.
 R07 lists the last of its whole sign-off runs, which gave SIGNOFF PASS. The
 first read +17.9 ps of setup and +4.7 ps of hold, before the scan and port
 fixes.
