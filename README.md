@@ -334,7 +334,9 @@ the same commit, with an empty HOME and alone on the machine, passed in
 1,162 s (record R32). With the release 3.1 layouts the same run on
 commit 7b76dc3 passed in 1,628 s, 172 s inside the 30-minute aim: the tpg
 line sets the time, since its global route now takes about 8.5 minutes
-against 3.3 for tpg_tall (record R34).
+against 3.3 for tpg_tall (record R34). `.ci/run` on clean checkouts of bed7b42 and
+a923153, which add the spare check's copy case and the metal-only
+trial's targets, passed in 1,533 s and 1,369 s.
 
 Notes:
 
