@@ -707,7 +707,9 @@ off again in full:
 * DRC, LVS, antennas (no diode can be added, so a long new net must change
   layer) and static drop.
 
-Record R20 gives a trial of this procedure.
+Record R20 gives a trial of this procedure, and record R35 the trial of
+``make eco-trial`` on the release 3.1 layouts of both levels, with the
+frozen, routing, DRC, LVS and slack groups and the mask comparison.
 
 Change E1 (section 9) is the first change made so. It takes 28 spares of
 the three clusters nearest its logic into use. spare_c017 (149.9 um, 63.3
