@@ -324,8 +324,8 @@ to 666151f, whose changes rebuild nothing. Not applicable in every run:
 frozen, antenna, levels and faults (the record group too in a `--record`
 run). The layouts of the later commits are byte for byte those of the
 runs (final DEF e2e67749... for tpg, 57b8891a... for tpg_tall); the
-commits after 666151f change documents and the metal-only trial's
-targets, which no layout stage reads. Nothing is listed in
+commits after 666151f change documents, the metal-only trial's targets
+and the spare check's case, which no layout stage reads. Nothing is listed in
 `tb/pending`.
 
 CI lays out both levels side by side (`make ci`). The landing CI of
