@@ -135,7 +135,25 @@ second input's net it must fail. On both release 3.1 layouts::
 The ring node's spares use the same rule with the ring clock's
 multiplexer as their root.
 
-5 Not run
+5 Release runs at commit 5c3182a
+================================
+
+The commits of this record change no file that a layout stage reads, so
+both release builds were moved to commit 5c3182a and the release bars
+run again there, side by side at ``-j 6`` with their own output folders::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS tpg: 30 passed; not applicable: frozen, antenna, levels, faults
+    figures: ... power_mw=170.18 period_ns=0.625 setup_slack_ns=0.008657 hold_slack_ns=0.00656 ...
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS tpg_tall: 30 passed; not applicable: frozen, antenna, levels, faults
+    figures: ... power_mw=167.88 period_ns=0.625 setup_slack_ns=0.016104 hold_slack_ns=0.006955 ...
+
+They took 3,590 s and 3,911 s. Every figure is that of the release 3.1
+runs.
+
+6 Not run
 =========
 
 The deck's windows did not cover the trial's wires (section 1). The stage

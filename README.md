@@ -317,6 +317,8 @@ runs, on clean checkouts with an empty HOME at the flow's 8 threads
 | tpg_tall | `make signoff-tall SIGNOFF_ARGS="-j 6 --record"` | 06264ad | the same for tpg_tall (28 passed, rebuilt failed on the old views); every project check passed |
 | tpg | `signoff run signoff/tpg.toml --release` | 666151f | `SIGNOFF PASS tpg: 30 passed`, the record compared 17 of 17 figures (2,825 s); a first run at the same commit was ended by the out-of-memory killer beside the other release run and a power run |
 | tpg_tall | `signoff run signoff/tpg_tall.toml --release` | 666151f | `SIGNOFF PASS tpg_tall: 30 passed`, the record compared 17 of 17 figures (3,193 s) |
+| tpg | `signoff run signoff/tpg.toml --release` | 5c3182a | `SIGNOFF PASS tpg: 30 passed`, record 17 of 17, the same figures (3,590 s, record R35) |
+| tpg_tall | `signoff run signoff/tpg_tall.toml --release` | 5c3182a | `SIGNOFF PASS tpg_tall: 30 passed`, record 17 of 17, the same figures (3,911 s, record R35) |
 
 Commit 666151f brings in the views, spare lists and figures of those
 layouts. The release runs ran on the same clean checkouts moved forward
